@@ -1,0 +1,42 @@
+{
+  "top": "tgen",
+  "files": [
+    "rtl/tgen_clock_gate.sv",
+    "rtl/tgen_reset_sync.sv",
+    "rtl/tgen_sram_64x64.sv",
+    "rtl/tgen_booth_mult.sv",
+    "rtl/tgen_complex_mult.sv",
+    "rtl/tgen_butterfly.sv",
+    "rtl/tgen_ifft.sv",
+    "rtl/tgen_bin_placer.sv",
+    "rtl/tgen_tone_engine.sv",
+    "rtl/tgen_update_queue.sv",
+    "rtl/tgen_ola.sv",
+    "rtl/tgen_out_fifo.sv",
+    "rtl/tgen_regs.sv",
+    "rtl/tgen_frame_seq.sv",
+    "rtl/tgen.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "clk_cfg", "period_ns": 15.0, "target_ns": 15.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tgen_tb",
+    "files": ["tb/tgen_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tgen_model.py",
+  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tgen_func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": 680},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,493 @@
+..
+   ============================================================================
+   plan.rst
+   Rolleston-TGEN design specification
+   ============================================================================
+
+=============================
+Rolleston-TGEN specification
+=============================
+
+1 Design
+========
+
+Rolleston-TGEN synthesizes up to 64 readout tones for one resonator feedline
+by frequency-domain synthesis. For every frame it advances each tone's phase
+and frequency, places each enabled tone as one complex coefficient in the
+nearest of 256 bins, runs a 256-point inverse FFT and windows and overlap-adds
+the result with a hop of 128 samples. The output is a stream of complex
+samples to the DAC interface at one sample a cycle in bursts of 128.
+
+The block is one hardened macro, ``tgen``, implemented flat as one level. The
+chip has two instances, one per feedline.
+
+1.1 Clocks and modes
+--------------------
+
+The two clocks come from one source outside the macro. clk_cfg is clk_core
+divided by two, with rising edges aligned, so every crossing between them is a
+plain register-to-register path timed in 7.5 ns. The two pins may arrive up to
+150 ps apart in either order at the macro's boundary, and the crossings are
+closed with that allowance added to the setup and hold uncertainty between the
+clocks.
+
+The clocks in each mode are listed below.
+
+========  ==================  ===================  =========================================
+Clock     Period in ``func``  Period in ``shift``  Domain
+========  ==================  ===================  =========================================
+clk_core  7.5 ns              40 ns                datapath, memories, FIFO, counters
+clk_cfg   15.0 ns             40 ns                AXI4-Lite slave, configuration registers
+========  ==================  ===================  =========================================
+
+In ``func`` test_mode and scan_en are low. In ``shift`` both are high and both
+clocks run at 25 MHz.
+
+1.2 Cycle convention
+--------------------
+
+Cycle c of a clock is the interval that starts at its rising edge c. A
+register's value in cycle c is the value it took at edge c, and an input's
+value in cycle c is the value it has before edge c + 1, where it is sampled.
+clk_cfg edges coincide with the even clk_core edges, so clk_cfg cycle k spans
+clk_core cycles 2k and 2k + 1.
+
+2 Ports
+=======
+
+The ports are grouped by interface below. Budgets are external delays counted
+from the mean clock arrival at the registers.
+
+==============  =========  ==========================================================  ========  ===================
+Interface       Edge       Ports                                                       Clock     Budget in ``func``
+==============  =========  ==========================================================  ========  ===================
+Tone updates    west       tone_valid, tone_ready (out), tone_index[5:0],              clk_core  3.4 ns in and out
+                           tone_field[1:0], tone_value[31:0]
+Frame trigger   west       frame_trigger                                               clk_core  3.0 ns in
+DAC stream      east       dac_valid (out), dac_ready, dac_i[15:0] (out),              clk_core  3.75 ns in and out
+                           dac_q[15:0] (out)
+AXI4-Lite       south      s_axi_awvalid, s_axi_awready (out), s_axi_awaddr[7:0],      clk_cfg   6.0 ns in and out
+                           s_axi_wvalid, s_axi_wready (out), s_axi_wdata[31:0],
+                           s_axi_wstrb[3:0], s_axi_bvalid (out), s_axi_bready,
+                           s_axi_bresp[1:0] (out), s_axi_arvalid, s_axi_arready
+                           (out), s_axi_araddr[7:0], s_axi_rvalid (out),
+                           s_axi_rready, s_axi_rdata[31:0] (out), s_axi_rresp[1:0]
+                           (out)
+Clocks, resets  south      clk_core, clk_cfg, rst_core_n, rst_cfg_n
+Test            south      scan_en, test_mode, scan_in[7:0], scan_out[7:0] (out)       both      8 ns in ``shift``
+==============  =========  ==========================================================  ========  ===================
+
+Every input is driven by sg13g2_buf_2 (clocks by sg13g2_buf_8), and every
+output drives 25 fF. The DAC pins lie below the keep-out. The ready outputs
+carry their interface's budget, since the sequencer and the DAC interface
+register them like the data.
+
+3 Function
+==========
+
+3.1 Number formats
+------------------
+
+Samples, coefficients, twiddles and window values are 16-bit two's complement
+in Q1.15, complex values are (re, im) pairs. Tone state is held per tone as
+listed below.
+
+=========  ======  ======================================  ==========
+Field      Bits    Unit                                    tone_field
+=========  ======  ======================================  ==========
+phase      32      2^-32 cycle, wraps                      0
+frequency  32      2^-32 cycle per sample, wraps           1
+amplitude  16      Q1.15, signed (tone_value[15:0])        2
+chirp      32      2^-32 cycle per sample per frame, wraps 3
+=========  ======  ======================================  ==========
+
+The following operators are used below. sat16(x) limits x to
+[-32768, 32767]. Shifts are arithmetic (floor). A product of two Q1.15 values
+is formed exactly and rounded half up once, rmul(a, b) = sat16((a b + 2^14) >> 15).
+A complex product rounds each component of its exact result, so
+cmul(b, w) = (sat16((br wr - bi wi + 2^14) >> 15), sat16((br wi + bi wr + 2^14) >> 15)).
+The three-multiply form computes the same exact components from
+k1 = wr (br + bi), k2 = br (wi - wr) and k3 = bi (wr + wi), with re = k1 - k3
+and im = k1 + k2, so both forms give the same bits. The pre-sums are 17-bit
+signed, so the multiplier is 17 x 16.
+
+3.2 Tables
+----------
+
+The three constant tables are defined below. round(x) is floor(x + 0.5), and
+every entry is limited to 32767.
+
+================  =========================================  =============
+Table             Entry                                      Index
+================  =========================================  =============
+quarter sine T    round(32768 sin(pi j / 512))               j = 0 .. 256
+twiddle C, S      round(32768 cos(2 pi t / 256)),            t = 0 .. 127
+                  round(32768 sin(2 pi t / 256))
+window w          round(32768 sin(pi (m + 0.5) / 256))       m = 0 .. 255
+================  =========================================  =============
+
+The twiddle W^t = (C[t], S[t]) uses W = exp(+j 2 pi / 256). The window is
+symmetric, w[255 - m] = w[m].
+
+3.3 Tone advance and placement
+------------------------------
+
+Frame n of a tone uses its state (phase(n), frequency(n), amplitude, chirp)
+as held at the frame boundary (section 4). The tone is placed in bin
+
+    k = ((frequency(n) + 2^23) mod 2^32) >> 24
+
+and its state advances to
+
+    phase(n+1) = phase(n) + 128 frequency(n) mod 2^32,
+    frequency(n+1) = frequency(n) + chirp mod 2^32.
+
+The coefficient's phase is the tone's phase at the window's centre,
+theta = phase(n+1) - k 2^31 mod 2^32, which is phase(n+1) with bit 31
+inverted for an odd bin. Overlapping frames therefore agree where both window
+weights are large, also while a chirp moves the tone from bin to bin. The
+sine index is i = ((theta + 2^21) mod 2^32) >> 22 (10 bits). With q = i >> 8
+and r = i mod 256, cosine and sine are taken from the quarter table as
+follows.
+
+=====  ==========  ==========
+q      cos         sin
+=====  ==========  ==========
+0      T[256-r]    T[r]
+1      -T[r]       T[256-r]
+2      -T[256-r]   -T[r]
+3      T[r]        -T[256-r]
+=====  ==========  ==========
+
+The coefficient is (rmul(amplitude, cos), rmul(amplitude, sin)). A tone whose
+enable bit is clear places nothing, but its phase and frequency still advance,
+so it resumes without a step.
+
+The spectrum of frame n starts at zero, and the enabled tones are added into
+their bins in tone order, 0 to 63. Each addition saturates each component,
+X[k] = (sat16(Xr[k] + cr), sat16(Xi[k] + ci)).
+
+3.4 Inverse FFT
+---------------
+
+The IFFT is radix 2, decimation in time, in eight passes. Bin k starts at
+position bitrev8(k). Pass s (s = 0 .. 7, span S = 2^s) takes every pair of
+positions i and i + S where bit s of i is clear, with the twiddle index
+t = (i mod S) (128 / S):
+
+    p = cmul(x[i + S], W^t)
+    x'[i] = sat16((x[i] + p + 1) >> 1)
+    x'[i + S] = sat16((x[i] - p + 1) >> 1)
+
+each component separately. After pass 7, x[m] (m = 0 .. 255) is the frame's
+time-domain signal, scaled by 1/256.
+
+3.5 Window, overlap-add and scale
+---------------------------------
+
+For m = 0 .. 127 the output phase computes, per component,
+
+    y[m] = sat16(rmul(w[m], x[m]) + tail[m])
+    tail[m] = rmul(w[m + 128], x[m + 128])   (stored for the next frame)
+    dac[m] = sat16((y[m] scale + 2^7) >> 8)
+
+where scale is the unsigned Q8.8 value of OUTPUT_SCALE (0x0100 is a gain of
+one) and the products are exact 33-bit values. The samples leave in the order
+m = 0 .. 127, as dac_i = re and dac_q = im.
+
+3.6 Saturation events
+---------------------
+
+SATURATION_COUNT counts saturation events of the sample path, one for each of
+the following in which any limit of section 3 was reached:
+
+* a tone's addition into its bin (either component),
+* an IFFT cycle, in either lane (any product or output, section 5),
+* an output sample (window product, sum or scale product).
+
+Several events can fall in one clock cycle, and each is counted. An event is
+counted within 16 clk_core cycles after its result is registered.
+
+4 Frame schedule
+================
+
+4.1 Advancing cycles
+--------------------
+
+dac_ready is registered once, as stall_q. A clk_core cycle with stall_q low is
+an advancing cycle. While stall_q is high, every pipeline register,
+accumulator, sequencer counter and SRAM access holds at the next edge. The
+trigger flag, the write side of the update queue, the read side of the output
+FIFO, the register block and the two counters with their clear are not held.
+The memory clearing after a core reset is not held either.
+
+All cycle numbers below count advancing cycles.
+
+4.2 Frame timeline
+------------------
+
+A frame is counted by f, which is 0 in the boundary cycle, and by
+g = f - 141 once its IFFT has started. The work of one frame is listed below.
+
+==========  ===============  ============================================================
+f           g                Work
+==========  ===============  ============================================================
+0           .                frame boundary: tone 0 read from TC0 and TC1, mask sampled
+0 .. 129    .                tone pass: tone t read at f = 2t, written back at f = 2t + 3
+8 .. 137    .                bin placer: read-modify-write of the placement set
+141 .. 692  0 .. 551         IFFT: pass p reads at g = 69p .. 69p + 63 and writes 5 later
+680         539              earliest next boundary
+693         552              output scale sampled, output phase starts
+693 .. 820  552 .. 679       output phase: result word m read at g = 552 + m
+==========  ===============  ============================================================
+
+Each pass runs 64 cycles of two butterflies and then 5 cycles of drain, so
+that the next pass reads only what its predecessor wrote. 128 + 8 x 69 = 680.
+The tone pass of a frame starts during the last pass of the previous frame.
+With the boundary at g = 539 of the previous frame, the placer's first access
+(f = 8, g = 547) comes just after that pass's last read of the placement set
+(g = 546), and its last write (f = 137) comes before the first read of this
+frame's pass 0 (f = 141).
+
+With a trigger always pending, frames start every 680 cycles. The output
+leaves in bursts of 128 samples, one a cycle, then nothing for 552 cycles.
+
+4.3 Sequencer rules
+-------------------
+
+The rules are stated for clk_core cycle c. All terms are register values in
+cycle c, so tone_ready is a function of registers alone.
+
+=============  ===================================================================
+Term           Definition
+=============  ===================================================================
+up             out of reset and memory clearing done (section 7)
+busy_tone      the tone pass of the current frame has started and f < 141
+late           g >= 539, or no IFFT or output phase is running
+hold           pending and not busy_tone and (g >= 535, or no IFFT or output phase)
+boundary       pending and up and not busy_tone and late and queue empty
+               and stall_q low
+tone_ready     up and queue holds fewer than 4 updates and not hold
+drain          up and queue not empty and stall_q low and (not busy_tone or f >= 130)
+=============  ===================================================================
+
+An update is accepted in a cycle with tone_valid and tone_ready high. It
+enters the four-entry queue at the next edge. In a drain cycle the oldest
+update is written into TC0 or TC1. The boundary needs an empty queue, and
+tone_ready is low from four cycles before a planned boundary, so an update
+accepted in any cycle before the boundary applies to that frame. When a frame
+starts from a late trigger, the boundary waits for the queue to drain, at
+most four advancing cycles. No update is accepted in the boundary cycle.
+
+The trigger flag is updated every cycle:
+
+    pending(c+1) = up and (frame_trigger or (pending and not boundary))
+
+A trigger that arrives while one is pending and not consumed in that cycle is
+dropped and counted in UNDERRUN_COUNT at the next edge. A trigger that arrives
+in the boundary cycle becomes the new pending trigger. While not up, triggers
+are ignored and not counted.
+
+4.4 Frame sets
+--------------
+
+The four IFFT banks form two sets, X (X0, X1) and Y (Y0, Y1). Frame n places
+its tones into X when n is even and into Y when n is odd, counting from the
+first frame after a core reset. The passes alternate between the sets, so
+after eight passes the result lies in the placement set, where the output
+phase reads it while the next frame is placed into the other set. A 128-bit
+word-valid map marks the words of the placement set that the current frame
+has written. An invalid word reads as zero, in place of clearing the set.
+
+4.5 Output FIFO
+---------------
+
+The output phase pushes one sample into the eight-entry FIFO in each of its
+advancing cycles, a fixed number of cycles after it reads the word. dac_valid
+is high while the FIFO holds a sample, and dac_i and dac_q show the oldest.
+A sample leaves in a cycle with dac_valid and dac_ready high. Because pushes
+stop one cycle after dac_ready falls, the FIFO holds two entries at most.
+The DAC side must accept a 128-sample burst at one sample a cycle (at
+24 MS/s it needs at least 105 entries of its own buffer), and dac_ready must
+not wait for dac_valid.
+
+5 IFFT data layout
+==================
+
+5.1 Words, banks and addresses
+------------------------------
+
+Each 64-bit word of X and Y holds two complex samples, element 0 in bits
+[31:0] and element 1 in bits [63:32], each as {im, re}. Layout L (L = 0 .. 8)
+is the layout read by pass L, where layout 0 is written by the placer and
+layout 8 is read by the output phase. Its pair bit is b = min(L, 7). A word of
+layout L holds positions (n, n + 2^b), where bit b of n is clear. With v the
+7-bit number formed by deleting bit b from n,
+
+    bank = XOR of the seven bits of v
+    address = v mod 64
+
+The pair (bank, address) is unique, because bit 6 of v follows from the bank
+and the other six bits.
+
+5.2 Pass order and lanes
+------------------------
+
+In cycle c (c = 0 .. 63) of pass s, the two butterflies are i0 and i1. For
+s <= 6, i0 is c with zeros inserted at bits s and s + 1, and i1 = i0 + 2S. For
+s = 7, i0 = c and i1 = c + 64. The two butterflies share one twiddle index.
+In the last pass i1 uses W^(t+64) = j W^t = (-S[t], C[t]), a quarter turn of
+the broadcast twiddle, which is exact.
+
+The words of i0 and i1 differ in one bit of v and lie in different banks.
+Lane 0 takes the butterfly whose word is in bank 0, lane 1 the other. For
+s <= 6 the four outputs form the two words (x'[i0], x'[i1]) and
+(x'[i0 + S], x'[i1 + S]) of layout s + 1, which again lie in different banks,
+so each lane sends one output to the other bank. In the last pass each lane
+writes its own butterfly's word (x'[i], x'[i + 128]) into its own bank.
+
+In every cycle each pass therefore reads one word from each bank of its
+source set and writes one word to each bank of the other set. The reference
+model checks this exhaustively.
+
+5.3 Placement and output words
+------------------------------
+
+Bin k lies at position bitrev8(k), so bins k and k + 128 share one word of
+layout 0, in elements 0 and 1. Its bank is the parity of k mod 128 and its
+address is bitrev7(k mod 128) mod 64. The output phase reads word m of layout
+8, which holds (x[m], x[m + 128]), from bank parity(m) at address m mod 64.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The register block is an AXI4-Lite slave with 32-bit data on clk_cfg. Its
+registers are listed below. Address bits [1:0] are ignored.
+
+=======  ================  ======  ===========  ============================================
+Offset   Name              Access  Reset        Contents
+=======  ================  ======  ===========  ============================================
+0x00     TONE_ENABLE_LO    RW      0x00000000   enable of tones 0 to 31
+0x04     TONE_ENABLE_HI    RW      0x00000000   enable of tones 32 to 63
+0x08     OUTPUT_SCALE      RW      0x00000100   bits [15:0] unsigned Q8.8, bits [31:16] read 0
+0x0C     UNDERRUN_COUNT    RO      0x00000000   dropped triggers, saturating at all ones
+0x10     SATURATION_COUNT  RO      0x00000000   saturation events, saturating at all ones
+=======  ================  ======  ===========  ============================================
+
+A write to either counter clears it, whatever its data and strobes. Writes to
+the RW registers honour s_axi_wstrb. Any other offset responds SLVERR and
+reads zero. While the core domain is not up, an access to a counter responds
+SLVERR, reads zero and has no effect. The mask is sampled at the frame
+boundary and the scale at the start of each output phase.
+
+6.2 Transfer timing
+-------------------
+
+The slave uses registered handshakes. In clk_cfg cycles k:
+
+* If s_axi_awvalid and s_axi_wvalid are high in cycle k, s_axi_bvalid is low
+  and s_axi_awready is low, then s_axi_awready and s_axi_wready are high in
+  cycle k + 1, where the write is accepted. The register takes the new value
+  at edge k + 2, and s_axi_bvalid is high from cycle k + 2 until a cycle with
+  s_axi_bready high.
+* If s_axi_arvalid is high in cycle k, s_axi_rvalid is low and s_axi_arready
+  is low, then s_axi_arready is high in cycle k + 1. s_axi_rdata is captured
+  at edge k + 2 and s_axi_rvalid is high from cycle k + 2 until a cycle with
+  s_axi_rready high.
+
+The core samples a register at a clk_core edge with the value it held before
+that edge. A read accepted in the same cycle as a write to the same register
+returns the old value. A counter clear is held for one clk_cfg cycle and so
+clears the counter at two clk_core edges. An event in either of those two
+clk_core cycles is lost, so a clear wins over an increment.
+
+7 Resets
+========
+
+Each domain has its own active-low reset pin. A two-flip-flop synchronizer
+(tgen_reset_sync) samples the pin with the domain's clock, so both the
+assertion and the release are synchronous. Every register that has a reset
+takes it synchronously from the synchronizer's output, so a reset can never
+change a register near the other clock's edge. In test mode the pin drives the
+reset directly.
+
+If the pin is low in cycle a, the domain's logic is in reset in cycle a + 2.
+If the pin rises in cycle d, the logic is in reset for the last time in cycle
+d + 1 and runs from cycle d + 2, starting from reset values. No port accepts a
+transfer while its logic is in reset, because every ready and valid output is
+low in those cycles.
+
+A core reset alone clears the datapath, the FIFO, the trigger flag, the queue
+and the counters. Its first 64 cycles after release write zeros into all
+seven memories, address 0 in the first cycle, whether stall_q is high or not.
+The core is up from the next cycle. Until then tone_ready and dac_valid are
+low, triggers are ignored, and an AXI access to a counter responds SLVERR.
+The configuration registers keep their values.
+
+A configuration reset alone returns the mask and the scale to their reset
+values and holds every AXI ready and valid low while it lasts. A transfer in
+progress is dropped. The core runs on, and frames whose boundary comes after
+the mask returned to zero place no tone. Because the output of a frame adds
+the tail of the previous one, the first silenced DAC sample is sample 0 of the
+second frame whose boundary follows the reset of the mask, and all samples of
+the first such frame carry the previous frame's tail alone.
+
+8 Memories
+==========
+
+All seven memories are RM_IHPSG13_1P_64x64_c2_bm_bist behind the wrapper
+tgen_sram_64x64, with the BIST inputs tied off and A_DLY tied high. Their
+contents are listed below.
+
+========  =============================================  ===========
+Instance  Word (bits 63 to 0)                            Bit mask
+========  =============================================  ===========
+TC0       {phase, frequency} of tone (address)           used
+TC1       {16'b0, amplitude, chirp} of tone (address)    used
+X0, X1    IFFT set X, banks 0 and 1, layout of 5.1       all ones
+Y0, Y1    IFFT set Y, banks 0 and 1, layout of 5.1       all ones
+T         {tail[2a + 1], tail[2a]} at address a          all ones
+========  =============================================  ===========
+
+Reading takes 5.2 to 5.4 ns from the clock at the slow corner, so read data is
+registered before any logic. The macro keeps its read data while it is not
+enabled, which the stall relies on.
+
+9 Units
+=======
+
+The units are listed below, one module per file.
+
+==================  =====================================================================
+Module              Function
+==================  =====================================================================
+tgen                top level, memories and wiring
+tgen_frame_seq      frame schedule, trigger flag, stall register, memory clearing
+tgen_update_queue   four-entry queue of tone updates, written into TC0 and TC1
+tgen_tone_engine    phase and frequency advance, sine table, amplitude times cosine and sine
+tgen_bin_placer     nearest bin, merge of tones in one word, read-modify-write, valid map
+tgen_ifft           pass and address control, twiddle table, two lanes, write crossbar
+tgen_butterfly      one lane: complex multiply, add and subtract, halve, round, saturate
+tgen_complex_mult   fused complex multiply, MULTS = 4 or 3
+tgen_booth_mult     17 x 16 radix-4 Booth recoding, 4:2 compressor tree, final adder
+tgen_ola            window table and multiplies, tail add, output scale
+tgen_out_fifo       eight-entry output FIFO and DAC handshake
+tgen_regs           AXI4-Lite slave, enable mask, output scale, counter read and clear
+tgen_sram_64x64     wrapper of RM_IHPSG13_1P_64x64_c2_bm_bist
+tgen_clock_gate     wrapper of sg13g2_slgcp_1, test enable from scan_en
+tgen_reset_sync     reset synchronizer with test bypass
+==================  =====================================================================
+
+A lane is six edges deep: SRAM read, operand register, product register,
+result register, one more register and SRAM write. With three multiplies the
+extra register holds the pre-adder ahead of the multiply. With four it
+registers the write crossbar between the bands. Every pass therefore takes 69
+cycles in both forms. Every pipeline register group is behind a
+tgen_clock_gate whose enable includes the inverse of stall_q.
+
+The placer compares the memory word of each tone with every write still in
+flight and merges into the pending word, because bins k and k + 128 share a
+word and the bit mask of X and Y is tied high.
