@@ -7,6 +7,8 @@
     "rtl/tgen_booth_mult.sv",
     "rtl/tgen_complex_mult.sv",
     "rtl/tgen_butterfly.sv",
+    "rtl/tgen_twiddle_rom.sv",
+    "rtl/tgen_window_rom.sv",
     "rtl/tgen_ifft.sv",
     "rtl/tgen_bin_placer.sv",
     "rtl/tgen_tone_engine.sv",
@@ -19,24 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_cfg", "period_ns": 15.0, "target_ns": 15.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tgen_tb",
-    "files": ["tb/tgen_tb.sv"],
+    "files": [
+      "tb/tgen_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=boundary",
+      "+test=chirp",
+      "+test=placer",
+      "+test=fullscale",
+      "+test=counters",
+      "+test=dac24",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=idle_start"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tgen_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tgen_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 680},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tgen_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 680
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

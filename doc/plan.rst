@@ -199,14 +199,15 @@ m = 0 .. 127, as dac_i = re and dac_q = im.
 ---------------------
 
 SATURATION_COUNT counts saturation events of the sample path, one for each of
-the following in which any limit of section 3 was reached:
+the following in which sat16 changed a result:
 
 * a tone's addition into its bin (either component),
 * an IFFT cycle, in either lane (any product or output, section 5),
 * an output sample (window product, sum or scale product).
 
 Several events can fall in one clock cycle, and each is counted. An event is
-counted within 16 clk_core cycles after its result is registered.
+counted no earlier than the read of its operands and no later than 16 clk_core
+cycles after its result is written or pushed.
 
 4 Frame schedule
 ================
@@ -261,8 +262,8 @@ cycle c, so tone_ready is a function of registers alone.
 =============  ===================================================================
 Term           Definition
 =============  ===================================================================
-up             out of reset and memory clearing done (section 7)
-busy_tone      the tone pass of the current frame has started and f < 141
+up             the core logic is not in reset and memory clearing is done
+busy_tone      the current frame's f is 1 to 140
 late           g >= 539, or no IFFT or output phase is running
 hold           pending and not busy_tone and (g >= 535, or no IFFT or output phase)
 boundary       pending and up and not busy_tone and late and queue empty
@@ -303,7 +304,8 @@ has written. An invalid word reads as zero, in place of clearing the set.
 ---------------
 
 The output phase pushes one sample into the eight-entry FIFO in each of its
-advancing cycles, a fixed number of cycles after it reads the word. dac_valid
+advancing cycles. Sample m is pushed in the eighth advancing cycle after the
+read of word m (g = 560 + m without stalls). dac_valid
 is high while the FIFO holds a sample, and dac_i and dac_q show the oldest.
 A sample leaves in a cycle with dac_valid and dac_ready high. Because pushes
 stop one cycle after dac_ready falls, the FIFO holds two entries at most.
@@ -380,8 +382,9 @@ Offset   Name              Access  Reset        Contents
 A write to either counter clears it, whatever its data and strobes. Writes to
 the RW registers honour s_axi_wstrb. Any other offset responds SLVERR and
 reads zero. While the core domain is not up, an access to a counter responds
-SLVERR, reads zero and has no effect. The mask is sampled at the frame
-boundary and the scale at the start of each output phase.
+SLVERR, reads zero and has no effect, where up is taken in clk_core cycle
+2k + 3 for a transfer accepted in clk_cfg cycle k + 1. The mask is sampled at
+the frame boundary and the scale at the start of each output phase.
 
 6.2 Transfer timing
 -------------------
@@ -400,9 +403,10 @@ The slave uses registered handshakes. In clk_cfg cycles k:
 
 The core samples a register at a clk_core edge with the value it held before
 that edge. A read accepted in the same cycle as a write to the same register
-returns the old value. A counter clear is held for one clk_cfg cycle and so
-clears the counter at two clk_core edges. An event in either of those two
-clk_core cycles is lost, so a clear wins over an increment.
+returns the old value. A counter clear accepted in clk_cfg cycle k + 1 is
+held in cycle k + 2 and so clears the counter at clk_core edges 2k + 5 and
+2k + 6. An event in clk_core cycle 2k + 4 or 2k + 5 is lost, so a clear wins
+over an increment.
 
 7 Resets
 ========

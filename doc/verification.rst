@@ -1,0 +1,276 @@
+..
+   ============================================================================
+   verification.rst
+   Testbench and runs of the tgen macro
+   ============================================================================
+
+=========================
+tgen verification
+=========================
+
+1 Testbench
+===========
+
+1.1 Design
+----------
+
+The top-level testbench ``tgen_tb`` (tb/tgen_tb.sv) is a self-checking case
+player. It instantiates ``tgen`` once as ``dut`` with its default parameters,
+drives every input from a list of timed events and compares the outputs with
+the expected values written by the reference model. The case generator
+(tests/gen_cases.py) builds the events of every run from the Rolleston-TGEN
+specification and hands them to the reference model (model/tgen_model.py),
+which simulates the macro and the bench's own drivers cycle by cycle and
+writes the case directory tests/cases/<run>/. The case files are generated
+and must not be edited by hand.
+
+The bench is plain SystemVerilog for Verilator 5 (``--binary --timing``) and
+Icarus Verilog 13 (``-g2012``). It uses no DPI, writes no files and does not
+refer into ``dut``. A run is selected by ``+test=<run>`` and reads its files
+relative to the repository root. ``+period_ns`` sets the clk_core period
+(7.5 ns by default).
+
+1.2 Clocks and sampling
+-----------------------
+
+Core edge n falls at (n + 1/2) periods, and clk_cfg rises with every even
+core edge, so clk_cfg cycle k spans core cycles 2k and 2k + 1. Events of
+cycle c are applied 1 ps after edge c and outputs of cycle c are sampled
+1 ps before edge c + 1. All inputs start low except dac_ready, and scan_en,
+test_mode and scan_in stay low in every run.
+
+The bench has three drivers. Their behaviour is listed below.
+
+==============  =============================================================
+Driver          Behaviour
+==============  =============================================================
+Tone updates    One queue in event order. The oldest update is presented from
+                its event cycle until the cycle with tone_ready high. While
+                tone_valid is low the data pins carry a pseudo-random pattern.
+AXI4-Lite       One queue, one transaction at a time, started in the first
+                clk_cfg cycle at or after its event cycle and after the
+                previous response. awvalid and wvalid fall separately after
+                their own handshakes. bready and rready are always high.
+                Idle address and data pins carry a pseudo-random pattern.
+DAC side        dac_ready follows the READY events, or with flag bit 1 the
+                24 MS/s buffer of section 1.4.
+==============  =============================================================
+
+1.3 Checks
+----------
+
+A run passes when its last line is ``BENCH PASS``. Any failed check prints
+one line with the cycle, the expected and the received value. The run stops
+with ``BENCH FAIL`` at the fifth mismatch or at the END event, whichever
+comes first. The checks are listed below.
+
+=====================  ======================================================
+Check                  Rule
+=====================  ======================================================
+DAC samples            Every sample accepted (dac_valid and dac_ready high)
+                       equals the next expected sample. A sample shown while
+                       dac_ready is low stays on the pins until accepted.
+Tone handshakes        Each update is accepted in exactly its expected cycle.
+AXI responses          bvalid or rvalid of each transaction first rises in the
+                       expected cycle with the expected response, and rdata
+                       matches where the model marks it as checked. No
+                       response arrives without a transaction waiting for it,
+                       and clk_cfg outputs do not change inside a clk_cfg
+                       cycle.
+Reset windows          tone_ready and dac_valid are low from two cycles after
+                       rst_core_n is low until 64 cycles after the logic leaves
+                       reset. The AXI ready and valid outputs are low from two
+                       clk_cfg cycles after rst_cfg_n is low.
+Completeness           At END every expected sample, handshake and response
+                       has been seen and no stimulus record is left.
+Unknown values         Handshake outputs, and data qualified by a valid, are
+                       never X or Z (4-state simulators only).
+frame_cycles           With flag bit 0, ``FIGURE frame_cycles N`` is printed
+                       and N must not exceed 680.
+Case files             Every file exists and holds at least the count given in
+                       counts.hex, records are in cycle order, and an END is
+                       present.
+Watchdog               The run fails if END is not reached within 256 cycles
+                       of its stated cycle.
+=====================  ======================================================
+
+Outputs are not judged before the reset pins, which are low from time zero,
+have reached the logic (two core cycles, and two clk_cfg cycles for AXI), so
+the same bench serves gate-level runs that start from random state.
+
+1.4 DAC-side buffer
+-------------------
+
+With flag bit 1 the bench models a DAC side at 24 MS/s. Its buffer holds 160
+samples and dac_ready is high while it holds fewer. Draining starts in the
+cycle after the 128th sample was received. From then on an accumulator adds
+72 in every core cycle and removes one sample each time it reaches 400
+(0.18 samples a cycle). A drain from an empty buffer fails the run. The
+buffer cannot overflow, because dac_ready is withheld at 160.
+
+2 Case files
+============
+
+2.1 Files
+---------
+
+Each case directory contains five files of hexadecimal words, one per line,
+read with ``$readmemh``. They are listed below.
+
+============  ===========  ====================================================
+File          Word width   Contents
+============  ===========  ====================================================
+counts.hex    32           number of events, DAC samples, tone updates and AXI
+                           transactions, then the flags (bit 0 frame_cycles,
+                           bit 1 DAC-side buffer)
+stim.hex      96           events in cycle order: cycle [95:64], kind [63:60],
+                           payload [59:0]
+dac.hex       32           expected samples {dac_i, dac_q} in order
+tone.hex      32           expected handshake cycle of each tone update
+axi.hex       72           per transaction: first response cycle [71:40],
+                           check rdata [36], response [33:32], rdata [31:0]
+============  ===========  ====================================================
+
+A transaction whose response is lost in a configuration reset carries
+0xFFFFFFFF as its response cycle. The bench then abandons it in the first
+clk_cfg cycle that the slave spends in reset while the response is
+outstanding. The reference model does not yet write such transactions, so
+no run contains one.
+
+2.2 Events
+----------
+
+The event kinds are listed below. AXI events fall on even cycles.
+
+====  ========  ==============================================================
+Kind  Name      Payload and effect
+====  ========  ==============================================================
+0     END       stop after this cycle and check completeness
+1     TONE      {index[5:0], field[1:0], value[31:0]} enters the tone queue
+2     TRIGGER   frame_trigger high in this cycle only
+3     READY     dac_ready takes payload[0] from this cycle on
+4     RSTCORE   rst_core_n takes payload[0] from this cycle on
+5     RSTCFG    rst_cfg_n takes payload[0] from this cycle on
+6     AXIWR     {addr[7:0], strb[3:0], data[31:0]} enters the AXI queue
+7     AXIRD     addr[7:0] enters the AXI queue
+====  ========  ==============================================================
+
+3 Runs
+======
+
+Every run starts with both reset pins low, releases them in cycle 8, writes
+the enable mask and is up in cycle 74. Scenario cycles that depend on a
+boundary are taken from a first pass of the reference model and placed
+relative to it. The generator checks that every burst leaves at least 20
+cycles before END, so a cut burst can only come from a core reset. The runs
+are listed below. Findings are those of the tgen design review, section 1,
+and sections are those of the Rolleston-TGEN specification.
+
+===========  ==================================================================  ==============
+Run          Scenario and checks                                                 Covers
+===========  ==================================================================  ==============
+workload     All 64 tones at random phase, frequency and chirp, amplitudes up    DR4, DR8, DR9,
+             to 4000, OUTPUT_SCALE 0x0100, a trigger every 300 cycles (about     3, 4.2, 5
+             one in two counted as an underrun), dac_ready high, one update
+             every 137 cycles, 12 frames. Measures frame_cycles (680) and
+             gives the activity for power.
+stalls       As workload with dac_ready low in 30% of the cycles and four gaps   DR5, 4.1, 4.3,
+             of 37 cycles, updates singly and in bursts of six throughout,       4.5
+             upper amplitude bits set to noise, 8 frames. Tone 63's
+             amplitude is rewritten with its own value every other cycle, so
+             tone_valid is high most of the time and tone_ready is compared
+             in nearly every cycle.
+boundary     Updates 7 to 5 cycles before a pending-trigger boundary, in the     DR10, DR12,
+             hold, in the boundary cycle and just after. A trigger in the        R1, 4.3
+             consuming cycle (kept) and one in the cycle before (dropped).
+             Seven updates to tone 63 from f = 122 to 131. From idle with
+             dac_ready low four queued updates then a trigger. A stream of
+             40 updates with a trigger pending while idle, where the frame
+             must start within six cycles.
+chirp        A steady tone and eight chirping tones crossing bin edges, at       DR1, 3.3
+             rates from 0.001 to 0.6 bin per frame, upwards and downwards,
+             across 127/128 and across the wrap from 255 to 0, 11 frames.
+placer       Tones in bins k and k + 128 in a row, k, k + 128, k, one bin in     DR2, 3.3, 4.4
+             tones 5 and 7, four tones in one bin with the third disabled,
+             all near full scale so the saturation order shows.
+             Tones move by one bin between frames 1 and 2, frame 3 places
+             nothing and frame 4 only two tones, testing the word-valid map.
+fullscale    Bins 32, 160, 96 and 224 filled to corner values by saturating      DR3, 3.1, 3.4,
+             additions, so pass 2 multiplies (-32766, -32766) by the 45-degree   3.5, 3.6
+             twiddle with a pre-sum of -65532. 48 more tones at full scale.
+             OUTPUT_SCALE 0x8000, 0xC000, 0xFFFF and 0x0100 in frames 1 to 4,
+             SATURATION_COUNT read when quiet.
+counters     Two triggers in a row while stalled. Clears of both counters        DR5, 6.1, 6.2
+             while stalled. A trigger in every cycle for 40 cycles with a
+             clear in the middle. SATURATION_COUNT cleared at f = 400 while
+             stalled. Unmapped offsets (SLVERR), ignored address bits, byte
+             strobes on the RW registers, strobe 0 on a counter.
+dac24        DAC-side buffer at 24 MS/s with a trigger every 711.11 cycles       DR7, 4.5
+             rounded, 7 frames, no buffer underflow, UNDERRUN_COUNT zero.
+reset_core   Core reset at f = 300 of an IFFT and in the middle of a burst,      DR11, R2, 7
+             with updates and AXI traffic around it. A tone update, a trigger
+             and a counter read in the first cycle with the pin high (SLVERR,
+             trigger ignored), configuration registers kept, output exact
+             after the clearing. The second reset falls one cycle before the
+             clk_cfg edge that captures a counter read, which still sees the
+             core up.
+reset_cfg    Configuration reset during a write to TONE_ENABLE_LO, after a       DR11, DR12,
+             read, in the odd core cycle two before a boundary (that frame       R2, 6.2, 7
+             still places tones, the next burst is the tail alone, the one
+             after is silent) and just before an output phase samples
+             OUTPUT_SCALE (the old scale still applies). The core keeps
+             running.
+idle_start   From idle with dac_ready low four updates fill the queue, a fifth   R1, 4.3
+             waits, then a trigger. The queue full when dac_ready returns
+             with a trigger in that cycle. Four updates queued in a tone pass
+             with a trigger pending.
+===========  ==================================================================  ==============
+
+DR6, the skew allowance between the clock pins, cannot be seen in a
+zero-delay simulation and is left to the timing constraints.
+
+4 Running
+=========
+
+The cases are rebuilt with ``python3 tests/gen_cases.py`` (all runs, or the
+runs named). The bench is built from the repository root with
+``verilator --binary --timing -Wno-fatal --top-module tgen_tb tb/tgen_tb.sv
+rtl/*.sv`` together with models of the SRAM macro and of sg13g2_slgcp_1, and
+each run is started with ``+test=<run> +period_ns=7.5``. All eleven runs
+together take under one second in Verilator. Under Icarus a run takes
+minutes, so it serves only for the 4-state checks.
+
+5 Limitations
+=============
+
+The following cases are not covered by the runs.
+
+* A read and a write of one register accepted in the same clk_cfg cycle,
+  because the bench's single AXI queue issues one transaction at a time.
+* A write whose response is lost in a configuration reset, which the
+  reference model does not produce (section 2.1).
+* Test mode and scan, since scan_en and test_mode stay low.
+* The DAC latency. Samples are compared in order and not by cycle, so only a
+  core reset that cuts a burst exposes it.
+* tone_ready and the DAC pins in cycles without a handshake, apart from the
+  reset windows and the held sample.
+* SATURATION_COUNT during activity, since the specification allows 16 cycles
+  before an event is counted.
+
+6 Known misses
+==============
+
+The run reset_core fails, which is listed below.
+
+==========  ===================================================================
+Run         First mismatch and cause
+==========  ===================================================================
+reset_core  Cycle 3649, DAC sample 311 expected 0x00350038, received
+            0x00000000. The core reset cuts a burst, and the macro has
+            delivered two samples fewer than the reference model by then. The
+            first sample of every burst leaves at f = 702 in the macro and at
+            f = 700 in the model. The specification calls the delay from the
+            read of a word to its push a fixed number of cycles without giving
+            it. With the model's push latency set to 8 instead of 6 the run
+            passes.
+==========  ===================================================================

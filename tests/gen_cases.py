@@ -1,0 +1,824 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Builds the bench cases of every run
+# ============================================================================
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import tgen_model  # noqa: E402
+
+# ============================================================================
+# Codes and timing
+# ============================================================================
+
+END, TONE, TRIGGER, READY, RSTCORE, RSTCFG, AXIWR, AXIRD = range(8)
+PHASE, FREQUENCY, AMPLITUDE, CHIRP = range(4)
+
+TONE_ENABLE_LO   = 0x00
+TONE_ENABLE_HI   = 0x04
+OUTPUT_SCALE     = 0x08
+UNDERRUN_COUNT   = 0x0C
+SATURATION_COUNT = 0x10
+
+FLAG_FRAME_CYCLES = 1
+FLAG_DAC_24MSPS   = 2
+
+FRAME      = 680     # boundary to boundary with a trigger pending
+OUT_START  = 693     # output phase starts at f = 693
+OUT_END    = 821
+RELEASE    = 8       # both reset pins rise here in every run
+UP         = RELEASE + 66
+
+ALL_TONES  = (1 << 64) - 1
+
+
+def bin_frequency(position):
+    return round(position * (1 << 24)) % (1 << 32)
+
+
+def bin_chirp(bins_per_frame):
+    return round(bins_per_frame * (1 << 24)) % (1 << 32)
+
+
+def degrees(angle):
+    return round(angle / 360.0 * (1 << 32)) % (1 << 32)
+
+
+def even(cycle):
+    return cycle + (cycle & 1)
+
+
+# ============================================================================
+# Event list
+# ============================================================================
+
+class Case:
+    def __init__(self):
+        self.records = []
+
+    def add(self, cycle, kind, payload=0):
+        self.records.append((cycle, kind, payload))
+
+    def tone(self, cycle, index, field, value):
+        self.add(cycle, TONE, (index << 34) | (field << 32) | (value & 0xFFFFFFFF))
+
+    def program(self, cycle, index, phase=0, frequency=0, amplitude=0, chirp=0):
+        self.tone(cycle, index, PHASE, phase)
+        self.tone(cycle, index, FREQUENCY, frequency)
+        self.tone(cycle, index, AMPLITUDE, amplitude & 0xFFFF)
+        self.tone(cycle, index, CHIRP, chirp)
+
+    def trigger(self, cycle):
+        self.add(cycle, TRIGGER)
+
+    def ready(self, cycle, level):
+        self.add(cycle, READY, level)
+
+    def reset_core(self, cycle, level):
+        self.add(cycle, RSTCORE, level)
+
+    def reset_cfg(self, cycle, level):
+        self.add(cycle, RSTCFG, level)
+
+    def write(self, cycle, address, data, strobe=0xF):
+        self.add(even(cycle), AXIWR, (address << 36) | (strobe << 32) | (data & 0xFFFFFFFF))
+
+    def read(self, cycle, address):
+        self.add(even(cycle), AXIRD, address)
+
+    def end(self, cycle):
+        self.add(cycle, END)
+
+    def events(self):
+        return sorted(self.records, key=lambda record: record[0])
+
+
+def prologue(case, enable, scale=None):
+    case.reset_core(0, 0)
+    case.reset_cfg(0, 0)
+    case.reset_core(RELEASE, 1)
+    case.reset_cfg(RELEASE, 1)
+    case.write(RELEASE, TONE_ENABLE_LO, enable & 0xFFFFFFFF)
+    case.write(RELEASE, TONE_ENABLE_HI, enable >> 32)
+    if scale is not None:
+        case.write(RELEASE, OUTPUT_SCALE, scale)
+
+
+def random_tone(rng, amplitude, chirp_bins):
+    return dict(phase=rng.getrandbits(32),
+                frequency=rng.getrandbits(32),
+                amplitude=rng.choice((-1, 1)) * rng.randint(amplitude // 8, amplitude),
+                chirp=bin_chirp(rng.uniform(-chirp_bins, chirp_bins)))
+
+
+# A first pass without END runs to one frame and its output past the last event
+def simulate(case, flags):
+    events = case.events()
+    if all(kind != END for _, kind, _ in events):
+        events.append((events[-1][0] + FRAME + OUT_END, END, 0))
+    return tgen_model.simulate(events, flags)
+
+
+def boundaries(case, flags=0):
+    return list(simulate(case, flags).boundaries)
+
+
+def check(condition, text):
+    if not condition:
+        raise SystemExit("gen_cases: " + text)
+
+
+# ============================================================================
+# workload
+# ============================================================================
+
+def workload():
+    rng = random.Random(1)
+    case = Case()
+    prologue(case, ALL_TONES, scale=0x0100)
+
+    # 64 tones at random frequencies, small enough that nothing saturates
+    for index in range(64):
+        case.program(UP - 20, index, **random_tone(rng, 4000, 0.02))
+
+    # Trigger every 300 cycles, so one is always pending and about one in
+    # two is dropped, giving 12 frames 680 cycles apart
+    start = UP + 300
+    for number in range(25):
+        case.trigger(start + 300 * number)
+
+    # Slow retuning of random tones while frames run
+    for cycle in range(start + 50, start + 7400, 137):
+        index = rng.randrange(64)
+        if rng.random() < 0.5:
+            case.tone(cycle, index, AMPLITUDE, rng.randint(-4000, 4000))
+        else:
+            case.tone(cycle, index, FREQUENCY, rng.getrandbits(32))
+
+    last = start + 1 + 11 * FRAME
+    case.read(last + OUT_END + 40, UNDERRUN_COUNT)
+    case.read(last + OUT_END + 40, SATURATION_COUNT)
+    case.read(last + OUT_END + 40, TONE_ENABLE_HI)
+    case.end(last + OUT_END + 80)
+
+    found = boundaries(case, FLAG_FRAME_CYCLES)
+    check(len(found) == 12, "workload has %d frames" % len(found))
+    check(all(b - a == FRAME for a, b in zip(found, found[1:])), "workload frames not 680 apart")
+    return case, FLAG_FRAME_CYCLES
+
+
+# ============================================================================
+# stalls
+# ============================================================================
+
+def stalls():
+    rng = random.Random(2)
+    case = Case()
+    prologue(case, ALL_TONES)
+
+    # The upper half of the amplitude word is not used, so it carries noise
+    for index in range(64):
+        tone = random_tone(rng, 4000, 0.02)
+        case.tone(UP - 20, index, PHASE, tone["phase"])
+        case.tone(UP - 20, index, FREQUENCY, tone["frequency"])
+        case.tone(UP - 20, index, AMPLITUDE, (rng.getrandbits(16) << 16) | (tone["amplitude"] & 0xFFFF))
+        case.tone(UP - 20, index, CHIRP, tone["chirp"])
+
+    start = UP + 300
+    finish = start + 8 * 980
+    for cycle in range(start, finish - 1100, 300):
+        case.trigger(cycle)
+
+    # dac_ready low in 30% of the cycles, plus four gaps of 37 cycles
+    level = 1
+    long_gaps = {start + 900 + 1900 * number for number in range(4)}
+    cycle = start - 40
+    while cycle < finish - 400:
+        if cycle in long_gaps:
+            case.ready(cycle, 0)
+            case.ready(cycle + 37, 1)
+            level = 1
+            cycle += 38
+            continue
+        wanted = 0 if rng.random() < 0.3 else 1
+        if wanted != level:
+            case.ready(cycle, wanted)
+            level = wanted
+        cycle += 1
+    if level == 0:
+        case.ready(cycle, 1)
+
+    # Single updates and bursts of six, so the queue fills under stalls
+    cycle = start + 7
+    while cycle < finish - 1200:
+        count = 6 if rng.random() < 0.15 else 1
+        for _ in range(count):
+            index = rng.randrange(63)
+            field = rng.randrange(4)
+            if field == AMPLITUDE:
+                value = rng.randint(-4000, 4000) & 0xFFFF
+            elif field == CHIRP:
+                value = bin_chirp(rng.uniform(-0.02, 0.02))
+            else:
+                value = rng.getrandbits(32)
+            case.tone(cycle, index, field, value)
+        cycle += rng.randint(10, 45)
+
+    # Tone 63's amplitude rewritten with its own value every other cycle,
+    # which keeps tone_valid high most of the time, so tone_ready is
+    # compared in nearly every cycle without changing the output
+    amplitude = rng.randint(1000, 4000)
+    case.tone(UP - 20, 63, AMPLITUDE, amplitude)
+    for cycle in range(start, finish - 1200, 2):
+        case.tone(cycle, 63, AMPLITUDE, (rng.getrandbits(16) << 16) | amplitude)
+
+    case.read(finish + 600, UNDERRUN_COUNT)
+    case.read(finish + 600, SATURATION_COUNT)
+    case.end(finish + 640)
+
+    found = boundaries(case)
+    check(len(found) >= 7, "stalls has only %d frames" % len(found))
+    return case, 0
+
+
+# ============================================================================
+# boundary
+# ============================================================================
+
+BOUNDARY_TONES = (0, 1, 2, 3, 4, 5, 6, 7, 60, 61, 62, 63)
+
+
+def boundary_base():
+    rng = random.Random(3)
+    case = Case()
+    prologue(case, sum(1 << index for index in BOUNDARY_TONES))
+    for index in BOUNDARY_TONES:
+        case.program(UP - 20, index, **random_tone(rng, 6000, 0.01))
+
+    case.trigger(UP + 120)
+    return case
+
+
+def boundary():
+    # First pass: triggers of frames 0 and 1 only, to find their boundaries
+    case = boundary_base()
+    case.trigger(UP + 120 + 300)
+    found = boundaries(case)
+    check(len(found) == 2, "boundary: first pass has %d frames" % len(found))
+    b0, b1 = found
+    check(b1 - b0 == FRAME, "boundary: frame 1 not 680 after frame 0")
+    b2 = b1 + FRAME
+    b3 = b2 + FRAME
+
+    # Trigger in the consuming cycle of frame 1 starts frame 2 (kept), one in
+    # the cycle before frame 2's boundary is dropped (underrun), and frame 3
+    # follows a trigger at f = 300 of frame 2
+    case.trigger(b1)
+    case.trigger(b2 - 1)
+    case.trigger(b2 + 300)
+
+    # Around the boundary of frame 1: accepted before tone_ready falls at
+    # f = -4 (apply to frame 1), presented in the hold and the boundary
+    # cycle (accepted at f = 1, apply to frame 2), and right after
+    case.tone(b1 - 7, 0, AMPLITUDE, 5000)
+    case.tone(b1 - 6, 1, FREQUENCY, bin_frequency(33.25))
+    case.tone(b1 - 5, 2, PHASE, degrees(90))
+    case.tone(b1 - 4, 3, AMPLITUDE, -5000 & 0xFFFF)
+    case.tone(b1 - 2, 4, FREQUENCY, bin_frequency(77.5))
+    case.tone(b1, 5, CHIRP, bin_chirp(0.3))
+    case.tone(b1 + 1, 6, AMPLITUDE, 7000)
+    case.tone(b1 + 2, 7, PHASE, degrees(45))
+
+    # Tone 63 updated around the end of frame 2's tone pass, where it is
+    # read at f = 126 and written back at f = 129
+    for offset, field, value in ((122, AMPLITUDE, 3000),
+                                 (126, FREQUENCY, bin_frequency(200.4)),
+                                 (127, PHASE, degrees(180)),
+                                 (128, AMPLITUDE, -3500 & 0xFFFF),
+                                 (129, CHIRP, bin_chirp(-0.2)),
+                                 (130, FREQUENCY, bin_frequency(201.1)),
+                                 (131, PHASE, degrees(270))):
+        case.tone(b2 + offset, 63, field, value)
+
+    # Late trigger from idle: four updates queued while dac_ready is low,
+    # then the trigger, then dac_ready returns and the queue drains into
+    # the frame that the trigger starts
+    idle = b3 + OUT_END + 60
+    case.ready(idle, 0)
+    case.tone(idle + 4, 0, FREQUENCY, bin_frequency(12.0))
+    case.tone(idle + 4, 1, AMPLITUDE, -6000 & 0xFFFF)
+    case.tone(idle + 4, 2, FREQUENCY, bin_frequency(140.0))
+    case.tone(idle + 4, 61, AMPLITUDE, 0)
+    case.trigger(idle + 14)
+    case.ready(idle + 40, 1)
+
+    # Stream of updates while idle with a trigger pending: the boundary
+    # waits for the queue to drain and no longer
+    stream = idle + 40 + OUT_END + 80
+    for number in range(40):
+        index = BOUNDARY_TONES[number % len(BOUNDARY_TONES)]
+        case.tone(stream + number, index, AMPLITUDE, (1000 + 97 * number) & 0xFFFF)
+    case.trigger(stream + 20)
+
+    case.read(stream + OUT_END + 80, UNDERRUN_COUNT)
+    case.end(stream + OUT_END + 120)
+
+    found = boundaries(case)
+    check(found[:4] == [b0, b1, b2, b3], "boundary: frames 0 to 3 moved to %s" % found[:4])
+    check(len(found) == 6, "boundary: %d frames" % len(found))
+    check(found[5] - (stream + 20) <= 6, "boundary: stream frame waited %d cycles"
+          % (found[5] - stream - 20))
+    return case, 0
+
+
+# ============================================================================
+# chirp
+# ============================================================================
+
+def chirp():
+    rng = random.Random(4)
+    case = Case()
+    prologue(case, 0x1FF)
+
+    # Tone 0 is steady, the others cross bin edges at various rates and
+    # directions, including 127/128 and the wrap from 255 to 0
+    plan = ((20.0, 0.0), (10.45, 0.01), (40.2, 0.13), (127.4, 0.05), (255.35, 0.06),
+            (64.55, -0.02), (100.0, 0.6), (180.3, -0.37), (200.5, -0.001))
+    for index, (position, rate) in enumerate(plan):
+        case.program(UP - 20, index, phase=rng.getrandbits(32), frequency=bin_frequency(position),
+                     amplitude=rng.randint(3000, 8000), chirp=bin_chirp(rate))
+
+    start = UP + 100
+    for number in range(23):
+        case.trigger(start + 300 * number)
+    last = start + 1 + 10 * FRAME
+    case.read(last + OUT_END + 40, SATURATION_COUNT)
+    case.end(last + OUT_END + 80)
+
+    found = boundaries(case)
+    check(len(found) == 11, "chirp has %d frames" % len(found))
+    return case, 0
+
+
+# ============================================================================
+# placer
+# ============================================================================
+
+def placer():
+    case = Case()
+
+    # Tone to bin plan at exact bin centres, phase 0 so the coefficient is
+    # real and the saturation order is visible; tones 10 and 15 are disabled
+    plan = {0: (5, 20000), 1: (133, 20000),
+            2: (20, 25000), 3: (148, -25000), 4: (20, 25000),
+            5: (60, 30000), 6: (61, 30000), 7: (60, 30000),
+            8: (90, 30000), 9: (90, 30000), 10: (90, -32768), 11: (90, -20000),
+            12: (218, 30000), 13: (90, 30000), 14: (218, -30000),
+            15: (5, 32767), 16: (5, -32768),
+            31: (100, 32767), 32: (228, 32767), 33: (100, 32767),
+            62: (250, 32767), 63: (122, 32767)}
+    enable = sum(1 << index for index in plan) & ~((1 << 10) | (1 << 15))
+    prologue(case, enable)
+    for index, (position, amplitude) in plan.items():
+        case.program(UP - 20, index, phase=degrees(45) if index in (12, 13, 14) else 0,
+                     frequency=bin_frequency(position), amplitude=amplitude)
+
+    # Frames 0 and 1 place the plan; between frames 1 and 2 tones 0 to 4 move
+    # by one bin, so frame 2 must not see frame 0's words in set X
+    start = UP + 150
+    for number in range(12):
+        case.trigger(start + 300 * number)
+    b0 = start + 1
+    for index, (position, amplitude) in plan.items():
+        if index <= 4:
+            case.tone(b0 + FRAME + 200, index, FREQUENCY, bin_frequency(position + 1))
+
+    # Frame 3 places nothing (mask cleared), frame 4 only tone 15 and 16
+    case.write(b0 + 2 * FRAME + 300, TONE_ENABLE_LO, 0)
+    case.write(b0 + 2 * FRAME + 300, TONE_ENABLE_HI, 0)
+    case.write(b0 + 3 * FRAME + 300, TONE_ENABLE_LO, (1 << 15) | (1 << 16))
+    case.write(b0 + 4 * FRAME + 300, TONE_ENABLE_LO, enable & 0xFFFFFFFF)
+    case.write(b0 + 4 * FRAME + 300, TONE_ENABLE_HI, enable >> 32)
+
+    last = b0 + 5 * FRAME
+    case.read(last + OUT_END + 40, SATURATION_COUNT)
+    case.end(last + OUT_END + 80)
+
+    found = boundaries(case)
+    check(found[0] == b0 and len(found) == 6, "placer: frames at %s" % found)
+    check(all(b - a == FRAME for a, b in zip(found, found[1:])), "placer: frames not 680 apart")
+    return case, 0
+
+
+# ============================================================================
+# fullscale
+# ============================================================================
+
+def fullscale():
+    rng = random.Random(6)
+    case = Case()
+    prologue(case, ALL_TONES)
+
+    # Bins 32, 160, 96 and 224 sit at positions 4 to 7 and reach the corner
+    # values below through saturating additions. After pass 1, position 5
+    # holds about (-32767, -32767), which pass 2 multiplies by W^32, the
+    # 45-degree twiddle, with a 17-bit pre-sum of -65534.
+    corners = ((32, -32768, -32768), (160, 32767, 32767), (96, -32768, 32767), (224, 32767, -32768))
+    index = 0
+    for position, real, imaginary in corners:
+        for angle, amplitude in ((0, real), (0, real), (90, imaginary), (90, imaginary)):
+            case.program(UP - 20, index, phase=degrees(angle), frequency=bin_frequency(position),
+                         amplitude=amplitude)
+            index += 1
+
+    # The rest at full scale on bins away from positions 0 to 7, half of
+    # them at 45 degrees
+    reserved = {0, 128, 64, 192, 32, 160, 96, 224}
+    while index < 64:
+        position = rng.randrange(256)
+        if position in reserved:
+            continue
+        case.program(UP - 20, index, phase=degrees(45) if index % 2 else rng.getrandbits(32),
+                     frequency=bin_frequency(position),
+                     amplitude=rng.choice((32767, -32768, -32767)))
+        index += 1
+
+    # Output scale per frame: 1, 128, 192, 255.996, then 1 again; each is
+    # written near f = 300, far from the output start at f = 693
+    start = UP + 300
+    for number in range(10):
+        case.trigger(start + 300 * number)
+    b0 = start + 1
+    for number, scale in enumerate((0x8000, 0xC000, 0xFFFF, 0x0100)):
+        case.write(b0 + (number + 1) * FRAME + 300, OUTPUT_SCALE, scale)
+
+    last = b0 + 4 * FRAME
+    case.read(last + OUT_END + 40, SATURATION_COUNT)
+    case.read(last + OUT_END + 40, OUTPUT_SCALE)
+    case.end(last + OUT_END + 80)
+
+    found = boundaries(case)
+    check(found == [b0 + number * FRAME for number in range(5)], "fullscale: frames at %s" % found)
+    return case, 0
+
+
+# ============================================================================
+# counters
+# ============================================================================
+
+def counters():
+    case = Case()
+    prologue(case, 0x3)
+
+    # Tones 0 and 1 share bin 50 at full scale, so every frame saturates
+    # in the placer (f = 8 to 20) and nowhere else
+    case.program(UP - 20, 0, frequency=bin_frequency(50), amplitude=32767)
+    case.program(UP - 20, 1, frequency=bin_frequency(50), amplitude=32767)
+
+    # Two triggers in a row while dac_ready is low: the second is dropped
+    stall = UP + 100
+    case.ready(stall, 0)
+    case.trigger(stall + 10)
+    case.trigger(stall + 11)
+    case.read(stall + 30, UNDERRUN_COUNT)
+    case.ready(stall + 60, 1)
+
+    # Frame 0 runs; read both counters when the block is quiet
+    quiet = stall + 60 + OUT_END + 80
+    case.read(quiet, UNDERRUN_COUNT)
+    case.read(quiet, SATURATION_COUNT)
+
+    # Clears of both counters while dac_ready is low, then read back
+    stall = quiet + 40
+    case.ready(stall, 0)
+    case.write(stall + 2, UNDERRUN_COUNT, 0x12345678)
+    case.write(stall + 2, SATURATION_COUNT, 0, strobe=0)
+    case.read(stall + 2, UNDERRUN_COUNT)
+    case.read(stall + 2, SATURATION_COUNT)
+    case.ready(stall + 60, 1)
+
+    # A trigger pending while stalled, then a trigger in every cycle for 40
+    # cycles, each dropped and counted, with a clear written in the middle,
+    # so the clear meets increments in both of its core cycles
+    stall = stall + 100
+    case.ready(stall, 0)
+    case.trigger(stall + 4)
+    for offset in range(10, 50):
+        case.trigger(stall + offset)
+    case.write(stall + 20, UNDERRUN_COUNT, 0)
+    case.read(stall + 60, UNDERRUN_COUNT)
+    case.ready(stall + 70, 1)
+
+    # The pending trigger starts frame 1; clear SATURATION_COUNT at f = 400,
+    # away from the placer's saturations, while dac_ready is low
+    frame = stall + 71
+    case.ready(frame + 396, 0)
+    case.write(frame + 398, SATURATION_COUNT, 0)
+    case.ready(frame + 430, 1)
+    quiet = frame + OUT_END + 120
+    case.read(quiet, SATURATION_COUNT)
+    case.read(quiet, UNDERRUN_COUNT)
+
+    # Register map: unmapped offsets, ignored address bits, byte strobes
+    regs = quiet + 40
+    case.read(regs, 0x14)
+    case.read(regs, 0x40)
+    case.read(regs, 0xFC)
+    case.write(regs, 0x18, 0xFFFFFFFF)
+    case.write(regs, 0x80, 0xFFFFFFFF)
+    case.write(regs, TONE_ENABLE_LO, 0xA5A5A5A5, strobe=0x5)
+    case.read(regs, TONE_ENABLE_LO)
+    case.write(regs, TONE_ENABLE_LO | 0x3, 0x5A5A5A5A, strobe=0xA)
+    case.read(regs, TONE_ENABLE_LO | 0x1)
+    case.write(regs, TONE_ENABLE_HI | 0x2, 0x0000FF00, strobe=0x2)
+    case.read(regs, TONE_ENABLE_HI)
+    case.write(regs, OUTPUT_SCALE, 0xDEAD0000, strobe=0xC)
+    case.read(regs, OUTPUT_SCALE)
+    case.write(regs, OUTPUT_SCALE, 0x00000280, strobe=0x2)
+    case.read(regs, OUTPUT_SCALE | 0x1)
+    case.write(regs, OUTPUT_SCALE, 0xFFFFFFFF, strobe=0x0)
+    case.read(regs, OUTPUT_SCALE)
+
+    # Restore tones 0 and 1 only and run one more frame with the new scale
+    case.write(regs + 200, TONE_ENABLE_LO, 0x3)
+    case.write(regs + 200, TONE_ENABLE_HI, 0)
+    case.trigger(regs + 260)
+    case.read(regs + 260 + OUT_END + 60, SATURATION_COUNT)
+    case.read(regs + 260 + OUT_END + 60, UNDERRUN_COUNT)
+    case.end(regs + 260 + OUT_END + 120)
+
+    found = boundaries(case)
+    check(len(found) == 3, "counters has %d frames" % len(found))
+    return case, 0
+
+
+# ============================================================================
+# dac24
+# ============================================================================
+
+def dac24():
+    rng = random.Random(8)
+    case = Case()
+    prologue(case, 0xFFFF)
+    for index in range(16):
+        case.program(UP - 20, index, **random_tone(rng, 4000, 0.01))
+
+    # One trigger per 128 samples at 24 MS/s, 133.33 / 24 x 128 = 711.11
+    # cycles; the run ends while the DAC buffer still holds the last burst
+    start = UP + 120
+    triggers = [start + round(number * 6400 / 9) for number in range(7)]
+    for cycle in triggers:
+        case.trigger(cycle)
+    case.read(triggers[-1] + OUT_END + 100, UNDERRUN_COUNT)
+    case.end(triggers[-1] + OUT_END + 300)
+
+    found = boundaries(case, FLAG_DAC_24MSPS)
+    check(len(found) == 7, "dac24 has %d frames" % len(found))
+    return case, FLAG_DAC_24MSPS
+
+
+# ============================================================================
+# reset_core
+# ============================================================================
+
+def reset_core():
+    rng = random.Random(9)
+    case = Case()
+    prologue(case, 0xFFFF, scale=0x0180)
+    tones = [random_tone(rng, 4000, 0.01) for _ in range(16)]
+    for index, tone in enumerate(tones):
+        case.program(UP - 20, index, **tone)
+
+    start = UP + 100
+    b0 = start + 1
+    case.trigger(start)
+    case.trigger(start + 300)
+    case.trigger(start + 600)
+
+    # Reset during frame 1's IFFT (f = 300), with updates and AXI traffic
+    # around it; in the first cycle after the pin rises a tone update, a
+    # trigger (ignored, not up) and a counter read (SLVERR) are presented
+    hit = b0 + FRAME + 300
+    for number in range(12):
+        case.tone(hit - 8 + number, number, AMPLITUDE, 1000 + 100 * number)
+    case.read(hit - 20, TONE_ENABLE_LO)
+    case.reset_core(hit, 0)
+    case.write(hit + 4, OUTPUT_SCALE, 0x0140)
+    release = hit + 12
+    case.reset_core(release, 1)
+    case.tone(release, 5, FREQUENCY, bin_frequency(30.0))
+    case.trigger(release)
+    case.read(release, UNDERRUN_COUNT)
+    case.read(release + 10, SATURATION_COUNT)
+    case.read(release + 20, TONE_ENABLE_LO)
+    case.read(release + 20, OUTPUT_SCALE)
+
+    # Memories are cleared, so the tones are programmed again once up
+    up = release + 66
+    for index, tone in enumerate(tones):
+        case.program(up + 10, index, **tone)
+    restart = up + 120
+    case.trigger(restart)
+    case.trigger(restart + 300)
+
+    # Reset in the middle of frame 1's output burst after the restart. The
+    # pin falls in the core cycle before the clk_cfg edge that captures a
+    # counter read, which must still see the core up (reset is synchronous).
+    read = even(restart + 1 + FRAME + OUT_START + 58)
+    hit = read + 3
+    case.tone(hit - 3, 2, PHASE, degrees(30))
+    case.read(read, UNDERRUN_COUNT)
+    case.reset_core(hit, 0)
+    release = even(hit + 30)
+    case.reset_core(release, 1)
+    case.tone(release, 7, FREQUENCY, bin_frequency(90.0))
+    case.trigger(release)
+    case.read(release, SATURATION_COUNT)
+    case.read(release + 80, UNDERRUN_COUNT)
+
+    up = release + 66
+    for index, tone in enumerate(tones[:8]):
+        case.program(up + 10, index, **tone)
+    restart = up + 60
+    case.trigger(restart)
+    case.read(restart + OUT_END + 60, UNDERRUN_COUNT)
+    case.read(restart + OUT_END + 60, OUTPUT_SCALE)
+    case.end(restart + OUT_END + 100)
+
+    found = boundaries(case)
+    check(len(found) == 5, "reset_core has %d frames: %s" % (len(found), found))
+    return case, 0
+
+
+# ============================================================================
+# reset_cfg
+# ============================================================================
+
+def reset_cfg():
+    rng = random.Random(10)
+    case = Case()
+    prologue(case, 0xFFFF, scale=0x0200)
+    for index in range(16):
+        case.program(UP - 20, index, **random_tone(rng, 4000, 0.01))
+
+    start = UP + 100
+    b0 = start + 1
+    for number in range(19):
+        case.trigger(start + 300 * number)
+
+    # Reset during a write to TONE_ENABLE_LO, before it is accepted: the
+    # write waits and completes after the reset
+    hit = even(b0 + 300)
+    case.write(hit, TONE_ENABLE_LO, 0x00FF)
+    case.reset_cfg(hit - 2, 0)
+    case.reset_cfg(hit + 20, 1)
+    case.read(hit + 20, TONE_ENABLE_LO)
+    case.read(hit + 20, OUTPUT_SCALE)
+    case.write(hit + 40, TONE_ENABLE_LO, 0xFFFF)
+    case.write(hit + 40, OUTPUT_SCALE, 0x0200)
+
+    # Reset while a read of OUTPUT_SCALE waits for its response slot; the
+    # reset lands after the response, mask and scale return to reset values
+    hit = even(b0 + FRAME + 200)
+    case.read(hit - 8, OUTPUT_SCALE)
+    case.reset_cfg(hit - 4, 0)
+    case.reset_cfg(hit + 16, 1)
+    case.write(hit + 16, TONE_ENABLE_LO, 0xFFFF)
+    case.write(hit + 16, OUTPUT_SCALE, 0x0200)
+
+    # Pin low in the odd core cycle two before frame 3's boundary: the
+    # synchronous reset clears the mask only after the boundary sampled it,
+    # so frame 3 still places tones. Frame 4's burst is frame 3's tail
+    # alone, frame 5's is silent, and the mask returns for frame 6.
+    boundary = b0 + 3 * FRAME
+    hit = boundary - 2 if boundary % 2 else boundary - 3
+    case.reset_cfg(hit, 0)
+    case.reset_cfg(hit + 13, 1)
+    case.read(hit + 13, TONE_ENABLE_LO)
+    case.write(boundary + 2 * FRAME + 300, TONE_ENABLE_LO, 0xFFFF)
+    case.write(boundary + 2 * FRAME + 300, OUTPUT_SCALE, 0x0200)
+
+    # Pin low in an odd core cycle just before frame 6's output phase
+    # samples OUTPUT_SCALE; the synchronous reset reaches the register two
+    # cycles after that sample, so frame 6 still leaves at the old scale
+    sample = b0 + 6 * FRAME + OUT_START
+    hit = sample - 4 if (sample - 4) % 2 else sample - 3
+    case.reset_cfg(hit, 0)
+    case.reset_cfg(hit + 21, 1)
+    case.write(hit + 21, TONE_ENABLE_LO, 0xF0F0)
+    case.read(hit + 31, OUTPUT_SCALE)
+
+    last = b0 + 8 * FRAME
+    case.read(last + OUT_END + 40, TONE_ENABLE_LO)
+    case.end(last + OUT_END + 80)
+
+    found = boundaries(case)
+    check(found[:9] == [b0 + number * FRAME for number in range(9)], "reset_cfg: frames at %s" % found)
+    return case, 0
+
+
+# ============================================================================
+# idle_start
+# ============================================================================
+
+def idle_start():
+    rng = random.Random(11)
+    case = Case()
+    prologue(case, 0xFF)
+    for index in range(8):
+        case.program(UP - 20, index, **random_tone(rng, 6000, 0.0))
+
+    start = UP + 100
+    case.trigger(start)
+
+    # Idle, dac_ready low: four updates fill the queue, a fifth waits,
+    # then the trigger; the four apply to the frame when dac_ready returns
+    idle = start + OUT_END + 60
+    case.ready(idle, 0)
+    case.tone(idle + 4, 0, FREQUENCY, bin_frequency(50.0))
+    case.tone(idle + 4, 1, AMPLITUDE, -7000 & 0xFFFF)
+    case.tone(idle + 4, 2, PHASE, degrees(120))
+    case.tone(idle + 4, 3, FREQUENCY, bin_frequency(180.0))
+    case.tone(idle + 4, 4, AMPLITUDE, 7000)
+    case.trigger(idle + 12)
+    case.ready(idle + 50, 1)
+
+    # Queue full when dac_ready returns, trigger in that same cycle
+    idle = idle + 50 + OUT_END + 80
+    case.ready(idle, 0)
+    for number in range(4):
+        case.tone(idle + 4, 5 + number % 3, AMPLITUDE, (2000 + 500 * number) & 0xFFFF)
+    case.ready(idle + 30, 1)
+    case.trigger(idle + 30)
+
+    # Queue full with dac_ready high: four updates in the tone pass of a
+    # frame, then a trigger while they wait for f = 130
+    idle = idle + 30 + OUT_END + 80
+    case.trigger(idle)
+    for number in range(6):
+        case.tone(idle + 20, number, PHASE, degrees(60 * number))
+    case.trigger(idle + 40)
+    case.read(idle + FRAME + OUT_END + 60, UNDERRUN_COUNT)
+    case.end(idle + FRAME + OUT_END + 100)
+
+    found = boundaries(case)
+    check(len(found) == 5, "idle_start has %d frames: %s" % (len(found), found))
+    return case, 0
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+RUNS = {
+    "workload":   workload,
+    "stalls":     stalls,
+    "boundary":   boundary,
+    "chirp":      chirp,
+    "placer":     placer,
+    "fullscale":  fullscale,
+    "counters":   counters,
+    "dac24":      dac24,
+    "reset_core": reset_core,
+    "reset_cfg":  reset_cfg,
+    "idle_start": idle_start,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write tests/cases/<run>/ for the tgen bench")
+    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to build (default all)")
+    arguments = parser.parse_args()
+
+    for name in arguments.runs:
+        check(name in RUNS, "unknown run " + name)
+        case, flags = RUNS[name]()
+        directory = ROOT / "tests" / "cases" / name
+        directory.mkdir(parents=True, exist_ok=True)
+        result = tgen_model.write_case(str(directory), case.events(), flags)
+        for path in sorted(directory.glob("*.hex")):
+            lines = path.read_text().splitlines(keepends=True)
+            lines = [line for line in lines if not line.startswith("//")]
+            path.write_text("// Generated by tests/gen_cases.py with model/tgen_model.py, do not edit\n"
+                            + "".join(lines))
+
+        # Every burst leaves well before END, since the DAC latency is not
+        # part of the comparison; only a core reset may cut a burst
+        end = case.events()[-1][0]
+        cut = any(kind == RSTCORE and cycle > RELEASE for cycle, kind, _ in case.records)
+        check(not result.dac_cycles or result.dac_cycles[-1] <= end - 20,
+              "%s: DAC sample in cycle %d, END in %d" % (name, result.dac_cycles[-1], end))
+        check(cut or len(result.dac) % 128 == 0, "%s: %d DAC samples" % (name, len(result.dac)))
+        print("gen_cases: %-10s %5d events, %5d cycles, %2d frames, %4d samples"
+              % (name, len(case.records), end, len(result.boundaries), len(result.dac)))
+
+
+if __name__ == "__main__":
+    main()

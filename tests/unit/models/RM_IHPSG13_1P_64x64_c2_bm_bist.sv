@@ -1,0 +1,35 @@
+// ============================================================================
+// RM_IHPSG13_1P_64x64_c2_bm_bist.sv
+// Behavioural 64x64 bit-mask SRAM for unit benches only
+// ============================================================================
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [5:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [5:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  logic [63:0] memory [64];
+
+  // Read data is kept while the macro is not enabled and across writes.
+  always_ff @(posedge A_CLK)
+    if (A_MEN && A_WEN)
+      memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
+    else if (A_MEN && A_REN)
+      A_DOUT <= memory[A_ADDR];
+
+endmodule

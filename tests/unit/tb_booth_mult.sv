@@ -1,0 +1,33 @@
+// ============================================================================
+// tb_booth_mult.sv
+// Both forms of the Booth multiplier side by side
+// ============================================================================
+
+module tb_booth_mult (
+  input  logic signed [16:0] multiplicand,
+  input  logic signed [15:0] multiplier,
+  output logic signed [32:0] full_product,
+  output logic        [32:0] full_sum_row,
+  output logic        [32:0] full_carry_row,
+  output logic signed [32:0] split_product,
+  output logic        [32:0] split_sum_row,
+  output logic        [32:0] split_carry_row
+);
+
+  tgen_booth_mult #(.CARRY_SAVE(0)) u_full (
+    .multiplicand (multiplicand),
+    .multiplier   (multiplier),
+    .product      (full_product),
+    .sum_row      (full_sum_row),
+    .carry_row    (full_carry_row)
+  );
+
+  tgen_booth_mult #(.CARRY_SAVE(1)) u_split (
+    .multiplicand (multiplicand),
+    .multiplier   (multiplier),
+    .product      (split_product),
+    .sum_row      (split_sum_row),
+    .carry_row    (split_carry_row)
+  );
+
+endmodule
