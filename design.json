@@ -66,7 +66,8 @@
       "+test=dac24",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=idle_start"
+      "+test=idle_start",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

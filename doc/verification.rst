@@ -224,6 +224,21 @@ idle_start   From idle with dac_ready low four updates fill the queue, a fifth  
              waits, then a trigger. The queue full when dac_ready returns
              with a trigger in that cycle. Four updates queued in a tone pass
              with a trigger pending.
+rounding     Lane products whose exact value v has (v + 2^14) mod 2^15 equal     3.1, 3.4, 5.2
+             to 0, 1, 32766 or 32767, in both parts. Three frames put one
+             tone in each bin 4m + 1 and solve the tones so that
+             x[128 + c] = x[192 + c] places the products of pass 7 with W^c
+             in one lane and with its quarter turn in the other. One frame
+             does the same for pass 6 with bins 4m + 3, and one fills the
+             positions 0 to 31 with 16384 or 16385 and 32 to 63 with -16384
+             or -16383, which places the W^0 products of passes 0 to 5. A
+             last frame without tones carries the tail. The generator checks
+             the run with the pass-by-pass trace of tests/ifft_trace.py,
+             which must match the model. Each lane must have at least 20
+             such products in pass 7 with and without the quarter turn, in
+             pass 6 and in passes 0 to 5, and an inverted bit 0 to 14 of
+             each rounding constant in either lane must change the expected
+             samples.
 ===========  ==================================================================  ==============
 
 DR6, the skew allowance between the clock pins, cannot be seen in a
@@ -236,7 +251,7 @@ The cases are rebuilt with ``python3 tests/gen_cases.py`` (all runs, or the
 runs named). The bench is built from the repository root with
 ``verilator --binary --timing -Wno-fatal --top-module tgen_tb tb/tgen_tb.sv
 rtl/*.sv`` together with models of the SRAM macro and of sg13g2_slgcp_1, and
-each run is started with ``+test=<run> +period_ns=7.5``. All eleven runs
+each run is started with ``+test=<run> +period_ns=7.5``. All twelve runs
 together take under one second in Verilator. Under Icarus a run takes
 minutes, so it serves only for the 4-state checks.
 

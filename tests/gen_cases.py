@@ -5,6 +5,9 @@
 # ============================================================================
 
 import argparse
+import cmath
+import collections
+import math
 import pathlib
 import random
 import sys
@@ -12,6 +15,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
+import ifft_trace  # noqa: E402
 import tgen_model  # noqa: E402
 
 # ============================================================================
@@ -774,6 +778,239 @@ def idle_start():
 
 
 # ============================================================================
+# rounding
+# ============================================================================
+
+# A solved frame places one tone in each bin 4m + 1 (pass 7) or 4m + 3
+# (pass 6), so every butterfly of that pass adds its product to zero. The
+# tones set its input b = x[start + n] so that one part of the product lies
+# on or next to the rounding point. In pass 7 the same b meets W^n in one
+# lane and the quarter turn in the other, which places both products.
+
+# Bin offset, start and spectrum gain per solved pass
+SOLVED       = {7: (1, 128, 2), 6: (3, 192, 1)}
+
+# Residues counted as near ties, and the part and residue aimed at
+NEAR_TIES    = (0, 1, 32766, 32767)
+TARGETS      = ((0, 0), (0, 32767), (1, 0), (1, 1), (1, 32767))
+SOLVE_LIMIT  = 400
+SOLVE_ROUNDS = 40
+
+# Rounding constants of the four-multiply form, 2^14 plus two for each
+# negated product, by quarter turn and part
+CONSTANTS    = {(False, 0): 0x4002, (True, 0): 0x4004, (False, 1): 0x4000, (True, 1): 0x4002}
+
+
+def exact_product(b, index, quarter=False):
+    wr, wi = tgen_model.twiddle(index, quarter)
+    return (b[0] * wr - b[1] * wi, b[0] * wi + b[1] * wr)
+
+
+# Outputs of a butterfly whose first input is zero
+def halves(b, index, quarter=False, shift=(0, 0)):
+    product = [(value + ifft_trace.ROUND + moved) >> 15
+               for value, moved in zip(exact_product(b, index, quarter), shift)]
+    return tuple((value + 1) >> 1 for value in product), tuple((1 - value) >> 1 for value in product)
+
+
+# Window products of the pass-7 outputs of cycle n
+def window_products(n, plain, quarter, plain_shift=(0, 0), quarter_shift=(0, 0)):
+    values = {}
+    values[n], values[n + 128] = halves(plain, n, False, plain_shift)
+    values[n + 64], values[n + 192] = halves(quarter, n, True, quarter_shift)
+    return [tgen_model.rmul(tgen_model.WINDOW[m], value)[0]
+            for m in sorted(values) for value in values[m]]
+
+
+# Constant change that moves a placed product by one LSB
+def nudge(exact, part):
+    shift = [0, 0]
+    shift[part] = -2 if ifft_trace.residue(exact[part]) < 2 else 2
+    return tuple(shift)
+
+
+# Number of placed products whose one-LSB rounding change reaches the DAC
+def visible(stage, n, b, part):
+    if stage == 7:
+        plain_exact, quarter_exact = exact_product(b, n), exact_product(b, n, True)
+        base = window_products(n, b, b)
+        return ((window_products(n, b, b, plain_shift=nudge(plain_exact, part)) != base)
+                + (window_products(n, b, b, quarter_shift=nudge(quarter_exact, 1 - part)) != base))
+    upper, lower = halves(b, 2 * n)
+    shift = nudge(exact_product(b, 2 * n), part)
+    moved_upper, moved_lower = halves(b, 2 * n, shift=shift)
+    return int(window_products(n, upper, lower) != window_products(n, moved_upper, moved_lower))
+
+
+# Every b inside SOLVE_LIMIT that puts one part of b W^index at the residue
+def solutions(index, part, target):
+    wr, wi = tgen_model.twiddle(index, False)
+    first, second = (wr, -wi) if part == 0 else (wi, wr)
+    if first == 0:
+        return []
+    zeros = (first & -first).bit_length() - 1
+    step = 1 << (15 - zeros)
+    inverse = pow(first >> zeros, -1, step)
+    wanted = target - ifft_trace.ROUND
+
+    found = []
+    for bi in range(-SOLVE_LIMIT, SOLVE_LIMIT + 1):
+        rest = (wanted - bi * second) % (1 << 15)
+        if rest % (1 << zeros):
+            continue
+        start = ((rest >> zeros) * inverse) % step
+        for br in range(start - (SOLVE_LIMIT // step + 1) * step, SOLVE_LIMIT, step):
+            if br * br + bi * bi < SOLVE_LIMIT * SOLVE_LIMIT:
+                found.append((br, bi))
+    return found
+
+
+def choose_goal(stage, shift):
+    goal = [None] * 64
+    for n in range(64):
+        index = n if stage == 7 else 2 * n
+        for choice in range(len(TARGETS)):
+            part, target = TARGETS[(n // 2 + shift + choice) % len(TARGETS)]
+            best = None
+            for b in solutions(index, part, target):
+                score = (visible(stage, n, b, part), -(b[0] * b[0] + b[1] * b[1]))
+                if best is None or score > best[0]:
+                    best = (score, b)
+            if best is not None:
+                goal[n] = best[1]
+                break
+    return goal
+
+
+def tone_for(bin_index, value):
+    angle = round(cmath.phase(value) / (2 * math.pi) * 1024)
+    best = None
+    for index in (angle - 1, angle, angle + 1):
+        phase = (index % 1024) << 22
+        cr, ci = tgen_model.tone_advance(phase, bin_index << 24, 32767, 0)[3]
+        nearest = round(abs(value) * 32767 / max(1.0, math.hypot(cr, ci)))
+        for amplitude in range(nearest - 2, nearest + 3):
+            amplitude = max(-32768, min(32767, amplitude))
+            cr, ci = tgen_model.tone_advance(phase, bin_index << 24, amplitude, 0)[3]
+            distance = abs(complex(cr, ci) - value)
+            if best is None or distance < best[0]:
+                best = (distance, (phase, bin_index << 24, amplitude, 0))
+    return best[1]
+
+
+def transform_64(values):
+    return [sum(values[n] * cmath.exp(-2j * math.pi * m * n / 64) for n in range(64))
+            for m in range(64)]
+
+
+# The spectrum starts as gain x DFT(b). The rounding of the coefficients and
+# of the earlier passes is fed back at half weight, and the round with the
+# most exact values of b is kept.
+def solved_tones(stage, shift):
+    offset, start, gain = SOLVED[stage]
+    goal = choose_goal(stage, shift)
+    wanted = [complex(*b) if b else 0j for b in goal]
+    spectrum = [gain * value for value in transform_64(wanted)]
+
+    best = None
+    for _ in range(SOLVE_ROUNDS):
+        tones = [tone_for(4 * m + offset, value) for m, value in enumerate(spectrum)]
+        x, _ = ifft_trace.transform(ifft_trace.spectrum(tones), stages=stage)
+        error = [complex(*x[start + n]) - wanted[n] if goal[n] else 0j for n in range(64)]
+        hits = sum(1 for n in range(64) if goal[n] and error[n] == 0)
+        if best is None or hits > best[0]:
+            best = (hits, tones)
+        correction = transform_64(error)
+        spectrum = [value - gain * correction[m] / 2 for m, value in enumerate(spectrum)]
+    return best[1]
+
+
+# Positions 0 to 63 hold 16384 or 16385 below 32 and -16384 or -16383
+# above, in both parts. Each W^0 product of passes 0 to 5 meets one of these
+# values, because a butterfly of two of them returns one of them again.
+def pyramid_tones():
+    amplitudes = {}
+    for amplitude in range(-23173, 23174):
+        amplitudes.setdefault(tgen_model.rmul(amplitude, tgen_model.QUARTER[128])[0], amplitude)
+
+    tones = []
+    for position in range(64):
+        if position < 32:
+            value = 16384 if position & 8 else 16385
+        else:
+            value = -16384 if position & 8 else -16383
+        tones.append((degrees(45), tgen_model.bitrev(position, 8) << 24, amplitudes[value], 0))
+    return tones
+
+
+def near_tie_counts(spectra):
+    counts = collections.Counter()
+    for bins in spectra:
+        for product in ifft_trace.transform(bins)[1]:
+            if ifft_trace.residue(product.exact) in NEAR_TIES:
+                counts[product.lane, product.stage, product.quarter] += 1
+    return counts
+
+
+def rounding_frames():
+    return ([solved_tones(7, shift) for shift in range(3)]
+            + [solved_tones(6, 0), pyramid_tones()])
+
+
+def rounding():
+    frames = rounding_frames()
+    case = Case()
+    prologue(case, ALL_TONES)
+    for index, tone in enumerate(frames[0]):
+        case.program(UP - 20, index, *tone)
+
+    # All tones rewritten at f = 150 for the next frame, its trigger at
+    # f = 400, and a last frame without tones for the tail
+    start = UP + 300
+    b0 = start + 1
+    case.trigger(start)
+    for number, tones in enumerate(frames[1:]):
+        boundary = b0 + number * FRAME
+        for index, tone in enumerate(tones):
+            case.program(boundary + 150, index, *tone)
+        case.trigger(boundary + 400)
+    last = b0 + (len(frames) - 1) * FRAME
+    case.write(last + 150, TONE_ENABLE_LO, 0)
+    case.write(last + 150, TONE_ENABLE_HI, 0)
+    case.trigger(last + 400)
+    case.read(last + FRAME + OUT_END + 40, SATURATION_COUNT)
+    case.end(last + FRAME + OUT_END + 80)
+
+    result = simulate(case, 0)
+    check(result.boundaries == [b0 + number * FRAME for number in range(len(frames) + 1)],
+          "rounding: frames at %s" % result.boundaries)
+
+    # The trace must agree with the model before it judges the run
+    spectra = [ifft_trace.spectrum(tones) for tones in frames] + [[(0, 0)] * 256]
+    expected = list(ifft_trace.bursts(spectra))
+    check(list(result.dac) == [sample for burst in expected for sample in burst],
+          "rounding: trace and model disagree")
+
+    counts = near_tie_counts(spectra)
+    for lane in range(2):
+        check(min(counts[lane, 7, True], counts[lane, 7, False], counts[lane, 6, False]) >= 20,
+              "rounding: lane %d has few near ties in passes 6 and 7" % lane)
+        check(sum(counts[lane, stage, False] for stage in range(6)) >= 20,
+              "rounding: lane %d has few near ties in passes 0 to 5" % lane)
+
+    # Every bit of every rounding constant, in each lane, must reach the DAC
+    for lane in range(2):
+        for (quarter, part), constant in CONSTANTS.items():
+            for bit in range(15):
+                fault = (lane, quarter, part)
+                shift = (constant ^ (1 << bit)) - constant
+                faulty = ifft_trace.bursts(spectra, lambda *key: shift if key == fault else 0)
+                check(any(burst != clean for burst, clean in zip(faulty, expected)),
+                      "rounding: bit %d of constant %s not seen" % (bit, fault))
+    return case, 0
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -789,6 +1026,7 @@ RUNS = {
     "reset_core": reset_core,
     "reset_cfg":  reset_cfg,
     "idle_start": idle_start,
+    "rounding":   rounding,
 }
 
 

@@ -16,7 +16,7 @@ DP_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 # leaves its unused outputs open, both on purpose
 DP_LINT      := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET
 
-.PHONY: unit-dp dp-lint dp-ifft dp-placer dp-ola
+.PHONY: unit-dp dp-lint dp-ifft dp-placer dp-ola dp-synth
 
 unit-dp: dp-lint dp-ifft dp-placer dp-ola
 
@@ -84,3 +84,25 @@ dp-ola: $(DP_DIR)/ola/ola_tb
 	$(call dp_run,$(DP_DIR)/ola/ola_tb,2,+stall=30)
 	$(call dp_run,$(DP_DIR)/ola/ola_tb,3,+stall=50)
 	$(call dp_break,$(DP_DIR)/ola/ola_tb)
+
+# ------------------------------------------------------------------------------
+# Stand-alone synthesis and timing
+# ------------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+DP_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+define dp_synth
+	mkdir -p $(DP_DIR)/synth
+	FLOW_HOME=$(FLOW_HOME) DP_LIB=$(DP_LIB) DP_TOP=$(2) DP_FILES="$(3)" DP_PARAMS="$(4)" DP_OUT=$(DP_DIR)/synth/$(1) \
+	  yosys -q -l $(DP_DIR)/synth/$(1).synth.log -c tests/unit/dp_synth.tcl
+	FLOW_HOME=$(FLOW_HOME) DP_LIB=$(DP_LIB) DP_TOP=$(2) DP_OUT=$(DP_DIR)/synth/$(1) \
+	  openroad -no_splash -threads 2 -exit tests/unit/dp_timing.tcl > $(DP_DIR)/synth/$(1).timing 2>&1
+	@echo "$(1): $$(grep -m1 '^  Total' $(DP_DIR)/synth/$(1).timing), $$(grep -m1 'worst slack' $(DP_DIR)/synth/$(1).timing)"
+endef
+
+dp-synth:
+	$(call dp_synth,placer,tgen_bin_placer,rtl/tgen_bin_placer.sv rtl/tgen_clock_gate.sv,)
+	$(call dp_synth,ola,tgen_ola,$(DP_OLA) rtl/tgen_clock_gate.sv,)
+	$(call dp_synth,ifft4,tgen_ifft,$(DP_IFFT) rtl/tgen_clock_gate.sv,-G MULTS=4)
+	$(call dp_synth,ifft3,tgen_ifft,$(DP_IFFT) rtl/tgen_clock_gate.sv,-G MULTS=3)
