@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/tgen.toml
 
 .PHONY: help deps model-test cases cases-check unit function function-mutants \
-        early floorplan-check ci signoff clean
+        early ci signoff clean
 
 help:
 	@echo "make ci        checks that CI runs on every landing"
@@ -51,13 +51,41 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 
 function-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Implementation
 # ------------------------------------------------------------------------------
 
 -include flow/flow.mk
+
+# Constraints and taps of the placed database, at every mode and corner
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every landing runs these steps in order. A step that fails stops the run.
+CI_STEPS := deps model-test cases-check unit-arith unit-ctrl function-mutants \
+            place check-place check-floorplan early
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	        echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        echo "=== $$step FAILED"; \
+	        echo "ci: $$passed passed, 1 failed"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -4,7 +4,9 @@
 // ============================================================================
 
 module tgen_booth_mult #(
-  parameter int CARRY_SAVE = 0
+  parameter int          CARRY_SAVE = 0,
+  parameter bit          NEGATE     = 1'b0,
+  parameter logic [32:0] ADDEND     = '0
 ) (
   input  logic signed [16:0] multiplicand,
   input  logic signed [15:0] multiplier,
@@ -20,7 +22,9 @@ module tgen_booth_mult #(
   // Encoder of "54x54-bit Radix-4 Multiplier based on Modified Booth
   // Algorithm", Section 3. The double select is reduced to one XOR of the two
   // upper bits of the triplet, which is valid only because the single select
-  // has priority in the selector below.
+  // has priority in the selector below. NEGATE flips every sign, which
+  // negates the product. A zero digit stays zero with either sign, because
+  // its increment cancels the inverted row.
 
   logic [16:0] padded;
   logic [17:0] single;
@@ -39,7 +43,7 @@ module tgen_booth_mult #(
 
     assign one = padded[2*digit+1] ^ padded[2*digit];
     assign two = padded[2*digit+2] ^ padded[2*digit+1];
-    assign negative[digit] = padded[2*digit+2];
+    assign negative[digit] = padded[2*digit+2] ^ NEGATE;
     assign multiple = one ? single : (double & {18{two}});
     assign partial[digit] = multiple ^ {18{negative[digit]}};
   end
@@ -52,7 +56,9 @@ module tgen_booth_mult #(
   // Architecture", Section 5.3). Every sign bit is inverted and the constant
   // 0x1_5556_0000 is folded into the bits above it. The increment of a
   // negated row goes into the gap two columns below the next row, and the
-  // last one takes a ninth row of its own.
+  // last one takes a ninth row of its own, which also carries ADDEND. Each
+  // bit of that row is a constant, negative[7] or its inverse, so the
+  // addition costs no gates.
 
   logic [32:0] rows [9];
 
@@ -62,15 +68,17 @@ module tgen_booth_mult #(
     assign rows[row] = 33'({1'b1, ~partial[row][17], partial[row][16:0], 1'b0, negative[row-1]}) << (2*row - 2);
   end
 
-  assign rows[8] = 33'(negative[7]) << 14;
+  assign rows[8] = ADDEND + (33'(negative[7]) << 14);
 
   // --------------------------------------------------------------------------
   // Reduction tree
   // --------------------------------------------------------------------------
 
-  // Only column 14 is nine high. The ninth row is merged into the lower 4:2
-  // result by a row of half adders, whose sum then takes the late input of
-  // the last 4:2 level, so the tree stays at about seven XOR delays.
+  // Only column 14 and the columns where ADDEND has bits are nine high. The
+  // ninth row is merged into the lower 4:2 result by a row of full adders,
+  // which reduce to half adders where the row is zero. Their sum then takes
+  // the late input of the last 4:2 level, so the tree stays at about seven
+  // XOR delays.
 
   logic [32:0] low_sum;
   logic [32:0] low_carry;
@@ -164,18 +172,20 @@ endmodule
 // Final carry-propagate adder
 // ============================================================================
 
-module tgen_final_adder (
-  input  logic [32:0] augend,
-  input  logic [32:0] addend,
-  output logic [32:0] total
+module tgen_final_adder #(
+  parameter int WIDTH = 33
+) (
+  input  logic [WIDTH-1:0] augend,
+  input  logic [WIDTH-1:0] addend,
+  output logic [WIDTH-1:0] total
 );
 
-  logic [31:0] generate_bit;
-  logic [32:0] propagate_bit;
-  logic [31:0] group_generate;
-  logic [31:0] group_propagate;
+  logic [WIDTH-2:0] generate_bit;
+  logic [WIDTH-1:0] propagate_bit;
+  logic [WIDTH-2:0] group_generate;
+  logic [WIDTH-2:0] group_propagate;
 
-  assign generate_bit = augend[31:0] & addend[31:0];
+  assign generate_bit = augend[WIDTH-2:0] & addend[WIDTH-2:0];
   assign propagate_bit = augend ^ addend;
 
   // Kogge-Stone carry lookahead, whose depth grows with log2 of the width
@@ -185,9 +195,9 @@ module tgen_final_adder (
   // index down, so it only reads values of the level before.
   always_comb begin
     group_generate = generate_bit;
-    group_propagate = propagate_bit[31:0];
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int index = 31; index >= span; index--) begin
+    group_propagate = propagate_bit[WIDTH-2:0];
+    for (int span = 1; span < WIDTH - 1; span = span * 2) begin
+      for (int index = WIDTH - 2; index >= span; index--) begin
         group_generate[index] = group_generate[index] | (group_propagate[index] & group_generate[index-span]);
         group_propagate[index] = group_propagate[index] & group_propagate[index-span];
       end

@@ -17,7 +17,6 @@ module tgen_butterfly #(
   input  logic signed [15:0]   b_im,
   input  logic signed [15:0]   w_re,
   input  logic signed [15:0]   w_im,
-  input  logic                 quarter,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic signed [15:0]   y0_re,
@@ -40,7 +39,6 @@ module tgen_butterfly #(
   logic signed [15:0]   multiply_b_im;
   logic signed [15:0]   multiply_w_re;
   logic signed [15:0]   multiply_w_im;
-  logic                 multiply_quarter;
   logic signed [16:0]   multiply_b_sum;
   logic signed [16:0]   multiply_w_difference;
   logic signed [16:0]   multiply_w_sum;
@@ -49,26 +47,19 @@ module tgen_butterfly #(
   // Pre-add stage
   // --------------------------------------------------------------------------
 
-  // A quarter turn replaces the twiddle by (-w_im, w_re). The parent only
-  // asserts it with w_im >= 0, so the negated real part fits in 16 bits.
+  // The twiddle arrives turned by the parent in the last pass
 
   if (MULTS == 3) begin : g_pre_add
-    logic signed [16:0] twiddle_re;
-    logic signed [16:0] twiddle_im;
-
-    assign twiddle_re = quarter ? -17'(w_im) : 17'(w_re);
-    assign twiddle_im = quarter ? 17'(w_re) : 17'(w_im);
-
     always_ff @(posedge clk) begin
       multiply_tag <= in_tag;
       multiply_a_re <= a_re;
       multiply_a_im <= a_im;
       multiply_b_re <= b_re;
       multiply_b_im <= b_im;
-      multiply_w_re <= twiddle_re[15:0];
+      multiply_w_re <= w_re;
       multiply_b_sum <= 17'(b_re) + 17'(b_im);
-      multiply_w_difference <= twiddle_im - twiddle_re;
-      multiply_w_sum <= twiddle_re + twiddle_im;
+      multiply_w_difference <= 17'(w_im) - 17'(w_re);
+      multiply_w_sum <= 17'(w_re) + 17'(w_im);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -80,7 +71,6 @@ module tgen_butterfly #(
     end
 
     assign multiply_w_im = '0;
-    assign multiply_quarter = 1'b0;
   end else begin : g_direct
     assign multiply_valid = in_valid;
     assign multiply_tag = in_tag;
@@ -90,7 +80,6 @@ module tgen_butterfly #(
     assign multiply_b_im = b_im;
     assign multiply_w_re = w_re;
     assign multiply_w_im = w_im;
-    assign multiply_quarter = quarter;
     assign multiply_b_sum = '0;
     assign multiply_w_difference = '0;
     assign multiply_w_sum = '0;
@@ -100,34 +89,42 @@ module tgen_butterfly #(
   // Complex multiply stage
   // --------------------------------------------------------------------------
 
-  logic signed [17:0]   complex_re;
-  logic signed [17:0]   complex_im;
+  // The product register holds both parts in carry-save form, index 0 for re
+  // and 1 for im. Bit 0 of a carry row is always clear and is not stored.
+
+  logic [32:0]          complex_sum   [2];
+  // verilator lint_off UNUSEDSIGNAL
+  logic [32:0]          complex_carry [2];
+  // verilator lint_on UNUSEDSIGNAL
   logic                 product_valid;
   logic [TAG_WIDTH-1:0] product_tag;
-  logic signed [17:0]   product_re;
-  logic signed [17:0]   product_im;
-  logic signed [15:0]   product_a_re;
-  logic signed [15:0]   product_a_im;
+  logic [32:0]          product_sum   [2];
+  logic [32:1]          product_carry [2];
+  logic signed [16:0]   product_a     [2];
 
   tgen_complex_mult #(.MULTS(MULTS)) u_multiply (
     .b_re         (multiply_b_re),
     .b_im         (multiply_b_im),
     .w_re         (multiply_w_re),
     .w_im         (multiply_w_im),
-    .quarter      (multiply_quarter),
     .b_sum        (multiply_b_sum),
     .w_difference (multiply_w_difference),
     .w_sum        (multiply_w_sum),
-    .product_re   (complex_re),
-    .product_im   (complex_im)
+    .sum_re       (complex_sum[0]),
+    .carry_re     (complex_carry[0]),
+    .sum_im       (complex_sum[1]),
+    .carry_im     (complex_carry[1])
   );
 
+  // The +1 of the halving is added to a here, off the product's path
   always_ff @(posedge clk) begin
     product_tag <= multiply_tag;
-    product_re <= complex_re;
-    product_im <= complex_im;
-    product_a_re <= multiply_a_re;
-    product_a_im <= multiply_a_im;
+    for (int part = 0; part < 2; part++) begin
+      product_sum[part]   <= complex_sum[part];
+      product_carry[part] <= complex_carry[part][32:1];
+    end
+    product_a[0] <= 17'(multiply_a_re) + 17'sd1;
+    product_a[1] <= 17'(multiply_a_im) + 17'sd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,56 +139,119 @@ module tgen_butterfly #(
   // Result stage
   // --------------------------------------------------------------------------
 
-  function automatic logic overflows(input logic signed [17:0] value);
-    return value > 18'sd32767 || value < -18'sd32768;
-  endfunction
+  // With a' = a + 1 and p the rounded product, y0 = (a' + p) >> 1 and
+  // y1 = (a' - p) >> 1 = ~((p + ~a') >> 1). The floor in p commutes with the
+  // halving, so each output is bits 32..16 of the rows plus a' or ~a' at bit
+  // 15, one carry-propagate add after a row of full adders. A product beyond
+  // 16 bits only selects between saturated results, which keeps its fanout
+  // off the adders.
+  //
+  // The implementation flow maps adders to ripple chains. Every add above
+  // bit 15 is therefore formed for both values of the carry into bit 15 and
+  // selected by it, so the low and high chains run side by side.
 
-  function automatic logic signed [15:0] clamp(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sd32767;
-    end
-    if (value < -18'sd32768) begin
-      return -16'sd32768;
+  function automatic logic [15:0] clamp(input logic [16:0] value);
+    if (value[16] != value[15]) begin
+      return {value[16], {15{~value[16]}}};
     end
     return value[15:0];
   endfunction
 
-  logic signed [15:0] rounded_re;
-  logic signed [15:0] rounded_im;
-  logic signed [17:0] sum_re;
-  logic signed [17:0] sum_im;
-  logic signed [17:0] difference_re;
-  logic signed [17:0] difference_im;
-  logic signed [17:0] half_sum_re;
-  logic signed [17:0] half_sum_im;
-  logic signed [17:0] half_difference_re;
-  logic signed [17:0] half_difference_im;
-  logic               product_overflow;
-  logic               result_overflow;
+  logic [15:0] result [2][2];
+  logic        result_saturated [2];
 
-  assign rounded_re = clamp(product_re);
-  assign rounded_im = clamp(product_im);
+  for (genvar part = 0; part < 2; part++) begin : g_result
+    logic [17:0] sum_high;
+    logic [17:0] carry_high;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [15:0] low_total;
+    logic [18:0] product_total [2];
+    // verilator lint_on UNUSEDSIGNAL
+    logic        low_carry;
+    logic [2:0]  product_top;
+    logic        product_overflow;
+    logic        product_negative;
+    logic [16:0] saturated_high [2];
+    logic [16:0] saturated_low  [2];
+    logic        direct_overflow [2];
 
-  // Halving with round half up
-  assign sum_re = 18'(product_a_re) + 18'(rounded_re) + 18'sd1;
-  assign sum_im = 18'(product_a_im) + 18'(rounded_im) + 18'sd1;
-  assign difference_re = 18'(product_a_re) - 18'(rounded_re) + 18'sd1;
-  assign difference_im = 18'(product_a_im) - 18'(rounded_im) + 18'sd1;
-  assign half_sum_re = sum_re >>> 1;
-  assign half_sum_im = sum_im >>> 1;
-  assign half_difference_re = difference_re >>> 1;
-  assign half_difference_im = difference_im >>> 1;
+    assign sum_high   = product_sum[part][32:15];
+    assign carry_high = product_carry[part][32:15];
 
-  assign product_overflow = overflows(product_re) | overflows(product_im);
-  assign result_overflow = overflows(half_sum_re) | overflows(half_sum_im) | overflows(half_difference_re) | overflows(half_difference_im);
+    // Carry into bit 15
+    tgen_final_adder #(.WIDTH(16)) u_low (
+      .augend ({1'b0, product_sum[part][14:0]}),
+      .addend ({1'b0, product_carry[part][14:1], 1'b0}),
+      .total  (low_total)
+    );
+
+    assign low_carry = low_total[15];
+
+    // Product range, with the carry entering below bit 0 of both operands
+    for (genvar carry = 0; carry < 2; carry++) begin : g_product
+      tgen_final_adder #(.WIDTH(19)) u_adder (
+        .augend ({sum_high, 1'(carry)}),
+        .addend ({carry_high, 1'(carry)}),
+        .total  (product_total[carry])
+      );
+    end
+
+    assign product_top      = low_carry ? product_total[1][18:16] : product_total[0][18:16];
+    assign product_overflow = product_top != {3{product_top[2]}};
+    assign product_negative = product_top[2];
+
+    // Results for p = 32767 and p = -32768
+    assign saturated_high[0] = 17'((18'(product_a[part]) + 18'sd32767) >>> 1);
+    assign saturated_low[0]  = 17'((18'(product_a[part]) - 18'sd32768) >>> 1);
+    assign saturated_high[1] = 17'((18'(product_a[part]) - 18'sd32767) >>> 1);
+    assign saturated_low[1]  = 17'((18'(product_a[part]) + 18'sd32768) >>> 1);
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      logic [17:0] addend;
+      logic [17:0] merged_sum;
+      logic [16:0] merged_majority;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [17:0] total [2];
+      // verilator lint_on UNUSEDSIGNAL
+      logic [16:0] direct;
+
+      assign addend = {product_a[part][16], product_a[part]} ^ {18{1'(side)}};
+      assign merged_sum = sum_high ^ carry_high ^ addend;
+      assign merged_majority = (sum_high[16:0] & carry_high[16:0]) | (sum_high[16:0] & addend[16:0]) | (carry_high[16:0] & addend[16:0]);
+
+      for (genvar carry = 0; carry < 2; carry++) begin : g_carry
+        tgen_final_adder #(.WIDTH(18)) u_adder (
+          .augend (merged_sum),
+          .addend ({merged_majority, 1'(carry)}),
+          .total  (total[carry])
+        );
+      end
+
+      assign direct = (low_carry ? total[1][17:1] : total[0][17:1]) ^ {17{1'(side)}};
+      assign direct_overflow[side] = direct[16] ^ direct[15];
+
+      always_comb begin
+        if (!product_overflow) begin
+          result[part][side] = clamp(direct);
+        end else if (product_negative) begin
+          result[part][side] = clamp(saturated_low[side]);
+        end else begin
+          result[part][side] = clamp(saturated_high[side]);
+        end
+      end
+    end
+
+    // A saturated product raises the flag by itself
+    assign result_saturated[part] = product_overflow | direct_overflow[0] | direct_overflow[1];
+  end
 
   always_ff @(posedge clk) begin
     out_tag <= product_tag;
-    y0_re <= clamp(half_sum_re);
-    y0_im <= clamp(half_sum_im);
-    y1_re <= clamp(half_difference_re);
-    y1_im <= clamp(half_difference_im);
-    saturated <= product_overflow | result_overflow;
+    y0_re <= result[0][0];
+    y0_im <= result[1][0];
+    y1_re <= result[0][1];
+    y1_im <= result[1][1];
+    saturated <= result_saturated[0] | result_saturated[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -84,8 +84,8 @@ module tgen_ifft #(
   // Pass addressing
   // --------------------------------------------------------------------------
 
-  // Word of butterfly i0 (upper = 0) or i1 (upper = 1) in cycle c of a pass,
-  // which is also where the pass writes its output word of that number
+  // Word v of butterfly i0 (upper clear) or i1 (upper set) in cycle c. The
+  // pass writes its two output words back to the same two locations.
   function automatic logic [6:0] word_index(input logic [2:0] pass, input logic [5:0] c, input logic upper);
     case (pass)
       3'd0    : return {c[5:0], upper};
@@ -419,10 +419,9 @@ module tgen_ifft #(
   // Twiddle table
   // --------------------------------------------------------------------------
 
+  logic [6:0]  table_index;
   logic [15:0] table_cosine;
   logic [15:0] table_sine;
-
-  logic [6:0] table_index;
 
   assign table_index = twiddle_index(ifft_pass, read_cycle);
 
@@ -480,21 +479,20 @@ module tgen_ifft #(
     end
   end
 
-  logic [15:0] beside_cosine  [2];
-  logic [15:0] beside_sine    [2];
-  logic        beside_quarter [2];
-  logic [7:0]  beside_tag     [2];
-  logic [63:0] operand        [2];
-  logic        clk_lane       [2];
+  logic [15:0] beside_re  [2];
+  logic [15:0] beside_im  [2];
+  logic [7:0]  beside_tag [2];
+  logic [63:0] operand    [2];
+  logic        clk_lane   [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_beside
     localparam int X_MEM = bank;
     localparam int Y_MEM = 2 + bank;
 
     logic        clk_beside;
-    logic [15:0] cosine;
-    logic [15:0] sine;
     logic        quarter;
+    logic [15:0] twiddle_re;
+    logic [15:0] twiddle_im;
     logic [7:0]  tag;
 
     tgen_clock_gate u_cg_beside (
@@ -505,18 +503,20 @@ module tgen_ifft #(
     );
 
     // In the last pass the lane holding i1 = c + 64 turns the twiddle by a
-    // quarter. That is lane 0 when c has odd parity.
+    // quarter, to (-sine, cosine). That is lane 0 when c has odd parity. The
+    // turn is made here, so no select sits behind the lane's multipliers. The
+    // sine is never negative, so -sine fits in 16 bits.
+    assign quarter = ahead_last & (ahead_parity ^ 1'(bank));
+
     always_ff @(posedge clk_beside) begin
-      cosine  <= twiddle_cosine;
-      sine    <= twiddle_sine;
-      quarter <= ahead_last & (ahead_parity ^ 1'(bank));
-      tag     <= {ahead_last, ahead_parity, ahead_addr[bank]};
+      twiddle_re <= quarter ? -twiddle_sine : twiddle_cosine;
+      twiddle_im <= quarter ? twiddle_cosine : twiddle_sine;
+      tag        <= {ahead_last, ahead_parity, ahead_addr[bank]};
     end
 
-    assign beside_cosine[bank]  = cosine;
-    assign beside_sine[bank]    = sine;
-    assign beside_quarter[bank] = quarter;
-    assign beside_tag[bank]     = tag;
+    assign beside_re[bank]  = twiddle_re;
+    assign beside_im[bank]  = twiddle_im;
+    assign beside_tag[bank] = tag;
 
     assign operand[bank] = (read_word[X_MEM] & {64{lane_select[1][X_MEM]}}) | (read_word[Y_MEM] & {64{lane_select[1][Y_MEM]}});
 
@@ -537,9 +537,8 @@ module tgen_ifft #(
     .a_im      (operand[0][31:16]),
     .b_re      (operand[0][47:32]),
     .b_im      (operand[0][63:48]),
-    .w_re      (beside_cosine[0]),
-    .w_im      (beside_sine[0]),
-    .quarter   (beside_quarter[0]),
+    .w_re      (beside_re[0]),
+    .w_im      (beside_im[0]),
     .out_valid (lane_valid[0]),
     .out_tag   (lane_tag[0]),
     .y0_re     (lane_y0[0][15:0]),
@@ -558,9 +557,8 @@ module tgen_ifft #(
     .a_im      (operand[1][31:16]),
     .b_re      (operand[1][47:32]),
     .b_im      (operand[1][63:48]),
-    .w_re      (beside_cosine[1]),
-    .w_im      (beside_sine[1]),
-    .quarter   (beside_quarter[1]),
+    .w_re      (beside_re[1]),
+    .w_im      (beside_im[1]),
     .out_valid (lane_valid[1]),
     .out_tag   (lane_tag[1]),
     .y0_re     (lane_y0[1][15:0]),

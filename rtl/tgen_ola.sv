@@ -34,24 +34,24 @@ module tgen_ola (
 );
 
   // --------------------------------------------------------------------------
-  // Rounding helpers
+  // Rounding
   // --------------------------------------------------------------------------
 
-  // Both take the product from one bit below the result up, and add that
-  // bit to round half up. Bit 16 of the result flags saturation.
+  // Each product takes its rounding constant into the carry-save rows, and
+  // the next stage adds the rows and saturates. Bit 16 of a saturated value
+  // flags saturation.
 
-  function automatic logic [16:0] round_q15(input logic [18:0] upper);
-    logic [17:0] rounded;
-    rounded = upper[18:1] + 18'(upper[0]);
+  localparam logic [32:0] ROUND_Q15 = 33'h0_0000_4000;
+  localparam logic [32:0] ROUND_Q8  = 33'h0_0000_0080;
+
+  function automatic logic [16:0] saturate_q15(input logic [17:0] rounded);
     if (rounded[17:15] != {3{rounded[17]}}) begin
       return {1'b1, rounded[17], {15{~rounded[17]}}};
     end
     return {1'b0, rounded[15:0]};
   endfunction
 
-  function automatic logic [16:0] round_q8(input logic [25:0] upper);
-    logic [24:0] rounded;
-    rounded = upper[25:1] + 25'(upper[0]);
+  function automatic logic [16:0] saturate_q8(input logic [24:0] rounded);
     if (rounded[24:15] != {10{rounded[24]}}) begin
       return {1'b1, rounded[24], {15{~rounded[24]}}};
     end
@@ -145,7 +145,10 @@ module tgen_ola (
   // Order of the four products: lo re, lo im, hi re, hi im
   logic [15:0] window_operand [4];
   logic [15:0] sample_operand [4];
-  logic [32:0] window_product [4];
+  logic [32:0] window_sum     [4];
+  // verilator lint_off UNUSEDSIGNAL
+  logic [32:0] window_carry   [4];
+  // verilator lint_on UNUSEDSIGNAL
 
   assign window_operand[0] = input_window_lo;
   assign window_operand[1] = input_window_lo;
@@ -157,18 +160,20 @@ module tgen_ola (
   assign sample_operand[3] = input_hi[31:16];
 
   for (genvar index = 0; index < 4; index++) begin : g_window_mult
-    tgen_booth_mult #(.CARRY_SAVE(0)) u_mult (
+    tgen_booth_mult #(.CARRY_SAVE(1), .ADDEND(ROUND_Q15)) u_mult (
       .multiplicand ({1'b0, window_operand[index]}),
       .multiplier   (sample_operand[index]),
-      .product      (window_product[index]),
-      .sum_row      (),
-      .carry_row    ()
+      .product      (),
+      .sum_row      (window_sum[index]),
+      .carry_row    (window_carry[index])
     );
   end
 
+  // Bit 0 of a carry row is always clear and is not stored
   logic        clk_product;
   logic [6:0]  product_m;
-  logic [18:0] product_upper [4];
+  logic [32:0] product_sum   [4];
+  logic [32:1] product_carry [4];
 
   tgen_clock_gate u_cg_product (
     .clk       (clk),
@@ -180,7 +185,8 @@ module tgen_ola (
   always_ff @(posedge clk_product) begin
     product_m <= input_m;
     for (int index = 0; index < 4; index++) begin
-      product_upper[index] <= window_product[index][32:14];
+      product_sum[index]   <= window_sum[index];
+      product_carry[index] <= window_carry[index][32:1];
     end
   end
 
@@ -191,7 +197,17 @@ module tgen_ola (
   logic [16:0] window_rounded [4];
 
   for (genvar index = 0; index < 4; index++) begin : g_window_round
-    assign window_rounded[index] = round_q15(product_upper[index]);
+    // verilator lint_off UNUSEDSIGNAL
+    logic [32:0] total;
+    // verilator lint_on UNUSEDSIGNAL
+
+    tgen_final_adder u_adder (
+      .augend (product_sum[index]),
+      .addend ({product_carry[index], 1'b0}),
+      .total  (total)
+    );
+
+    assign window_rounded[index] = saturate_q15(total[32:15]);
   end
 
   logic        clk_window;
@@ -219,9 +235,10 @@ module tgen_ola (
   // --------------------------------------------------------------------------
 
   // Word a holds the tails of samples 2a and 2a + 1. It is read while sample
-  // 2a is in the product stage and written while sample 2a + 1 is in the sum
-  // stage. With one word per advancing cycle the reads fall on odd and the
-  // writes on even cycles of the burst, so the single port never sees both.
+  // 2a is in the input register and written while sample 2a + 1 is in the
+  // window register. With one word per advancing cycle the reads fall on odd
+  // and the writes on even cycles of the burst, so the single port never sees
+  // both in one cycle.
 
   logic tail_read;
   logic tail_store;
@@ -327,31 +344,34 @@ module tgen_ola (
   // Scale products
   // --------------------------------------------------------------------------
 
-  // The bits below the rounding position are not needed
+  logic [32:0] scale_sum_re;
+  logic [32:0] scale_sum_im;
   // verilator lint_off UNUSEDSIGNAL
-  logic [32:0] scale_product_re;
-  logic [32:0] scale_product_im;
+  logic [32:0] scale_carry_re;
+  logic [32:0] scale_carry_im;
   // verilator lint_on UNUSEDSIGNAL
 
-  tgen_booth_mult #(.CARRY_SAVE(0)) u_scale_re (
+  tgen_booth_mult #(.CARRY_SAVE(1), .ADDEND(ROUND_Q8)) u_scale_re (
     .multiplicand ({1'b0, scale}),
     .multiplier   (sum_result_re),
-    .product      (scale_product_re),
-    .sum_row      (),
-    .carry_row    ()
+    .product      (),
+    .sum_row      (scale_sum_re),
+    .carry_row    (scale_carry_re)
   );
 
-  tgen_booth_mult #(.CARRY_SAVE(0)) u_scale_im (
+  tgen_booth_mult #(.CARRY_SAVE(1), .ADDEND(ROUND_Q8)) u_scale_im (
     .multiplicand ({1'b0, scale}),
     .multiplier   (sum_result_im),
-    .product      (scale_product_im),
-    .sum_row      (),
-    .carry_row    ()
+    .product      (),
+    .sum_row      (scale_sum_im),
+    .carry_row    (scale_carry_im)
   );
 
   logic        clk_scale;
-  logic [25:0] scale_upper_re;
-  logic [25:0] scale_upper_im;
+  logic [32:0] scale_row_sum_re;
+  logic [32:1] scale_row_carry_re;
+  logic [32:0] scale_row_sum_im;
+  logic [32:1] scale_row_carry_im;
   logic        scale_saturated;
 
   tgen_clock_gate u_cg_scale (
@@ -362,20 +382,38 @@ module tgen_ola (
   );
 
   always_ff @(posedge clk_scale) begin
-    scale_upper_re  <= scale_product_re[32:7];
-    scale_upper_im  <= scale_product_im[32:7];
-    scale_saturated <= sum_saturated;
+    scale_row_sum_re   <= scale_sum_re;
+    scale_row_carry_re <= scale_carry_re[32:1];
+    scale_row_sum_im   <= scale_sum_im;
+    scale_row_carry_im <= scale_carry_im[32:1];
+    scale_saturated    <= sum_saturated;
   end
 
   // --------------------------------------------------------------------------
   // Output rounding and push
   // --------------------------------------------------------------------------
 
+  // verilator lint_off UNUSEDSIGNAL
+  logic [32:0] scale_total_re;
+  logic [32:0] scale_total_im;
+  // verilator lint_on UNUSEDSIGNAL
   logic [16:0] output_re;
   logic [16:0] output_im;
 
-  assign output_re = round_q8(scale_upper_re);
-  assign output_im = round_q8(scale_upper_im);
+  tgen_final_adder u_adder_re (
+    .augend (scale_row_sum_re),
+    .addend ({scale_row_carry_re, 1'b0}),
+    .total  (scale_total_re)
+  );
+
+  tgen_final_adder u_adder_im (
+    .augend (scale_row_sum_im),
+    .addend ({scale_row_carry_im, 1'b0}),
+    .total  (scale_total_im)
+  );
+
+  assign output_re = saturate_q8(scale_total_re[32:8]);
+  assign output_im = saturate_q8(scale_total_im[32:8]);
 
   logic clk_output;
 

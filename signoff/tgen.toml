@@ -6,6 +6,10 @@
 include = "signoff/tgen.limits.toml"
 design  = "design.json"
 
+# clk_cfg is clk_core divided by two outside the macro, with rising edges
+# aligned, so every path between them is timed.
+related_clocks = [["clk_core", "clk_cfg"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/tgen/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/tgen/base/6_final.odb"
@@ -25,3 +29,34 @@ sdc  = ["constraints/tgen_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tgen_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clocks and crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset pin is sampled by a two-flip-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the registers directly, and shift holds them inactive"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_cfg to clk_core"

@@ -13,6 +13,7 @@
 namespace {
 
 constexpr uint64_t kMask33 = (uint64_t{1} << 33) - 1;
+constexpr uint64_t kAddend = 0x1A5A5C3C3;
 
 // Extremes, Booth digit boundaries and alternating patterns
 const std::vector<int64_t> kMultiplicandCorners = {
@@ -36,6 +37,8 @@ void check(Vtb_booth_mult& dut, arith::Checker& checker, int64_t multiplicand, i
   checker.expect(((dut.full_sum_row + dut.full_carry_row) & kMask33) == exact_bits, "full rows", detail);
   checker.expect(((dut.split_sum_row + dut.split_carry_row) & kMask33) == exact_bits, "carry-save rows", detail);
   checker.expect(dut.split_product == 0, "carry-save product tied low", detail);
+  checker.expect(((dut.negated_sum_row + dut.negated_carry_row) & kMask33) == ((kAddend - exact_bits) & kMask33),
+                 "negated rows with addend", detail);
 }
 
 }  // namespace

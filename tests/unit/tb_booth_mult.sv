@@ -1,6 +1,6 @@
 // ============================================================================
 // tb_booth_mult.sv
-// Both forms of the Booth multiplier side by side
+// Forms of the Booth multiplier side by side
 // ============================================================================
 
 module tb_booth_mult (
@@ -11,8 +11,13 @@ module tb_booth_mult (
   output logic        [32:0] full_carry_row,
   output logic signed [32:0] split_product,
   output logic        [32:0] split_sum_row,
-  output logic        [32:0] split_carry_row
+  output logic        [32:0] split_carry_row,
+  output logic        [32:0] negated_sum_row,
+  output logic        [32:0] negated_carry_row
 );
+
+  // Constant with bits below, at and above the column of the last increment
+  localparam logic [32:0] ADDEND = 33'h1_A5A5_C3C3;
 
   tgen_booth_mult #(.CARRY_SAVE(0)) u_full (
     .multiplicand (multiplicand),
@@ -28,6 +33,14 @@ module tb_booth_mult (
     .product      (split_product),
     .sum_row      (split_sum_row),
     .carry_row    (split_carry_row)
+  );
+
+  tgen_booth_mult #(.CARRY_SAVE(1), .NEGATE(1'b1), .ADDEND(ADDEND)) u_negated (
+    .multiplicand (multiplicand),
+    .multiplier   (multiplier),
+    .product      (),
+    .sum_row      (negated_sum_row),
+    .carry_row    (negated_carry_row)
   );
 
 endmodule

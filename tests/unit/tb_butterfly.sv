@@ -31,6 +31,13 @@ module tb_butterfly (
   output logic                three_saturated
 );
 
+  // Twiddle as the IFFT unit turns it ahead of the lanes
+  logic signed [15:0] turned_re;
+  logic signed [15:0] turned_im;
+
+  assign turned_re = quarter ? -w_im : w_re;
+  assign turned_im = quarter ? w_re : w_im;
+
   // The two lanes also differ in tag width
   tgen_butterfly #(.MULTS(4), .TAG_WIDTH(8)) u_four (
     .clk       (clk),
@@ -41,9 +48,8 @@ module tb_butterfly (
     .a_im      (a_im),
     .b_re      (b_re),
     .b_im      (b_im),
-    .w_re      (w_re),
-    .w_im      (w_im),
-    .quarter   (quarter),
+    .w_re      (turned_re),
+    .w_im      (turned_im),
     .out_valid (four_valid),
     .out_tag   (four_tag),
     .y0_re     (four_y0_re),
@@ -62,9 +68,8 @@ module tb_butterfly (
     .a_im      (a_im),
     .b_re      (b_re),
     .b_im      (b_im),
-    .w_re      (w_re),
-    .w_im      (w_im),
-    .quarter   (quarter),
+    .w_re      (turned_re),
+    .w_im      (turned_im),
     .out_valid (three_valid),
     .out_tag   (three_tag),
     .y0_re     (three_y0_re),

@@ -15,6 +15,13 @@ namespace {
 // Extremes, rounding ties (with +-1) and the 45 degree twiddle
 const std::vector<int64_t> kCorners = {-32768, -32767, -23170, -16384, -1, 0, 1, 16384, 23170, 32766, 32767};
 
+constexpr uint64_t kMask33 = (uint64_t{1} << 33) - 1;
+
+// Rounded product from the carry-save rows, as the lane's final add forms it
+int64_t resolve(uint64_t sum_row, uint64_t carry_row) {
+  return arith::floor_shift(arith::sign_extend((sum_row + carry_row) & kMask33, 33), 15);
+}
+
 struct Coverage {
   uint64_t ties = 0;
   uint64_t out_of_range = 0;
@@ -46,10 +53,14 @@ void check(Vtb_complex_mult& dut, arith::Checker& checker, Coverage& coverage, i
   std::snprintf(detail, sizeof detail, "b=(%" PRId64 ",%" PRId64 ") w=(%" PRId64 ",%" PRId64 ") q=%d expected (%" PRId64 ",%" PRId64 ")",
                 b_re, b_im, w_re, w_im, quarter ? 1 : 0, expected.re, expected.im);
 
-  checker.expect(arith::sign_extend(dut.four_re, 18) == expected.re, "four-multiply re", detail);
-  checker.expect(arith::sign_extend(dut.four_im, 18) == expected.im, "four-multiply im", detail);
-  checker.expect(arith::sign_extend(dut.three_re, 18) == expected.re, "three-multiply re", detail);
-  checker.expect(arith::sign_extend(dut.three_im, 18) == expected.im, "three-multiply im", detail);
+  checker.expect(resolve(dut.four_sum_re, dut.four_carry_re) == expected.re, "four-multiply re", detail);
+  checker.expect(resolve(dut.four_sum_im, dut.four_carry_im) == expected.im, "four-multiply im", detail);
+  checker.expect(resolve(dut.three_sum_re, dut.three_carry_re) == expected.re, "three-multiply re", detail);
+  checker.expect(resolve(dut.three_sum_im, dut.three_carry_im) == expected.im, "three-multiply im", detail);
+
+  // The lane does not store bit 0 of the carry rows
+  checker.expect(((dut.four_carry_re | dut.four_carry_im | dut.three_carry_re | dut.three_carry_im) & 1) == 0,
+                 "carry row bit 0", detail);
 
   const int64_t exact_re = b_re * twiddle.re - b_im * twiddle.im;
   const int64_t exact_im = b_re * twiddle.im + b_im * twiddle.re;

@@ -1,0 +1,129 @@
+# ==============================================================================
+# config.mk
+# ORFS settings of the tgen macro
+# ==============================================================================
+
+export TGEN_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export TGEN_BUILD     ?= $(TGEN_ROOT)/build/flow
+export TGEN_FLOW      := $(TGEN_ROOT)/flow
+TGEN_DESIGN_JSON      ?= $(TGEN_ROOT)/design.json
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = tgen
+export DESIGN_NICKNAME = tgen
+export NUM_CORES       = 8
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+TGEN_READ_JSON = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))'
+
+export VERILOG_FILES        := $(addprefix $(TGEN_ROOT)/,$(shell $(TGEN_READ_JSON) $(TGEN_DESIGN_JSON) files))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(TGEN_ROOT)/,$(shell $(TGEN_READ_JSON) $(TGEN_DESIGN_JSON) inc))
+export VERILOG_DEFINES      := $(addprefix -D,$(shell $(TGEN_READ_JSON) $(TGEN_DESIGN_JSON) defines))
+export SYNTH_HDL_FRONTEND  = slang
+
+# The flow reads the functional SDC with the test controls free, so that shift
+# paths get hold repair. Sign-off holds them by case analysis in each mode.
+export SDC_FILE            = $(TGEN_ROOT)/constraints/tgen_func.sdc
+export TGEN_SDC            = $(SDC_FILE)
+export TGEN_SCAN_FREE      = 1
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+TGEN_SRAM             = RM_IHPSG13_1P_64x64_c2_bm_bist
+TGEN_KIT              = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The SRAM Liberty views give A_DOUT a max_capacitance of 6.4e-14 pF, the
+# intended 64 fF written in farads, which stops the resizer (RSZ-0169). The
+# flow reads copies with 0.064 from flow.mk, and the SDC sets the same limit.
+TGEN_VIEWS            = $(TGEN_BUILD)/views
+
+export ADDITIONAL_LEFS = $(TGEN_KIT)/lef/$(TGEN_SRAM).lef
+export ADDITIONAL_GDS  = $(TGEN_KIT)/gds/$(TGEN_SRAM).gds
+export ADDITIONAL_LIBS = $(TGEN_VIEWS)/$(TGEN_SRAM)_typ_1p20V_25C.lib
+
+# Synthesis reads the typical views, which the kit's list takes from here.
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(TGEN_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(TGEN_VIEWS)/$(TGEN_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(TGEN_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(TGEN_VIEWS)/$(TGEN_SRAM)_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Units stay whole, so that the floorplan can size the bands from their area
+# and each lane keeps its own registers. Only wrappers of a few cells (clock
+# gates, reset synchronizers) fall under the limit, in NAND2 equivalents.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 100
+
+# The tone engine's sine table (512 x 15 bits) is a constant table and maps
+# to gates, above the stock limit for inferred memories.
+export SYNTH_MEMORY_MAX_BITS  = 8192
+
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS     = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA come from flow/floorplan.py.
+-include $(TGEN_BUILD)/floorplan/tgen_floorplan.mk
+
+export TGEN_FLOORPLAN_TCL = $(TGEN_BUILD)/floorplan/tgen_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TGEN_FLOW)/hooks/post_floorplan.tcl
+export MAKE_TRACKS        = $(TGEN_FLOW)/hooks/tracks.tcl
+export FASTROUTE_TCL      = $(TGEN_FLOW)/hooks/fastroute.tcl
+export PDN_TCL            = $(TGEN_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TGEN_FLOW)/hooks/scan_stitch.tcl
+
+export TGEN_SCAN_CHAINS       = 8
+export TGEN_SCAN_LOCKUP       = sg13g2_dllrq_1
+# Synchronizer stages, each group in its own order. A chain passes through a
+# group from its first stage to its last and never ends inside it.
+export TGEN_SCAN_SYNCHRONIZERS ?= u_rst_core[./]* u_rst_cfg[./]*
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on the clock nets too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TGEN_FLOW)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+
+# scan_en gates the clock ahead of the reference pins of the port budgets, and
+# report_checks -from then never ends in the stock metrics report.
+export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(TGEN_FLOW)/hooks/pre_global_route.tcl
+
+# Filler only. Decap cells inserted after routing break spacing to the wires.
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,131 @@
+# ==============================================================================
+# flow.mk
+# Physical-implementation targets of tgen
+# ==============================================================================
+
+PNR_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PNR_BUILD       ?= $(PNR_ROOT)/build/flow
+PNR_DESIGN_JSON ?= $(PNR_ROOT)/design.json
+PNR_THREADS     := 8
+
+PNR_RESULTS      = $(PNR_BUILD)/results/ihp-sg13g2/tgen/base
+PNR_REPORTS      = $(PNR_BUILD)/reports/ihp-sg13g2/tgen/base
+PNR_LOGS         = $(PNR_BUILD)/logs/ihp-sg13g2/tgen/base
+PNR_STAMPS       = $(PNR_BUILD)/stamps
+PNR_FLOORPLAN    = $(PNR_BUILD)/floorplan
+PNR_VIEWS        = $(PNR_BUILD)/views
+PNR_KIT_LIB      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+PNR_SRAM         = RM_IHPSG13_1P_64x64_c2_bm_bist
+
+PNR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_BUILD) \
+           TGEN_BUILD=$(PNR_BUILD) TGEN_DESIGN_JSON=$(PNR_DESIGN_JSON) NUM_CORES=$(PNR_THREADS)
+PNR_OPENROAD = openroad -threads $(PNR_THREADS) -no_splash -exit
+PNR_STAMP    = python3 $(PNR_ROOT)/scripts/flow_stamp.py
+PNR_JSON     = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))'
+PNR_RTL      = $(addprefix $(PNR_ROOT)/,$(shell $(PNR_JSON) $(PNR_DESIGN_JSON) files 2>/dev/null))
+PNR_INC      = $(wildcard $(addsuffix /*,$(addprefix $(PNR_ROOT)/,$(shell $(PNR_JSON) $(PNR_DESIGN_JSON) inc 2>/dev/null))))
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs, of its own sections of
+# config.mk or of the stamp before it changed. File dates are ignored, since
+# every checkout renews them.
+PNR_COMMON       = $(PNR_ROOT)/scripts/flow_stamp.py
+PNR_CONFIG       = $(PNR_ROOT)/flow/config.mk
+PNR_SEC_synth     = --section $(PNR_CONFIG)@ --section "$(PNR_CONFIG)@Sources and constraints" \
+                    --section $(PNR_CONFIG)@Libraries --section $(PNR_CONFIG)@Synthesis
+PNR_SEC_floorplan = --section $(PNR_CONFIG)@Floorplan
+PNR_SEC_place     = --section "$(PNR_CONFIG)@Placement and scan"
+PNR_SEC_cts       = --section "$(PNR_CONFIG)@Clock tree"
+PNR_SEC_route     = --section "$(PNR_CONFIG)@Routing and finishing"
+PNR_SEC_final     = --section "$(PNR_CONFIG)@Routing and finishing"
+PNR_IN_synth     = $(PNR_COMMON) $(PNR_DESIGN_JSON) $(PNR_RTL) $(PNR_INC) $(PNR_ROOT)/constraints/tgen_func.sdc
+PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/pdn.tcl \
+                   $(addprefix $(PNR_ROOT)/flow/hooks/,post_floorplan.tcl tracks.tcl fastroute.tcl)
+PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl
+PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl \
+                   $(PNR_ROOT)/constraints/tgen_func.sdc
+PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl
+PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/route
+
+PNR_OUT_synth     = $(PNR_RESULTS)/1_synth.odb
+PNR_OUT_floorplan = $(PNR_RESULTS)/2_floorplan.odb
+PNR_OUT_place     = $(PNR_RESULTS)/3_place.odb
+PNR_OUT_cts       = $(PNR_RESULTS)/4_cts.odb
+PNR_OUT_route     = $(PNR_RESULTS)/5_route.odb
+PNR_OUT_final     = $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------------------
+
+# Run-time copies of the SRAM Liberty views, with the A_DOUT capacitance limit
+# restated in picofarads. Every stage reads them.
+.PHONY: pnr-views
+pnr-views:
+	@mkdir -p $(PNR_VIEWS)
+	@for corner in slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C; do \
+	    view=$(PNR_SRAM)_$$corner.lib; \
+	    sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(PNR_KIT_LIB)/$$view > $(PNR_VIEWS)/$$view.new; \
+	    grep -q "max_capacitance : 0.064" $(PNR_VIEWS)/$$view.new || { echo "pnr-views: $$view has no A_DOUT limit to correct"; exit 1; }; \
+	    cmp -s $(PNR_VIEWS)/$$view.new $(PNR_VIEWS)/$$view && rm $(PNR_VIEWS)/$$view.new || mv $(PNR_VIEWS)/$$view.new $(PNR_VIEWS)/$$view; \
+	done
+
+# ------------------------------------------------------------------------------
+# Stage recipes
+# ------------------------------------------------------------------------------
+
+PNR_RUN_synth = $(PNR_ORFS) clean_synth && \
+                $(PNR_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+PNR_RUN_floorplan = mkdir -p $(PNR_FLOORPLAN) && \
+                    $(PNR_OPENROAD) -python $(PNR_ROOT)/flow/floorplan.py \
+                        --odb $(PNR_RESULTS)/1_synth.odb --stat $(PNR_REPORTS)/synth_stat.txt \
+                        --out $(PNR_FLOORPLAN) && \
+                    $(PNR_ORFS) clean_floorplan && $(PNR_ORFS) do-floorplan
+
+PNR_RUN_place = $(PNR_ORFS) clean_place && $(PNR_ORFS) do-place
+PNR_RUN_cts   = $(PNR_ORFS) clean_cts && $(PNR_ORFS) do-cts
+PNR_RUN_route = $(PNR_ORFS) clean_route && $(PNR_ORFS) do-route
+PNR_RUN_final = $(PNR_ORFS) clean_finish && $(PNR_ORFS) do-finish
+
+define pnr_stage
+.PHONY: $(1)
+$(1): $(2)
+	@digest=$$$$($$(PNR_STAMP) $$(PNR_STAMPS)/$(1) $$(addprefix --output ,$$(PNR_OUT_$(1))) \
+	    $$(PNR_SEC_$(1)) $$(PNR_IN_$(1))); status=$$$$?; \
+	if [ $$$$status -eq 0 ]; then echo "$(1): up to date"; \
+	elif [ $$$$status -eq 1 ]; then rm -f $$(PNR_STAMPS)/$(1) && ( $$(PNR_RUN_$(1)) ) && \
+	    mkdir -p $$(PNR_STAMPS) && echo $$$$digest > $$(PNR_STAMPS)/$(1); \
+	else exit $$$$status; fi
+endef
+
+$(eval $(call pnr_stage,synth,pnr-views))
+$(eval $(call pnr_stage,floorplan,pnr-views synth))
+$(eval $(call pnr_stage,place,pnr-views floorplan))
+$(eval $(call pnr_stage,cts,pnr-views place))
+$(eval $(call pnr_stage,route,pnr-views cts))
+$(eval $(call pnr_stage,final,pnr-views route))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-place check-floorplan
+check-place: place
+	@mkdir -p $(PNR_BUILD)/checks
+	@status=0; for mode in func shift; do \
+	    log=$(PNR_BUILD)/checks/check_place_$$mode.log; \
+	    TGEN_ROOT=$(PNR_ROOT) TGEN_MODE=$$mode TGEN_DATABASE=$(PNR_RESULTS)/3_place.odb \
+	        $(PNR_OPENROAD) $(PNR_ROOT)/flow/check_place.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^FAIL|^check_place|^Warning|^slack" $$log; \
+	    if grep -n "not found" $$log; then echo "FAIL  the $$mode SDC names objects that do not exist"; status=1; fi; \
+	done; exit $$status
+
+check-floorplan: place
+	$(PNR_OPENROAD) -python $(PNR_ROOT)/scripts/check_floorplan.py \
+	    --odb $(PNR_RESULTS)/3_place.odb --start $(PNR_RESULTS)/2_1_floorplan.odb \
+	    --config $(PNR_ROOT)/flow/config.mk
