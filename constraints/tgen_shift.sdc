@@ -80,13 +80,9 @@ set_output_delay {*}$cfg_ref  -min 0.0 $cfg_out
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each reset pin is sampled by its domain's two-flip-flop synchronizer, which
-# applies both assertion and release synchronously. The zero input delay names
-# its clock for check_setup, and the bound below replaces the path requirement.
-set_input_delay {*}$core_ref 0.0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_ref  0.0 [get_ports rst_cfg_n]
-# The resets are asynchronous, so only the wire to the registers is bound.
-# Test mode passes a reset straight to the registers' reset pins.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}] -to [all_registers]
-# Hold means nothing for an asynchronous input. The bound above stays.
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}] -to [all_registers]
+# In test mode each reset pin bypasses its synchronizer and reaches the
+# registers' synchronous resets, so it is timed like any other input.
+set_input_delay {*}$core_ref -max 8.0 [get_ports rst_core_n]
+set_input_delay {*}$core_ref -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_ref  -max 8.0 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg_ref  -min 0.0 [get_ports rst_cfg_n]

@@ -60,3 +60,15 @@ reason = "scan flip-flops and chains are inserted by the flow after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from clk_cfg to clk_core"
+
+# ------------------------------------------------------------------------------
+# Ports without a budget in the specification
+# ------------------------------------------------------------------------------
+
+# The chain ends are not read in functional mode (scan_en low). Half the core
+# period keeps them short there.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
