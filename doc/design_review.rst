@@ -54,8 +54,9 @@ covers it. Runs are those of the verification plan (section 2).
        to 7 come from the bank across the stack, with no stage to spend on
        the distance.
      - serious
-     - Lanes are bound to banks, the quarter turn of the last pass is a select
-       in each lane, the write crossbar stays (specification, 5).
+     - Lanes are bound to banks, the quarter turn of the last pass is applied
+       in the twiddle register beside each lane, the write crossbar stays
+       (specification, 5).
      - model's exhaustive layout check, placed timing of the read paths
    * - DR5
      - Counters held by the stall lose a clear when dac_ready is low for both

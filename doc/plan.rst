@@ -489,7 +489,12 @@ A lane is six edges deep: SRAM read, operand register, product register,
 result register, one more register and SRAM write. With three multiplies the
 extra register holds the pre-adder ahead of the multiply. With four it
 registers the write crossbar between the bands. Every pass therefore takes 69
-cycles in both forms. Every pipeline register group is behind a
+cycles in both forms. The product register holds the carry-save rows of each
+component with the rounding constant folded in, and the result stage does the
+final addition before the saturation, the add and subtract and the halving.
+The twiddle register beside each lane applies the quarter turn of the last
+pass. The macro is built with MULTS = 3, which comes nearer the planned cell
+count than MULTS = 4 (run r05). Every pipeline register group is behind a
 tgen_clock_gate whose enable includes the inverse of stall_q.
 
 The placer compares the memory word of each tone with every write still in

@@ -284,26 +284,21 @@ the model and the cases follow it.
 =========
 
 The mutant check of the sign-off command draws 30 mutants over all modules
-and 20 more in control logic. Four of them survive every run. Each changes
-only state that no output can observe, as listed below, so no test can catch
-it. They are left in the draw.
+and 20 more in control logic. With MULTS = 3 the sign-off command set aside
+three of them by its own rule (a memory's idle pins or unused reads) and
+redrew them, and one survives every run. It changes only state that no output
+can observe, as described below, so no test can catch it. It is left in the
+draw.
 
 =======  =========================================  ===========================================
 Mutant   Change                                     Why no output can show it
 =======  =========================================  ===========================================
-11       u_tc1 read enable forced high during a     the memory then also reads during a write,
-         write                                      but TC1's read data is used only two cycles
-                                                    after a read and never after a write
-23       reset value of u_ifft.lane_select          the select is shifted in at every advancing
-         inverted                                   cycle, and the IFFT starts no earlier than
-                                                    64 advancing cycles after a reset
-92       u_ola product clock gate enabled in        the product registers then load in idle
-         every advancing cycle                      advancing cycles, but every later stage
-                                                    takes them only with their valid bit
-104      X and Y memories enabled in every          the memories then read in idle cycles, but
-         advancing cycle                            their read registers load only for a
-                                                    request, and no write is enabled
+33       bit 1 of u_ola.input_m inverted            the bit is address bit 0 of the tail
+                                                    memory, and the same inverted index travels
+                                                    with the word to its write, so the tail is
+                                                    stored at swapped addresses and read back
+                                                    from them
 =======  =========================================  ===========================================
 
-The rounding run was added for mutant 28, which moved a rounding constant of
+The rounding run was added for a mutant that moved a rounding constant of
 lane 1 and survived the first eleven runs. It is caught now.

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tgen #(
-  parameter int MULTS = 4
+  parameter int MULTS = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,

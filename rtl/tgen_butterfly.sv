@@ -145,10 +145,6 @@ module tgen_butterfly #(
   // 15, one carry-propagate add after a row of full adders. A product beyond
   // 16 bits only selects between saturated results, which keeps its fanout
   // off the adders.
-  //
-  // The implementation flow maps adders to ripple chains. Every add above
-  // bit 15 is therefore formed for both values of the carry into bit 15 and
-  // selected by it, so the low and high chains run side by side.
 
   function automatic logic [15:0] clamp(input logic [16:0] value);
     if (value[16] != value[15]) begin
@@ -165,10 +161,9 @@ module tgen_butterfly #(
     logic [17:0] carry_high;
     // verilator lint_off UNUSEDSIGNAL
     logic [15:0] low_total;
-    logic [18:0] product_total [2];
+    logic [18:0] product_total;
     // verilator lint_on UNUSEDSIGNAL
     logic        low_carry;
-    logic [2:0]  product_top;
     logic        product_overflow;
     logic        product_negative;
     logic [16:0] saturated_high [2];
@@ -188,17 +183,14 @@ module tgen_butterfly #(
     assign low_carry = low_total[15];
 
     // Product range, with the carry entering below bit 0 of both operands
-    for (genvar carry = 0; carry < 2; carry++) begin : g_product
-      tgen_final_adder #(.WIDTH(19)) u_adder (
-        .augend ({sum_high, 1'(carry)}),
-        .addend ({carry_high, 1'(carry)}),
-        .total  (product_total[carry])
-      );
-    end
+    tgen_final_adder #(.WIDTH(19)) u_product (
+      .augend ({sum_high, low_carry}),
+      .addend ({carry_high, low_carry}),
+      .total  (product_total)
+    );
 
-    assign product_top      = low_carry ? product_total[1][18:16] : product_total[0][18:16];
-    assign product_overflow = product_top != {3{product_top[2]}};
-    assign product_negative = product_top[2];
+    assign product_overflow = product_total[18:16] != {3{product_total[18]}};
+    assign product_negative = product_total[18];
 
     // Results for p = 32767 and p = -32768
     assign saturated_high[0] = 17'((18'(product_a[part]) + 18'sd32767) >>> 1);
@@ -211,7 +203,7 @@ module tgen_butterfly #(
       logic [17:0] merged_sum;
       logic [16:0] merged_majority;
       // verilator lint_off UNUSEDSIGNAL
-      logic [17:0] total [2];
+      logic [17:0] total;
       // verilator lint_on UNUSEDSIGNAL
       logic [16:0] direct;
 
@@ -219,15 +211,13 @@ module tgen_butterfly #(
       assign merged_sum = sum_high ^ carry_high ^ addend;
       assign merged_majority = (sum_high[16:0] & carry_high[16:0]) | (sum_high[16:0] & addend[16:0]) | (carry_high[16:0] & addend[16:0]);
 
-      for (genvar carry = 0; carry < 2; carry++) begin : g_carry
-        tgen_final_adder #(.WIDTH(18)) u_adder (
-          .augend (merged_sum),
-          .addend ({merged_majority, 1'(carry)}),
-          .total  (total[carry])
-        );
-      end
+      tgen_final_adder #(.WIDTH(18)) u_adder (
+        .augend (merged_sum),
+        .addend ({merged_majority, low_carry}),
+        .total  (total)
+      );
 
-      assign direct = (low_carry ? total[1][17:1] : total[0][17:1]) ^ {17{1'(side)}};
+      assign direct = total[17:1] ^ {17{1'(side)}};
       assign direct_overflow[side] = direct[16] ^ direct[15];
 
       always_comb begin

@@ -796,9 +796,9 @@ TARGETS      = ((0, 0), (0, 32767), (1, 0), (1, 1), (1, 32767))
 SOLVE_LIMIT  = 400
 SOLVE_ROUNDS = 40
 
-# Rounding constants of the four-multiply form, 2^14 plus two for each
-# negated product, by quarter turn and part
-CONSTANTS    = {(False, 0): 0x4002, (True, 0): 0x4004, (False, 1): 0x4000, (True, 1): 0x4002}
+# Rounding constant of each product row, by quarter turn and part. The lane
+# negates a product by its Booth digits, so every part adds 2^14 alone.
+CONSTANTS    = {(False, 0): 0x4000, (True, 0): 0x4000, (False, 1): 0x4000, (True, 1): 0x4000}
 
 
 def exact_product(b, index, quarter=False):
