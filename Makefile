@@ -64,6 +64,23 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb --out build/signoff/early
 
 # ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+-include scripts/checks.mk
+
+# The project's own checks run after the command, so that each verdict is
+# printed even where an earlier one failed. The target fails if any fails.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/tgen || status=1; \
+	for check in scan-shift xcheck check-floorplan clock-report; do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 

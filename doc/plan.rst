@@ -500,3 +500,87 @@ tgen_clock_gate whose enable includes the inverse of stall_q.
 The placer compares the memory word of each tone with every write still in
 flight and merges into the pending word, because bins k and k + 128 share a
 word and the bit mask of X and Y is tied high.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is derived from the placed netlist. The floorplan script takes
+the cell area after scan replacement and the SRAM area, divides their sum by
+the starting utilization of 54% and shapes the core 1.4 times as wide as tall,
+with a 10.08 um margin to the die on every side. Run r05 gives the figures
+below. The outline is fixed at RTL freeze.
+
+=====================================  =====================
+Figure                                 Value
+=====================================  =====================
+cell area after scan replacement       688,226 um2
+SRAM area (7 x 784.48 x 64.36 um)      353,424 um2
+core                                   1646.88 x 1168.02 um
+die                                    1667.04 x 1190.70 um
+utilization at the start               53.7 %
+keep-out, north-east corner            238.14 um square
+=====================================  =====================
+
+10.2 Stack and bands
+--------------------
+
+Each SRAM is a strip of 784.48 x 64.36 um with every pin on one long edge, so
+two strips cannot stand side by side. All seven are stacked flush with the
+west core edge, each with its pins toward the logic band that it serves.
+Strips that meet back to back stand 15 um apart. The band heights follow from
+their units' synthesized area, with 80 um as the least, and fill the core
+height exactly (7 x 64.36 + 3 x 15 + the four bands = 1168.02 um). The stack
+is listed below from south to north.
+
+=====  ==========================================  ============  ===========
+Order  Item                                        Orientation   Height (um)
+=====  ==========================================  ============  ===========
+1      south band: u_regs, u_ola, u_fifo                         259.31
+2      u_tail                                      R0, pins down 64.36
+3      u_y0                                        MX, pins up   64.36
+4      band A: lane 0, bank-0 read registers                     163.78
+5      u_x0                                        R0, pins down 64.36
+6      u_y1                                        MX, pins up   64.36
+7      band B: lane 1, bank-1 read registers                     163.85
+8      u_x1                                        R0, pins down 64.36
+9      u_tc1                                       MX, pins up   64.36
+10     tone band: u_tone, u_queue                                85.56
+11     u_tc0                                       R0, pins down 64.36
+=====  ==========================================  ============  ===========
+
+East of the stack lies an open region 862.40 um wide for the sequencer, the
+twiddle table and pass control, the placer, the part of the lanes that does
+not fit the bands, and every vertical route. The keep-out square at its
+north-east corner holds a placement blockage and Metal1 to Metal5
+obstructions. Pins of the tone updates and the trigger lie on the west edge
+within the tone band, the DAC pins on the east edge beside the south band,
+and the AXI, clock, reset and test pins on the south edge, with the clocks at
+the middle.
+
+10.3 Power grid
+---------------
+
+The grid has Metal1 rails and vertical TopMetal1 straps, 2.2 um wide every
+75.6 um, which are the macro's supply pins. Over each SRAM, horizontal Metal5
+straps every 8 um, alternating VDD and VSS, land on the SRAM's Metal4 supply
+pins (VDDARRAY joined to VDD) and rise to TopMetal1. There is no ring and
+nothing on TopMetal2.
+
+11 Clocking and scan
+====================
+
+Each clock has one tree from its pin at the middle of the south edge. The
+SRAM clock pins must arrive no later than the registers that capture their
+read data, which helps both the 5.3 ns read and the SRAM input hold of about
+0.9 ns at the slow corner. The insertion delays of the two trees are matched,
+because the crossings between them are closed with 50 ps of hold uncertainty
+plus the 150 ps pin allowance.
+
+Every flip-flop is a scan flip-flop. Eight chains, balanced within one
+flip-flop and stitched by location after placement, run from scan_in[i] to
+scan_out[i]. A chain that passes from clk_cfg to clk_core goes through a
+lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first
+stage. Run r05 gives chains of 426 and 427 flip-flops.

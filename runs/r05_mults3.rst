@@ -38,6 +38,18 @@ slow setup WNS, placed       +0.045 ns          +0.386 ns          +0.193 ns
 slow hold WNS, placed        -0.489 ns          -0.518 ns          -0.498 ns
 ===========================  =================  =================  =================
 
+The floorplan script printed the following for the final column.
+
+::
+
+   floorplan: cells 688226 um2, SRAMs 353424 um2, utilization 54.2%
+   floorplan: die 1667.04 x 1190.70 um, core 1646.88 x 1168.02 um, keep-out 238.14 um
+   floorplan: band south   259.31 um at y    11.34, units    222734 um2
+   floorplan: band lane0   163.78 um at y   414.37, units    140678 um2
+   floorplan: band lane1   163.85 um at y   721.87, units    140737 um2
+   floorplan: band tone     85.56 um at y  1029.44, units     73491 um2
+   pass  chain lengths 426 to 427
+
 3 Decision
 ==========
 

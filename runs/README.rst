@@ -1,0 +1,38 @@
+..
+   ============================================================================
+   README.rst
+   Table of implementation runs of tgen
+   ============================================================================
+
+=========
+tgen runs
+=========
+
+Every run of the flow that decided something is listed below, with a record
+of its own where it changed the design. Slack is func mode at the slow corner
+(1.08 V, 125 C) with 5% OCV, from flow/check_place.tcl or the stage's own
+report. Hold before the clock tree is listed as read, since it is repaired
+only after the tree. A dot marks a figure that the run did not produce.
+
+=====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
+Run    Commit     Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Die (um)             Cell area
+                                                   (ns)                                            (um2)
+=====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
+r01    8a6bccd    placement   -2.606    -104.805   -0.636    .         .      .                    .
+r02    (a)        placement   -1.985    -156.304   -0.409    .         .      .                    .
+r03    (a)        placement   -0.119    -0.192     -0.511    .         .      .                    .
+r04    f4c68eb    placement   +0.045    0.000      -0.489    .         .      1704.00 x 1217.16    762,854
+r05a   (b)        placement   +0.386    0.000      -0.518    .         .      1682.88 x 1202.04    724,437
+r05    649fcf7    placement   +0.193    0.000      -0.498    .         .      1667.04 x 1190.70    707,699
+=====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
+
+(a) Working tree between commits 101a783 and 73e5814, while the lane's
+product stage was being split. (b) RTL of commit 73e5814 with MULTS = 3.
+
+The records are:
+
+* r01_first_place.rst: the lane product stage misses by up to 2.6 ns, and the
+  final adder moves into the result stage.
+* r04_place_met.rst: placement meets 7.5 ns with MULTS = 4.
+* r05_mults3.rst: MULTS is set to 3 by cell count, with cells and area by
+  unit.

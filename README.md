@@ -10,7 +10,28 @@ so its flat timing is the level's own timing.
 
 ![Placed tgen](runs/tgen_place.png)
 
-STATUS_TABLE
+## Status
+
+The macro is not signed off. The full-size design with MULTS = 3 is placed on
+its designed floorplan and meets 7.5 ns at the slow corner before the clock
+tree. Clock trees, routing and a full `signoff run` are open (see
+signoff/pending). The targets against what was measured are listed below,
+each with the run and commit that measured it.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| clk_core period, slow corner with OCV, placed | 7.5 ns, WNS >= 0 | WNS +0.193 ns, TNS 0 | r05, 649fcf7 |
+| Frame interval, sustained run | at most 680 cycles | 680 cycles | bench workload, 649fcf7 |
+| Bit-exact output against the model | every run | 12 of 12 runs pass, 30% stalls included | signoff bench, 649fcf7 |
+| Coverage (lines, branches) | 90%, 90% | 95.6%, 91.4% | signoff coverage, 649fcf7 |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants, 649fcf7 |
+| Cells | about 32,000 (limit 96,000) | 49,957 logic cells | signoff size, r05 |
+| Outline | 1.4:1 | 1667.04 x 1190.70 um (1.400) | r05, 649fcf7 |
+| Starting utilization | 54% | 53.7% | r05, 649fcf7 |
+| Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | r05, 649fcf7 |
+| Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops | r05, 649fcf7 |
+| Hold, both corners | >= 0 | not yet repaired (placed: -0.498 ns) | r05, 649fcf7 |
+| Routing, DRC, LVS, IR drop (3%) | clean, 3% | not yet run | |
 
 ## Documents
 
