@@ -88,6 +88,12 @@
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "54x54-bit Radix-4 Multiplier based on Modified Booth Algorithm",
+      "Booth Encoding versus 4:2 Compressors",
+      "An Efficient Modified Booth Multiplier Architecture",
+      "Performance Analysis of Modified Booth Multiplier with use of Various Adders",
+      "A New Partial Product Reduction Algorithm using Modified Counter and Optimized Hybrid Network"
+    ]
   }
 }

@@ -36,3 +36,6 @@ The records are:
 * r04_place_met.rst: placement meets 7.5 ns with MULTS = 4.
 * r05_mults3.rst: MULTS is set to 3 by cell count, with cells and area by
   unit.
+
+tgen_place.png is the placed layout of run r05, drawn by
+scripts/flow_picture.py from the placed database written as DEF.
