@@ -242,8 +242,21 @@ def clock_root(iterm):
     return None
 
 
+def is_scan_enable(net):
+    """True where the net is scan_en, directly or through repair buffers."""
+    while net is not None:
+        if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not re.match(r"sg13g2_buf_\d+$", drivers[0].getInst().getMaster().getName()):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
 def scan_loads(net, lockup):
-    """Scan-path loads of a net, through repair buffers."""
+    """Scan-path loads of a net, through repair buffers and the scan_en gate
+    in front of each scan output."""
     found, pending = [], [net]
     while pending:
         current = pending.pop()
@@ -256,6 +269,10 @@ def scan_loads(net, lockup):
             elif master == lockup and pin == "D":
                 found.append(("latch", iterm.getInst()))
             elif re.match(r"sg13g2_buf_\d+$", master) and pin == "A":
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    pending.append(output)
+            elif re.match(r"sg13g2_and2_\d+$", master) and pin == "A" and is_scan_enable(iterm.getInst().findITerm("B").getNet()):
                 output = iterm.getInst().findITerm("X").getNet()
                 if output is not None:
                     pending.append(output)

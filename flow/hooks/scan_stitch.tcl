@@ -210,7 +210,7 @@ while {[llength $queue] || [llength $waiting]} {
 set scan_en  [tgen_port_load_net $block scan_en]
 set lockup   [$db findMaster $::env(TGEN_SCAN_LOCKUP)]
 set tiehi    [$db findMaster sg13g2_tiehi]
-set buffer   [$db findMaster sg13g2_buf_2]
+set out_gate [$db findMaster sg13g2_and2_2]
 set latches  0
 set report   {}
 
@@ -245,7 +245,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous $inst
     }
 
-    # The scan output gets its own buffer, and its constant driver goes.
+    # The scan output is gated by scan_en, and its constant driver goes. A
+    # chain can end on a data flip-flop without a reset, which would leave
+    # scan_out unknown after reset in functional mode.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old [$bterm getNet]
     set driver [tgen_driver $old]
@@ -262,8 +264,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             tgen_prune_constant $dead
         }
     }
-    set cell [odb::dbInst_create $block $buffer "scan_out_buf_$chain"]
+    set cell [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
     [$cell findITerm A] connect $source
+    [$cell findITerm B] connect $scan_en
     [$cell findITerm X] connect $out
     $cell setLocation {*}[$previous getLocation]
     $cell setPlacementStatus PLACED

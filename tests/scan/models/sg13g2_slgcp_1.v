@@ -1,0 +1,21 @@
+// ==============================================================================
+// sg13g2_slgcp_1.v
+// Zero-delay model of the scan clock gate
+// ==============================================================================
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable;
+
+  always @*
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
