@@ -110,7 +110,7 @@ export TGEN_SCAN_SYNCHRONIZERS ?= u_rst_core[./]* u_rst_cfg[./]*
 
 # The Liberty fanout limit of 8 holds on the clock nets too.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TGEN_FLOW)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.03
@@ -124,6 +124,7 @@ export SKIP_REPORT_METRICS    = 1
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TGEN_FLOW)/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TGEN_FLOW)/hooks/post_global_route.tcl
 
 # Filler only. Decap cells inserted after routing break spacing to the wires.
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

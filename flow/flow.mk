@@ -47,9 +47,10 @@ PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.
                    $(addprefix $(PNR_ROOT)/flow/hooks/,post_floorplan.tcl tracks.tcl fastroute.tcl)
 PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl
 PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl \
-                   $(PNR_ROOT)/constraints/tgen_func.sdc
-PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl
-PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/route
+                   $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
+PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl \
+                   $(PNR_ROOT)/flow/hooks/post_global_route.tcl
+PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/scripts/flow_picture.py
 
 PNR_OUT_synth     = $(PNR_RESULTS)/1_synth.odb
 PNR_OUT_floorplan = $(PNR_RESULTS)/2_floorplan.odb
@@ -87,10 +88,24 @@ PNR_RUN_floorplan = mkdir -p $(PNR_FLOORPLAN) && \
                         --out $(PNR_FLOORPLAN) && \
                     $(PNR_ORFS) clean_floorplan && $(PNR_ORFS) do-floorplan
 
+# Timing after the tree and after detailed routing comes from a session of
+# its own, since extraction in the router's session drops its patches.
+PNR_FIGURES = TGEN_VIEWS=$(PNR_VIEWS) TGEN_SDC=$(PNR_ROOT)/constraints/tgen_func.sdc REPORTS_DIR=$(PNR_REPORTS) \
+              $(PNR_OPENROAD) $(PNR_ROOT)/flow/stage_report.tcl
+
+PNR_PICTURES = $(PNR_BUILD)/pictures
+PNR_KIT      = $(FLOW_HOME)/platforms/ihp-sg13g2
+
 PNR_RUN_place = $(PNR_ORFS) clean_place && $(PNR_ORFS) do-place
-PNR_RUN_cts   = $(PNR_ORFS) clean_cts && $(PNR_ORFS) do-cts
-PNR_RUN_route = $(PNR_ORFS) clean_route && $(PNR_ORFS) do-route
-PNR_RUN_final = $(PNR_ORFS) clean_finish && $(PNR_ORFS) do-finish
+PNR_RUN_cts   = $(PNR_ORFS) clean_cts && $(PNR_ORFS) do-cts && \
+                TGEN_STAGE=cts TGEN_PARASITICS=placement TGEN_DATABASE=$(PNR_RESULTS)/4_cts.odb $(PNR_FIGURES)
+PNR_RUN_route = $(PNR_ORFS) clean_route && $(PNR_ORFS) do-route && \
+                TGEN_STAGE=drt TGEN_PARASITICS=extract TGEN_DATABASE=$(PNR_RESULTS)/5_2_route.odb $(PNR_FIGURES)
+PNR_RUN_final = $(PNR_ORFS) clean_finish && $(PNR_ORFS) do-finish && $(PNR_ORFS) do-gds && \
+                TGEN_STAGE=final TGEN_PARASITICS=extract TGEN_DATABASE=$(PNR_RESULTS)/6_final.odb $(PNR_FIGURES) && \
+                mkdir -p $(PNR_PICTURES) && \
+                klayout -zz -rd input=$(PNR_RESULTS)/6_final.gds -rd output=$(PNR_PICTURES)/tgen_final.png \
+                    -rd layers=$(PNR_KIT)/sg13g2.lyp -r $(PNR_ROOT)/scripts/flow_picture.py
 
 define pnr_stage
 .PHONY: $(1)
@@ -114,7 +129,7 @@ $(eval $(call pnr_stage,final,pnr-views route))
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-place check-floorplan
+.PHONY: check-place check-floorplan clock-report
 check-place: place
 	@mkdir -p $(PNR_BUILD)/checks
 	@status=0; for mode in func shift; do \
@@ -129,3 +144,17 @@ check-floorplan: place
 	$(PNR_OPENROAD) -python $(PNR_ROOT)/scripts/check_floorplan.py \
 	    --odb $(PNR_RESULTS)/3_place.odb --start $(PNR_RESULTS)/2_1_floorplan.odb \
 	    --config $(PNR_ROOT)/flow/config.mk
+
+# Insertion delay and skew of each clock, by default on the built tree
+PNR_CLOCK_DATABASE ?= $(PNR_RESULTS)/4_cts.odb
+
+clock-report:
+	@mkdir -p $(PNR_BUILD)/checks
+	set -o pipefail; TGEN_ROOT=$(PNR_ROOT) TGEN_VIEWS=$(PNR_VIEWS) TGEN_DATABASE=$(PNR_CLOCK_DATABASE) \
+	    $(PNR_OPENROAD) $(PNR_ROOT)/scripts/clock_report.tcl 2>&1 | grep -v "^\[INFO" | \
+	    tee $(PNR_BUILD)/checks/clock_report_$(basename $(notdir $(PNR_CLOCK_DATABASE))).txt
+
+# Run times and figures of every stage after the tree
+.PHONY: flow-summary
+flow-summary:
+	python3 $(PNR_ROOT)/scripts/flow_summary.py --build $(PNR_BUILD) --out $(PNR_BUILD)/run_summary.txt

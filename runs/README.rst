@@ -12,7 +12,9 @@ Every run of the flow that decided something is listed below, with a record
 of its own where it changed the design. Slack is func mode at the slow corner
 (1.08 V, 125 C) with 5% OCV, from flow/check_place.tcl or the stage's own
 report. Hold before the clock tree is listed as read, since it is repaired
-only after the tree. A dot marks a figure that the run did not produce.
+only after the tree. A dot marks a figure that the run did not produce. The
+overflow of r06F is the global router's at its tenth extra iteration, where
+the run was stopped.
 
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 Run    Commit     Stage       WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Die (um)             Cell area
@@ -24,6 +26,8 @@ r03    (a)        placement   -0.119    -0.192     -0.511    .         .      . 
 r04    f4c68eb    placement   +0.045    0.000      -0.489    .         .      1704.00 x 1217.16    762,854
 r05a   (b)        placement   +0.386    0.000      -0.518    .         .      1682.88 x 1202.04    724,437
 r05    649fcf7    placement   +0.193    0.000      -0.498    .         .      1667.04 x 1190.70    707,699
+r06    f4c68eb    clock tree  +0.092    0.000      +0.035    .         .      1704.00 x 1217.16    817,344
+r06F   f4c68eb    global rt.  .         .          .         3,828     .      1704.00 x 1217.16    .
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -36,6 +40,9 @@ The records are:
 * r04_place_met.rst: placement meets 7.5 ns with MULTS = 4.
 * r05_mults3.rst: MULTS is set to 3 by cell count, with cells and area by
   unit.
+* r06_cts_grt.rst: the clock trees meet setup and hold at both corners, and
+  global routing does not converge because the SRAM stack walls off the
+  bands.
 
 tgen_place.png is the placed layout of run r05, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

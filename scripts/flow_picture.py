@@ -31,10 +31,10 @@ if lef_files:
     options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
+index = view.load_layout(input_path, options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-index = view.load_layout(input_path, options, True)
 view.max_hier()
 
 # Layers

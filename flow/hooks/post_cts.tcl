@@ -1,10 +1,213 @@
 # ==============================================================================
 # post_cts.tcl
-# Port budgets against the built tree, then repair
+# Tree adjustments, port budgets against the tree, then repair
 # ==============================================================================
 
+# ORFS sources this file inside a proc, so the procs below share state only
+# through arguments.
+
+proc tgen_is_sram {inst} { return [[$inst getMaster] isBlock] }
+
+proc tgen_is_clock_gate {inst} { return [string match *lgcp* [[$inst getMaster] getName]] }
+
+# Arrival of a clock's rising source edge at a pin, in ns, at one corner.
+proc tgen_arrival {pin corner side {clock clk_core}} {
+    set found ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> at source]} continue
+        if {$at ne $corner || $source ne $clock} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Register clock pins of each clock, sorted once, since every arrival
+# lookup walks the pin's paths.
+proc tgen_register_pins {} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[tgen_is_sram $inst] || [tgen_is_clock_gate $inst]} continue
+        foreach clock {clk_core clk_cfg} {
+            if {[tgen_arrival $pin slow max $clock] ne ""} { dict lappend found $clock $pin }
+        }
+    }
+    return $found
+}
+
+proc tgen_mean_latency {pins clock corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + ([tgen_arrival $pin $corner min $clock] + [tgen_arrival $pin $corner max $clock]) / 2.0}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Clock pins of the registers that capture an SRAM's read data, found by a
+# walk from A_DOUT through logic that stops at sequential cells.
+proc tgen_capture_pins {sram} {
+    set capture {}
+    set seen {}
+    set front {}
+    foreach iterm [$sram getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < 40 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[tgen_is_sram $inst] || [tgen_is_clock_gate $inst]} continue
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    dict set capture [$inst getName] [get_pins [$inst getName]/CLK]
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $capture]
+}
+
+proc tgen_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# ------------------------------------------------------------------------------
+# Timing of the built tree
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ------------------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------------------
+
+# The tree balances the SRAMs with the registers, so the read data launches
+# up to 0.3 ns after its capture registers are clocked. Each SRAM clock pin
+# moves up its branch, one buffer at a time, until it leads the earliest
+# capture register by sram_lead at the slow corner. A branch whose parent
+# already drives the fanout limit stays.
+set sram_lead 0.10
+set pending {}
+foreach inst [$block getInsts] {
+    if {![tgen_is_sram $inst]} continue
+    set capture [tgen_capture_pins $inst]
+    if {[llength $capture]} {
+        dict set pending $inst $capture
+    } else {
+        puts "post_cts: [$inst getName] has no capture registers"
+    }
+}
+for {set step 0} {$step < 8 && [dict size $pending]} {incr step} {
+    dict for {inst capture} $pending {
+        set name     [$inst getName]
+        set own      [tgen_arrival [get_pins $name/A_CLK] slow max]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin slow min }]]
+        set lead     [expr {$earliest - $own}]
+        puts [format "post_cts: %s clock %.3f ns, capture %.3f ns, lead %.3f ns" $name $own $earliest $lead]
+        if {$lead >= $sram_lead} { dict unset pending $inst; continue }
+
+        set clock  [$inst findITerm A_CLK]
+        set net    [$clock getNet]
+        set driver [tgen_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            dict unset pending $inst
+            continue
+        }
+        set buffer [$driver getInst]
+        set parent [[$buffer findITerm A] getNet]
+        if {[llength [$parent getITerms]] - 1 >= 8} { dict unset pending $inst; continue }
+        $clock disconnect
+        $clock connect $parent
+        if {[llength [$net getITerms]] == 1} {
+            [$buffer findITerm A] disconnect
+            $driver disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+# ------------------------------------------------------------------------------
+# clk_cfg insertion delay
+# ------------------------------------------------------------------------------
+
+# clk_cfg has a short tree of its own, far ahead of clk_core. A chain of
+# buffers at its port brings its mean register arrival to that of clk_core.
+# The chain scales less than a loaded tree between the corners, so stages
+# are added while the summed slow and fast shortfall exceeds half a stage.
+set registers [tgen_register_pins]
+set core_pins [dict get $registers clk_core]
+set cfg_pins  [dict get $registers clk_cfg]
+set core_mean [dict create slow [tgen_mean_latency $core_pins clk_core slow] fast [tgen_mean_latency $core_pins clk_core fast]]
+set port      [$block findBTerm clk_cfg]
+set location  [[lindex [$port getBPins] 0] getBBox]
+set anchor    [list [expr {[$location xMin] / 1000.0}] 15.0]
+proc tgen_cfg_shortfall {core_mean cfg_pins} {
+    set shortfall 0.0
+    foreach corner {slow fast} {
+        set shortfall [expr {$shortfall + [dict get $core_mean $corner] - [tgen_mean_latency $cfg_pins clk_cfg $corner]}]
+    }
+    return $shortfall
+}
+
+proc tgen_cfg_stage {port anchor index} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$port getNet] getName]] \
+        -location $anchor -buffer_name tgen_cfg_delay_$index -net_name tgen_cfg_delay_net
+}
+
+# One stage gives its delay, and the rest follow at once.
+set shortfall [tgen_cfg_shortfall $core_mean $cfg_pins]
+puts [format "post_cts: clk_cfg short of clk_core by %.3f ns, slow plus fast" $shortfall]
+if {$shortfall > 0} {
+    tgen_cfg_stage $port $anchor 0
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set remaining [tgen_cfg_shortfall $core_mean $cfg_pins]
+    set stages    [expr {max(0, round($remaining / ($shortfall - $remaining)))}]
+    puts [format "post_cts: one stage gives %.3f ns, %d more stages" [expr {$shortfall - $remaining}] $stages]
+    for {set index 1} {$index <= $stages} {incr index} { tgen_cfg_stage $port $anchor $index }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+foreach corner {slow fast} {
+    puts [format "post_cts: %s mean register arrival clk_core %.3f ns, clk_cfg %.3f ns" $corner \
+        [dict get $core_mean $corner] [tgen_mean_latency $cfg_pins clk_cfg $corner]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Constraints and repair
+# ------------------------------------------------------------------------------
+
 # ORFS has unset SDC_FILE by this stage, so the path comes in TGEN_SDC. The
-# budgets count from the registers' mean clock arrival, which exists only now.
+# budgets count from the registers' mean clock arrival, which exists only now,
+# and the SDC is read once the tree is final.
 set ::clock_tree_built 1
 source $::env(TGEN_SDC)
 

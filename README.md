@@ -14,8 +14,11 @@ so its flat timing is the level's own timing.
 
 The macro is not signed off. The full-size design with MULTS = 3 is placed on
 its designed floorplan and meets 7.5 ns at the slow corner before the clock
-tree. Clock trees, routing and a full `signoff run` are open (see
-signoff/pending). The targets against what was measured are listed below,
+tree. On the earlier MULTS = 4 placement the clock trees met setup and hold
+at both corners (run r06), but global routing did not converge: the SRAM
+stack walls off the logic bands, and nets between bands find no detour. Routing,
+GDS and a full `signoff run` are therefore open (see signoff/pending and
+runs/r06_cts_grt.rst). The targets against what was measured are listed below,
 each with the run and commit that measured it.
 
 | Target | Specification | Measured | Run, commit |
@@ -30,8 +33,10 @@ each with the run and commit that measured it.
 | Starting utilization | 54% | 53.7% | r05, 649fcf7 |
 | Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | r05, 649fcf7 |
 | Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops | r05, 649fcf7 |
-| Hold, both corners | >= 0 | not yet repaired (placed: -0.498 ns) | r05, 649fcf7 |
-| Routing, DRC, LVS, IR drop (3%) | clean, 3% | not yet run | |
+| Hold, both corners, after the clock tree | >= 0 | +0.035 ns slow, +0.030 ns fast (MULTS = 4) | r06, f4c68eb |
+| Insertion delay match, clk_cfg minus clk_core | matched | +0.115 ns slow, -0.075 ns fast (MULTS = 4) | r06, f4c68eb |
+| Global routing overflow | 0 | 3,828, not converging | r06 run F, f4c68eb |
+| Routing, DRC, LVS, IR drop (3%) | clean, 3% | not run | |
 
 ## Documents
 
