@@ -142,3 +142,13 @@ covers it. Runs are those of the verification plan (section 2).
        register with a reset takes it synchronously, including the whole AXI
        write path (specification, 7).
      - run reset_cfg, recovery and setup timing of the reset nets
+   * - R3
+     - A steady tone on a bin ripples by 2.97 dB at the 128-sample hop rate,
+       measured with the reference model, because the sine window is applied
+       once and w[m] + w[m + 128] runs from 1.0 to 1.414. A tone half a bin
+       from its bin loses up to 3 dB midway between window centres.
+     - open
+     - None in this revision, since the requirements name a fixed sine
+       window. A window whose overlapping halves sum to a constant (sine
+       squared) would remove the ripple and is raised for decision.
+     - model check of fidelity (tolerances stated in the model's notes)

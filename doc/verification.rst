@@ -306,7 +306,7 @@ lane 1 and survived the first eleven runs. It is caught now.
 8 Own checks beside the bench
 =============================
 
-Two checks that the sign-off command does not make are scripts of the
+Three checks that the sign-off command does not make are scripts of the
 project, run by ``make signoff`` and by hand as listed below.
 
 ===============  ==========================================================  ===========================================
@@ -322,6 +322,10 @@ make xcheck      four-state simulation (Icarus) of the RTL and of the        a c
                  output may be X or Z for 1,193 cycles of updates, AXI
                  transfers and a frame, and the netlist's DAC stream must
                  equal the RTL's
+make check-     holds the placed database and the flow's settings to the    a copy with tone_valid moved to the south
+floorplan        floorplan and scan targets (utilization, aspect, keep-out,  edge, and a copy with u_x0 turned to MX
+                 pin sides, macro orientations, band heights, chains,
+                 routing layers)
 ===============  ==========================================================  ===========================================
 
 On the placed database of the final RTL both pass: eight chains of 426 and
