@@ -139,7 +139,7 @@ a boundary                                          effect
 write of OUTPUT_SCALE at the start of an output     the output phase samples the value held before the write
 phase                                               took effect, and uses it for all 128 samples
 write with s_axi_wstrb zero                         RW register unchanged, response OKAY
-================================================  ============================================================
+==================================================  ============================================================
 
 6 Resets
 ========
@@ -170,7 +170,7 @@ configuration reset and the output                  mask and scale return to the
                                                     mask
 first access after a reset ends                     tone_ready rises once the 64 clearing cycles are over, AXI
                                                     readies rise in the first clk_cfg cycle out of reset
-================================================  ============================================================
+==================================================  ============================================================
 
 7 Test ports
 ============

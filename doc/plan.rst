@@ -92,14 +92,14 @@ Samples, coefficients, twiddles and window values are 16-bit two's complement
 in Q1.15, complex values are (re, im) pairs. Tone state is held per tone as
 listed below.
 
-=========  ======  ======================================  ==========
-Field      Bits    Unit                                    tone_field
-=========  ======  ======================================  ==========
-phase      32      2^-32 cycle, wraps                      0
-frequency  32      2^-32 cycle per sample, wraps           1
-amplitude  16      Q1.15, signed (tone_value[15:0])        2
-chirp      32      2^-32 cycle per sample per frame, wraps 3
-=========  ======  ======================================  ==========
+=========  ======  ========================================  ==========
+Field      Bits    Unit                                      tone_field
+=========  ======  ========================================  ==========
+phase      32      2^-32 cycle, wraps                        0
+frequency  32      2^-32 cycle per sample, wraps             1
+amplitude  16      Q1.15, signed (tone_value[15:0])          2
+chirp      32      2^-32 cycle per sample per frame, wraps   3
+=========  ======  ========================================  ==========
 
 The following operators are used below. sat16(x) limits x to
 [-32768, 32767]. Shifts are arithmetic (floor). A product of two Q1.15 values
@@ -535,21 +535,21 @@ their units' synthesized area, with 80 um as the least, and fill the core
 height exactly (7 x 64.36 + 3 x 15 + the four bands = 1168.02 um). The stack
 is listed below from south to north.
 
-=====  ==========================================  ============  ===========
-Order  Item                                        Orientation   Height (um)
-=====  ==========================================  ============  ===========
-1      south band: u_regs, u_ola, u_fifo                         259.31
-2      u_tail                                      R0, pins down 64.36
-3      u_y0                                        MX, pins up   64.36
-4      band A: lane 0, bank-0 read registers                     163.78
-5      u_x0                                        R0, pins down 64.36
-6      u_y1                                        MX, pins up   64.36
-7      band B: lane 1, bank-1 read registers                     163.85
-8      u_x1                                        R0, pins down 64.36
-9      u_tc1                                       MX, pins up   64.36
-10     tone band: u_tone, u_queue                                85.56
-11     u_tc0                                       R0, pins down 64.36
-=====  ==========================================  ============  ===========
+=====  ==========================================  =============  ===========
+Order  Item                                        Orientation    Height (um)
+=====  ==========================================  =============  ===========
+1      south band: u_regs, u_ola, u_fifo                          259.31
+2      u_tail                                      R0, pins down  64.36
+3      u_y0                                        MX, pins up    64.36
+4      band A: lane 0, bank-0 read registers                      163.78
+5      u_x0                                        R0, pins down  64.36
+6      u_y1                                        MX, pins up    64.36
+7      band B: lane 1, bank-1 read registers                      163.85
+8      u_x1                                        R0, pins down  64.36
+9      u_tc1                                       MX, pins up    64.36
+10     tone band: u_tone, u_queue                                 85.56
+11     u_tc0                                       R0, pins down  64.36
+=====  ==========================================  =============  ===========
 
 East of the stack lies an open region 862.40 um wide for the sequencer, the
 twiddle table and pass control, the placer, the part of the lanes that does

@@ -309,26 +309,26 @@ lane 1 and survived the first eleven runs. It is caught now.
 Three checks that the sign-off command does not make are scripts of the
 project, run by ``make signoff`` and by hand as listed below.
 
-===============  ==========================================================  ===========================================
-Target           What it does                                                Seen failing on
-===============  ==========================================================  ===========================================
-make scan-shift  traces the eight chains in a placed or routed database,     a copy of the netlist in which one
-                 writes its netlist with cell models made from Liberty and   flip-flop takes its neighbour's scan input
-                 shifts a pseudo-random pattern through every chain in
-                 shift mode (Verilator), comparing each scan output with
-                 the pattern delayed by the chain's length
-make xcheck      four-state simulation (Icarus) of the RTL and of the        a copy of the RTL in which bvalid_q has no
-                 netlist from an unknown start: after reset no control       reset
-                 output may be X or Z for 1,193 cycles of updates, AXI
-                 transfers and a frame, and the netlist's DAC stream must
-                 equal the RTL's
-make check-     holds the placed database and the flow's settings to the    a copy with tone_valid moved to the south
-floorplan        floorplan and scan targets (utilization, aspect, keep-out,  edge, and a copy with u_x0 turned to MX
-                 pin sides, macro orientations, band heights, chains,
-                 routing layers)
-===============  ==========================================================  ===========================================
+====================  ==========================================================  ===========================================
+Target                What it does                                                Seen failing on
+====================  ==========================================================  ===========================================
+make scan-shift       traces the eight chains in a placed or routed database,     a copy of the netlist in which one
+                      writes its netlist with cell models made from Liberty and   flip-flop takes its neighbour's scan input
+                      shifts a pseudo-random pattern through every chain in
+                      shift mode (Verilator), comparing each scan output with
+                      the pattern delayed by the chain's length
+make xcheck           four-state simulation (Icarus) of the RTL and of the        a copy of the RTL in which bvalid_q has no
+                      netlist from an unknown start: after reset no control       reset
+                      output may be X or Z for 1,193 cycles of updates, AXI
+                      transfers and a frame, and the netlist's DAC stream must
+                      equal the RTL's
+make check-floorplan  holds the placed database and the flow's settings to the    a copy with tone_valid moved to the south
+                      floorplan and scan targets (utilization, aspect, keep-out,  edge, and a copy with u_x0 turned to MX
+                      pin sides, macro orientations, band heights, chains,
+                      routing layers)
+====================  ==========================================================  ===========================================
 
-On the placed database of the final RTL both pass: eight chains of 426 and
+On the placed database of the final RTL all three pass: eight chains of 426 and
 427 flip-flops flush intact, and neither the RTL nor the netlist shows an
 unknown control output. The netlist check first found scan_out unknown after
 reset on six chains, which end on data flip-flops without a reset, and each

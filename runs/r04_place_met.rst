@@ -46,18 +46,18 @@ listed below.
 
 The placed database measures as follows.
 
-==========================  ==========================
-Figure                      Value
-==========================  ==========================
-die                         1704.00 x 1217.16 um
-core                        1683.84 x 1194.48 um
-cells after placement       67,481
-cell area                   762,854 um2
-SRAM area                   353,424 um2
-utilization after scan      53.5 %
-utilization after placement 55.5 %
-logic cells at synthesis    55,381 (signoff size check)
-==========================  ==========================
+============================  ==========================
+Figure                        Value
+============================  ==========================
+die                           1704.00 x 1217.16 um
+core                          1683.84 x 1194.48 um
+cells after placement         67,481
+cell area                     762,854 um2
+SRAM area                     353,424 um2
+utilization after scan        53.5 %
+utilization after placement   55.5 %
+logic cells at synthesis      55,381 (signoff size check)
+============================  ==========================
 
 3 Notes
 =======

@@ -4,9 +4,9 @@
    Clock trees met, global routing blocked by the SRAM stack
    ============================================================================
 
-=====================================================
+======================================================
 r06: clock trees met, global routing does not converge
-=====================================================
+======================================================
 
 1 Run
 =====
