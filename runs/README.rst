@@ -28,6 +28,7 @@ r05a   (b)        placement   +0.386    0.000      -0.518    .         .      16
 r05    649fcf7    placement   +0.193    0.000      -0.498    .         .      1667.04 x 1190.70    707,699
 r06    f4c68eb    clock tree  +0.092    0.000      +0.035    .         .      1704.00 x 1217.16    817,344
 r06F   f4c68eb    global rt.  .         .          .         3,828     .      1704.00 x 1217.16    .
+r07    3cade6b    clock tree  +0.022    0.000      +0.046    .         .      1667.04 x 1190.70    764,004
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -43,6 +44,8 @@ The records are:
 * r06_cts_grt.rst: the clock trees meet setup and hold at both corners, and
   global routing does not converge because the SRAM stack walls off the
   bands.
+* r07_cts_final_rtl.rst: the clock trees on the final RTL meet setup and
+  hold at both corners.
 
 tgen_place.png is the placed layout of run r05, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

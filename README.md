@@ -14,8 +14,9 @@ so its flat timing is the level's own timing.
 
 The macro is not signed off. The full-size design with MULTS = 3 is placed on
 its designed floorplan and meets 7.5 ns at the slow corner before the clock
-tree. On the earlier MULTS = 4 placement the clock trees met setup and hold
-at both corners (run r06), but global routing did not converge: the SRAM
+tree, and after the clock trees it meets setup and hold at both corners (run
+r07). On the earlier MULTS = 4 design global routing did not converge (run
+r06): the SRAM
 stack walls off the logic bands, and nets between bands find no detour. Routing,
 GDS and a full `signoff run` are therefore open (see signoff/pending and
 runs/r06_cts_grt.rst). The targets against what was measured are listed below,
@@ -33,8 +34,10 @@ each with the run and commit that measured it.
 | Starting utilization | 54% | 53.7% | r05, 649fcf7 |
 | Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | r05, 649fcf7 |
 | Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops | r05, 649fcf7 |
-| Hold, both corners, after the clock tree | >= 0 | +0.035 ns slow, +0.030 ns fast (MULTS = 4) | r06, f4c68eb |
-| Insertion delay match, clk_cfg minus clk_core | matched | +0.115 ns slow, -0.075 ns fast (MULTS = 4) | r06, f4c68eb |
+| Setup after the clock tree, slow corner | WNS >= 0 | +0.022 ns, TNS 0 | r07, 3cade6b |
+| Hold after the clock tree, both corners | >= 0 | +0.046 ns slow, +0.031 ns fast | r07, 3cade6b |
+| Insertion delay match, clk_cfg minus clk_core | matched | +0.155 ns slow, -0.084 ns fast | r07, 3cade6b |
+| SRAM clock ahead of its capture registers | lead >= 0 | 0.101 to 0.182 ns slow, 0.014 to 0.085 ns fast | r07, 3cade6b |
 | Global routing overflow | 0 | 3,828, not converging | r06 run F, f4c68eb |
 | Routing, DRC, LVS, IR drop (3%) | clean, 3% | not run | |
 
