@@ -29,10 +29,12 @@ r05    649fcf7    placement   +0.193    0.000      -0.498    .         .      16
 r06    f4c68eb    clock tree  +0.092    0.000      +0.035    .         .      1704.00 x 1217.16    817,344
 r06F   f4c68eb    global rt.  .         .          .         3,828     .      1704.00 x 1217.16    .
 r07    3cade6b    clock tree  +0.022    0.000      +0.046    .         .      1667.04 x 1190.70    764,004
+r08    (c)        placement   .         .          .         .         .      1667.04 x 1190.70    .
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
-product stage was being split. (b) RTL of commit 73e5814 with MULTS = 3.
+product stage was being split. (b) RTL of commit 73e5814 with MULTS = 3. (c) A copy of commit 3cade6b with
+band placement regions, stopped in global placement.
 
 The records are:
 
@@ -46,6 +48,8 @@ The records are:
   bands.
 * r07_cts_final_rtl.rst: the clock trees on the final RTL meet setup and
   hold at both corners.
+* r08_band_regions.rst: placement regions per band, which did not converge,
+  and the congestion of r06 read again.
 
 tgen_place.png is the placed layout of run r05, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

@@ -31,15 +31,15 @@ its timing-driven placement did not converge: the four regions settled by
 iteration 560 (overflow 0.10 to 0.28), and the free cells stayed at overflow
 0.86 to 0.87 from iteration 790 to 2790, so the run was stopped.
 
-==========  ===========  ================  ====================
+==========  ===========  =================  ====================
 Region      Utilization  Area placed (um2)  Floorplan estimate
-==========  ===========  ================  ====================
+==========  ===========  =================  ====================
 south       54.1 %       278,501            222,734
 band A      85.6 %       145,862            140,678
 band B      85.3 %       .                  140,737
 tone        87.0 %       91,208             73,491
 free cells  66.5 %       .                  .
-==========  ===========  ================  ====================
+==========  ===========  =================  ====================
 
 The units hold more area than the floorplan script's estimates from
 synthesis, by 25% in the south and tone bands, and the regions took so much
