@@ -18,8 +18,9 @@ tree, and after the clock trees it meets setup and hold at both corners (run
 r07). On the earlier MULTS = 4 design global routing did not converge (run
 r06): the SRAM
 stack walls off the logic bands, and nets between bands find no detour. Routing,
-GDS and a full `signoff run` are therefore open (see signoff/pending and
-runs/r06_cts_grt.rst). The targets against what was measured are listed below,
+GDS and a full `signoff run` are therefore open (see signoff/pending,
+runs/r06_cts_grt.rst and runs/r08_band_regions.rst, where placement regions
+per band did not converge either). The targets against what was measured are listed below,
 each with the run and commit that measured it.
 
 | Target | Specification | Measured | Run, commit |
