@@ -488,7 +488,7 @@ tgen_reset_sync     reset synchronizer with test bypass
 A lane is six edges deep: SRAM read, operand register, product register,
 result register, one more register and SRAM write. With three multiplies the
 extra register holds the pre-adder ahead of the multiply. With four it
-registers the write crossbar between the bands. Every pass therefore takes 69
+registers the write crossbar between the lanes. Every pass therefore takes 69
 cycles in both forms. The product register holds the carry-save rows of each
 component with the rounding constant folded in, and the result stage does the
 final addition before the saturation, the add and subtract and the halving.
@@ -509,9 +509,11 @@ word and the bit mask of X and Y is tied high.
 
 The outline is derived from the placed netlist. The floorplan script takes
 the cell area after scan replacement and the SRAM area, divides their sum by
-the starting utilization of 54% and shapes the core 1.4 times as wide as tall,
-with a 10.08 um margin to the die on every side. Run r05 gives the figures
-below. The outline is fixed at RTL freeze.
+the starting utilization of 54% and shapes the die 1.4 times as wide as tall,
+with margins of 10.08 um (21 sites) east and west and 11.34 um (three rows)
+north and south between core and die. Core height and die width are rounded
+to whole rows and sites. Run r09 gives the figures below. The outline is
+fixed at RTL freeze.
 
 =====================================  =====================
 Figure                                 Value
@@ -520,54 +522,76 @@ cell area after scan replacement       688,226 um2
 SRAM area (7 x 784.48 x 64.36 um)      353,424 um2
 core                                   1646.88 x 1168.02 um
 die                                    1667.04 x 1190.70 um
-utilization at the start               53.7 %
+utilization at the start               54.2 %
 keep-out, north-east corner            238.14 um square
 =====================================  =====================
 
-10.2 Stack and bands
---------------------
+10.2 SRAM array and columns
+---------------------------
 
-Each SRAM is a strip of 784.48 x 64.36 um with every pin on one long edge, so
-two strips cannot stand side by side. All seven are stacked flush with the
-west core edge, each with its pins toward the logic band that it serves.
-Strips that meet back to back stand 15 um apart. The band heights follow from
-their units' synthesized area, with 80 um as the least, and fill the core
-height exactly (7 x 64.36 + 3 x 15 + the four bands = 1168.02 um). The stack
-is listed below from south to north.
+Each SRAM is a strip of 784.48 x 64.36 um with every pin on one long edge.
+The SRAM obstructs Metal1 to Metal4 and signals stop at Metal5, so only
+horizontal Metal5 crosses a strip. A strip that lies flat is therefore a wall
+for every upright route, and a stack of flat strips closes the logic between
+them into bands that reach each other only round the stack's end (run r06).
+Six strips stand upright instead (rotated a quarter turn), in one row flush
+with the west and north core edges. Horizontal Metal5 crosses them, upright
+routes pass between them, and every column of logic opens to the south. The
+tail memory lies flat along the south core edge, flush with the west edge,
+with its pins up, where it walls nothing off. The row is listed below from
+west to east.
 
-=====  ==========================================  =============  ===========
-Order  Item                                        Orientation    Height (um)
-=====  ==========================================  =============  ===========
-1      south band: u_regs, u_ola, u_fifo                          259.31
-2      u_tail                                      R0, pins down  64.36
-3      u_y0                                        MX, pins up    64.36
-4      band A: lane 0, bank-0 read registers                      163.78
-5      u_x0                                        R0, pins down  64.36
-6      u_y1                                        MX, pins up    64.36
-7      band B: lane 1, bank-1 read registers                      163.85
-8      u_x1                                        R0, pins down  64.36
-9      u_tc1                                       MX, pins up    64.36
-10     tone band: u_tone, u_queue                                 85.56
-11     u_tc0                                       R0, pins down  64.36
-=====  ==========================================  =============  ===========
+=====  ==========================================  ==============  ==========
+Order  Item                                        Orientation     Width (um)
+=====  ==========================================  ==============  ==========
+1      u_tc0                                       R90, pins E     64.36
+2      tone column: u_tone, u_queue                                180.00
+3      u_tc1                                       MXR90, pins W   64.36
+4      channel                                                     15.00
+5      u_x0                                        R90, pins E     64.36
+6      lane-0 column: lane 0, bank-0 registers                     344.64
+7      u_y0                                        MXR90, pins W   64.36
+8      channel                                                     15.00
+9      u_x1                                        R90, pins E     64.36
+10     lane-1 column: lane 1, bank-1 registers                     345.12
+11     u_y1                                        MXR90, pins W   64.36
+=====  ==========================================  ==============  ==========
 
-East of the stack lies an open region 862.40 um wide for the sequencer, the
-twiddle table and pass control, the placer, the part of the lanes that does
-not fit the bands, and every vertical route. The keep-out square at its
+A strip whose pins face west is mirrored before the turn (MXR90), so that
+bit 0 of every memory lies at the south end and the same bit of the two
+memories across a column lies at one height. Each lane's column lies between
+the two memories of its bank, so its reads and its own-bank writes stay
+inside the column, and its cross-bank writes, 64 bits each way, cross one
+pair of strips on Metal5. The tone engine lies
+between the two tone-state memories. A column's width is its units'
+synthesized area, raised by a quarter for the growth seen from synthesis to
+placement (run r08), at a density of 65% over the strip height. Strips that
+meet back to back stand 15 um apart, and their channel has no rows. A pin
+edge keeps 6 um free of cells and a strip's south end 4 um.
+
+The array ends at x = 1296.00 um. South of it lies a region 381.78 um high over
+the full width, for the register block, window and overlap-add, FIFO,
+sequencer, twiddle table and bin placer, and east of it a region 133 um wide
+beside the keep-out and 361 um wide below it. The keep-out square at the
 north-east corner holds a placement blockage and Metal1 to Metal5
-obstructions. Pins of the tone updates and the trigger lie on the west edge
-within the tone band, the DAC pins on the east edge beside the south band,
-and the AXI, clock, reset and test pins on the south edge, with the clocks at
-the middle.
+obstructions. Tone and trigger pins lie on the west edge between the tail
+memory and the array, DAC pins on the east edge beside the south region, and
+the clock, reset, AXI and test pins on the south edge east of the tail
+memory, with the clocks at the middle.
 
 10.3 Power grid
 ---------------
 
-The grid has Metal1 rails and vertical TopMetal1 straps, 2.2 um wide every
-75.6 um, which are the macro's supply pins. Over each SRAM, horizontal Metal5
-straps every 8 um, alternating VDD and VSS, land on the SRAM's Metal4 supply
-pins (VDDARRAY joined to VDD) and rise to TopMetal1. There is no ring and
-nothing on TopMetal2.
+The grid has Metal1 rails and vertical TopMetal1 straps 2.2 um wide, which
+are the macro's supply pins. In the logic, VDD and VSS straps alternate every
+37.8 um. The SRAM's supplies are Metal4 bars across the strip's short side:
+VSS over the full width, VDD over the 38.8 um next to the pin edge and
+VDDARRAY over the 18.9 um at the far edge. Over each upright strip three
+straps (VDD, VSS, VDD, 17 um apart) land on the bars, one VDD strap in each
+supply zone, and the regular straps keep 4 um clear of the strip. Over the
+flat tail memory, horizontal Metal5 straps every 8 um, alternating VDD and
+VSS, land on its bars and rise to the TopMetal1 straps. VDDARRAY joins VDD.
+There is no ring and nothing on TopMetal2.
 
 11 Clocking and scan
 ====================

@@ -15,6 +15,7 @@ PNR_STAMPS       = $(PNR_BUILD)/stamps
 PNR_FLOORPLAN    = $(PNR_BUILD)/floorplan
 PNR_VIEWS        = $(PNR_BUILD)/views
 PNR_KIT_LIB      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+PNR_KIT_LEF      = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PNR_SRAM         = RM_IHPSG13_1P_64x64_c2_bm_bist
 
 PNR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -49,6 +50,7 @@ PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/
 PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl \
                    $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
 PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl \
+                   $(PNR_ROOT)/scripts/sram_route_view.py \
                    $(PNR_ROOT)/flow/hooks/post_global_route.tcl
 PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/scripts/flow_picture.py
 
@@ -64,7 +66,9 @@ PNR_OUT_final     = $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.gds
 # ------------------------------------------------------------------------------
 
 # Run-time copies of the SRAM Liberty views, with the A_DOUT capacitance limit
-# restated in picofarads. Every stage reads them.
+# restated in picofarads. Every stage reads them. Global routing also reads a
+# twin of the SRAM without its Metal4 obstructions, with Liberty copies under
+# the twin's name (flow/hooks/pre_global_route.tcl).
 .PHONY: pnr-views
 pnr-views:
 	@mkdir -p $(PNR_VIEWS)
@@ -73,7 +77,12 @@ pnr-views:
 	    sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(PNR_KIT_LIB)/$$view > $(PNR_VIEWS)/$$view.new; \
 	    grep -q "max_capacitance : 0.064" $(PNR_VIEWS)/$$view.new || { echo "pnr-views: $$view has no A_DOUT limit to correct"; exit 1; }; \
 	    cmp -s $(PNR_VIEWS)/$$view.new $(PNR_VIEWS)/$$view && rm $(PNR_VIEWS)/$$view.new || mv $(PNR_VIEWS)/$$view.new $(PNR_VIEWS)/$$view; \
+	    sed 's/$(PNR_SRAM)/$(PNR_SRAM)_grt/g' $(PNR_VIEWS)/$$view > $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new; \
+	    cmp -s $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib && \
+	        rm $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new || \
+	        mv $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib; \
 	done
+	@python3 $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_KIT_LEF)/$(PNR_SRAM).lef $(PNR_VIEWS)/$(PNR_SRAM)_grt.lef
 
 # ------------------------------------------------------------------------------
 # Stage recipes

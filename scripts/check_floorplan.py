@@ -12,14 +12,16 @@ import odb
 
 UTILIZATION = (54.0, 2.0)
 ASPECT      = (1.4, 0.01)
-MIN_BAND    = 80.0
+MIN_COLUMN  = 80.0
 BACK_GAP    = (10.0, 20.0)
 SRAM_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 METALS      = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
-# South to north, with the side that faces the unit's band
-STACK = [("u_tail", "down"), ("u_y0", "up"), ("u_x0", "down"), ("u_y1", "up"),
-         ("u_x1", "down"), ("u_tc1", "up"), ("u_tc0", "down")]
+# Upright strips along the north edge, west to east, with the side that
+# holds their pins; the tail memory lies along the south edge, pins up.
+ARRAY = [("u_tc0", "east"), ("u_tc1", "west"), ("u_x0", "east"), ("u_y0", "west"),
+         ("u_x1", "east"), ("u_y1", "west")]
+TAIL  = ("u_tail", "north")
 
 PORTS = [
     ("tone",   "left",   ["tone_*", "frame_trigger"]),
@@ -145,41 +147,59 @@ def wire_shapes(wire):
 
 
 # ------------------------------------------------------------------------------
-# SRAM stack
+# SRAM array
 # ------------------------------------------------------------------------------
 
 
-def check_stack(block, dbu):
+def pin_side(inst):
+    box = inst.getBBox()
+    pins = [iterm.getBBox() for iterm in inst.getITerms()
+            if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getMPins()]
+    x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins) - (box.xMin() + box.xMax()) / 2
+    y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins) - (box.yMin() + box.yMax()) / 2
+    if abs(x) > abs(y):
+        return "east" if x > 0 else "west"
+    return "north" if y > 0 else "south"
+
+
+def check_array(block, dbu):
     core = block.getCoreArea()
     macros = {}
     for inst in block.getInsts():
         if inst.getMaster().getName() == SRAM_MASTER:
             macros[re.split(r"[./]", inst.getName())[0]] = inst
-    check(sorted(macros) == sorted(unit for unit, _ in STACK),
+    check(sorted(macros) == sorted(unit for unit, _ in ARRAY + [TAIL]),
           f"SRAM instances {' '.join(sorted(macros))}")
-    placed = [(unit, facing, macros[unit]) for unit, facing in STACK if unit in macros]
 
-    spans = []
-    for unit, facing, inst in placed:
+    spans = {}
+    for unit, facing in ARRAY + [TAIL]:
+        if unit not in macros:
+            continue
+        inst = macros[unit]
         box = inst.getBBox()
-        pins = [iterm.getBBox() for iterm in inst.getITerms()
-                if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getMPins()]
-        mean = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins)
-        side = "down" if mean < (box.yMin() + box.yMax()) / 2 else "up"
+        side = pin_side(inst)
         check(side == facing, f"{unit} ({inst.getOrient()}) has its pins {side}, plan {facing}")
-        check(box.xMin() == core.xMin(), f"{unit} flush with the west core edge")
-        spans.append((unit, facing, box.yMin() / dbu, box.yMax() / dbu))
+        spans[unit] = (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
 
-    check(all(spans[i][2] < spans[i + 1][2] for i in range(len(spans) - 1)),
-          "SRAMs stacked south to north in plan order")
-    edges = [("core", None, None, core.yMin() / dbu)] + spans + [("core", None, core.yMax() / dbu, None)]
-    for below, above in zip(edges, edges[1:]):
-        gap = above[2] - below[3]
-        if below[1] == "up" or above[1] == "down":
-            check(gap >= MIN_BAND, f"band between {below[0]} and {above[0]} is {gap:.2f} um")
-        elif below[1] == "down" and above[1] == "up":
-            check(BACK_GAP[0] <= gap <= BACK_GAP[1],
-                  f"{below[0]} and {above[0]} back to back, {gap:.2f} um apart")
+    tail = spans.get(TAIL[0])
+    if tail:
+        check(tail[0] == core.xMin() / dbu and tail[1] == core.yMin() / dbu,
+              f"{TAIL[0]} in the south-west corner of the core")
+
+    array = [(unit, facing, spans[unit]) for unit, facing in ARRAY if unit in spans]
+    if array:
+        check(array[0][2][0] == core.xMin() / dbu, f"{array[0][0]} flush with the west core edge")
+    for unit, facing, span in array:
+        check(core.yMax() / dbu - span[3] < 3.78, f"{unit} within a row of the north core edge")
+        check(span[3] - span[1] > span[2] - span[0], f"{unit} upright")
+    for (west, west_facing, one), (east, east_facing, two) in zip(array, array[1:]):
+        gap = two[0] - one[2]
+        if west_facing == "east" and east_facing == "west":
+            check(gap >= MIN_COLUMN, f"column between {west} and {east} is {gap:.2f} um")
+        elif west_facing == "west" and east_facing == "east":
+            check(BACK_GAP[0] <= gap <= BACK_GAP[1], f"{west} and {east} back to back, {gap:.2f} um apart")
+        else:
+            check(False, f"{west} and {east} face the same way")
     return spans
 
 
@@ -189,9 +209,11 @@ def check_stack(block, dbu):
 
 
 def check_pins(block, die, keepout, spans, dbu):
-    span = {unit: (low, high) for unit, _, low, high in spans}
-    tone_band = (span["u_tc1"][1], span["u_tc0"][0])
-    south_band = (block.getCoreArea().yMin() / dbu, span["u_tail"][0])
+    core = block.getCoreArea()
+    array_low = min((span[1] for unit, span in spans.items() if unit != TAIL[0]), default=core.yMax() / dbu)
+    tail_top = spans[TAIL[0]][3] if TAIL[0] in spans else core.yMin() / dbu
+    tone_span = (tail_top, array_low)
+    south_span = (core.yMin() / dbu, array_low)
     middle = (die.xMin() + die.xMax()) / 2 / dbu
     for group, edge, patterns in PORTS:
         bad = []
@@ -209,10 +231,10 @@ def check_pins(block, die, keepout, spans, dbu):
             x = (box.xMin() + box.xMax()) / 2 / dbu
             if not sides[edge]:
                 bad.append(f"{bterm.getName()} not on the {edge} edge")
-            elif group == "tone" and not tone_band[0] <= y <= tone_band[1]:
-                bad.append(f"{bterm.getName()} at y {y:.2f}, outside the tone band")
-            elif group == "dac" and not (south_band[0] <= y <= south_band[1] and y < keepout[1] / dbu):
-                bad.append(f"{bterm.getName()} at y {y:.2f}, not beside the south band")
+            elif group == "tone" and not tone_span[0] <= y <= tone_span[1]:
+                bad.append(f"{bterm.getName()} at y {y:.2f}, not between the tail memory and the array")
+            elif group == "dac" and not (south_span[0] <= y <= south_span[1] and y < keepout[1] / dbu):
+                bad.append(f"{bterm.getName()} at y {y:.2f}, not beside the south region")
             elif group == "clock" and abs(x - middle) > 0.05 * die.dx() / dbu:
                 bad.append(f"{bterm.getName()} at x {x:.2f}, not at the middle")
         check(not bad, f"{group} pins on the {edge} edge" + (f" ({len(bad)} wrong, first {bad[0]})" if bad else ""))
@@ -379,7 +401,7 @@ def main():
     block, dbu = load(args.odb)
     die, height = check_outline(block, args.start, dbu)
     keepout = check_keepout(block, die, height, dbu)
-    spans = check_stack(block, dbu)
+    spans = check_array(block, dbu)
     check_pins(block, die, keepout, spans, dbu)
     check_scan(block, values)
     check_layers(block, values)

@@ -1,24 +1,47 @@
 # ==============================================================================
 # pre_global_route.tcl
-# Routing margins, SRAM band buffers and SRAM antenna diodes
+# Routing margins, SRAM twin, clock wiring rules and antenna diodes
 # ==============================================================================
 
 # Set here rather than in FASTROUTE_TCL, since the placer reads the floorplan's
-# margins and would inflate cells by them. Metal3 keeps more of its tracks,
-# since the detours round the SRAM bands run east along the gaps.
+# margins and would inflate cells by them. A crowded Metal2 slows detailed
+# routing most.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# ------------------------------------------------------------------------------
+# SRAM twin
+# ------------------------------------------------------------------------------
+
+# With the kit's Metal4 obstructions the global router gives Metal5 no
+# capacity over an SRAM (run r09), and Metal5 is the only layer that crosses
+# an upright strip. Global routing therefore sees a twin without them, with
+# the same pins and timing. post_global_route.tcl puts the kit's SRAM back
+# before anything is written, so detailed routing sees the real obstructions.
+set twin_name RM_IHPSG13_1P_64x64_c2_bm_bist_grt
+set views     $::env(TGEN_BUILD)/views
+read_lef -library $views/${twin_name}.lef
+read_liberty -corner slow $views/${twin_name}_slow_1p08V_125C.lib
+read_liberty -corner fast $views/${twin_name}_fast_1p32V_m55C.lib
+set twin [[ord::get_db] findMaster $twin_name]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        if {![$inst swapMaster $twin]} { error "pre_global_route: cannot swap [$inst getName] to $twin_name" }
+        incr swapped
+    }
+}
+puts "pre_global_route: $swapped SRAMs routed as $twin_name"
 
 # ------------------------------------------------------------------------------
 # Clock wiring rules
 # ------------------------------------------------------------------------------
 
-# The tree gives its trunk nets double spacing. Where such a net crosses an
-# SRAM band, the global router charges it far above the capacity and then
-# lifts the rule one net per round of 30 iterations, so every rule is lifted
-# here at once.
+# The tree gives its trunk nets double spacing. Where such a net meets a full
+# region, the global router charges it far above the capacity and lifts the
+# rule one net per round of 30 iterations, so every rule is lifted at once.
 set block [ord::get_db_block]
 set lifted 0
 foreach net [$block getNets] {
@@ -28,102 +51,6 @@ foreach net [$block getNets] {
     }
 }
 puts "pre_global_route: non-default rule lifted from $lifted clock nets"
-
-# ------------------------------------------------------------------------------
-# SRAM band crossings
-# ------------------------------------------------------------------------------
-
-# The SRAMs block Metal2 to Metal4 over their whole area, so a net cannot
-# cross a band of them upright. The global router joins pins two at a time
-# and searches near the box of each pair, so two pins on either side of a
-# band, both west of its east end, are never joined round that end. Where a
-# net has such pins, a buffer just beyond the east end drives those on the
-# side away from the driver (for a driver beyond the end, the smaller side),
-# so that every pair contains its detour. Clock nets that the tree laid
-# across a band get a clock buffer the same way, and their branch is later
-# by its delay. The buffers spread over 250 um east of the band, since the
-# upright part of each detour stays between the band's end and its buffer,
-# and sit just past the band on the far side, so that no wire runs along
-# the band to reach them. The long wire needs a buffer anyway.
-set block  [ord::get_db_block]
-set units  [$block getDbUnitsPerMicron]
-set buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-
-set boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend boxes [list [$box yMin] [$box yMax] [$box xMax]]
-    }
-}
-set bands {}
-foreach box [lsort -integer -index 0 $boxes] {
-    lassign $box low high east
-    if {[llength $bands] && $low - [lindex $bands end 1] < 20 * $units} {
-        lassign [lindex $bands end] first last reach
-        lset bands end [list $first [expr {max($last, $high)}] [expr {max($reach, $east)}]]
-    } else {
-        lappend bands $box
-    }
-}
-
-proc tgen_pin_position {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-    return [list $x $y]
-}
-
-set crossings 0
-foreach band $bands {
-    lassign $band low high east
-    set middle [expr {($low + $high) / 2}]
-    set slot 0
-    foreach net [$block getNets] {
-        set type [$net getSigType]
-        if {$type ni {SIGNAL CLOCK} || [$net isSpecial] || [llength [$net getBTerms]]} continue
-        set driver ""
-        set below {}
-        set above {}
-        foreach iterm [$net getITerms] {
-            lassign [tgen_pin_position $iterm] x y
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                set side [expr {$y < $middle}]
-                set outside [expr {$x > $east}]
-                continue
-            }
-            if {$x > $east} continue
-            if {$y < $middle} { lappend below $iterm } else { lappend above $iterm }
-        }
-        if {$driver eq ""} continue
-        if {$outside} {
-            if {![llength $below] || ![llength $above]} continue
-            set side [expr {[llength $below] >= [llength $above]}]
-        }
-        set far [expr {$side ? $above : $below}]
-        if {![llength $far]} continue
-
-        set name "sram_band_buf_$crossings"
-        set cell [odb::dbInst_create $block [expr {$type eq "CLOCK" ? $clock_buffer : $buffer}] $name]
-        set out  [odb::dbNet_create $block "sram_band_net_$crossings"]
-        $out setSigType $type
-        [$cell findITerm A] connect $net
-        [$cell findITerm X] connect $out
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $out
-        }
-        set x [expr {$east + (6 + 10 * ($slot % 25)) * $units}]
-        set rise [expr {(4 + 4 * (($slot / 25) % 10)) * $units}]
-        set y [expr {$side ? $high + $rise : $low - $rise}]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        incr slot
-        incr crossings
-    }
-}
-puts "pre_global_route: $crossings nets buffered beyond the east end of an SRAM band"
 
 # ------------------------------------------------------------------------------
 # SRAM antenna diodes
