@@ -105,11 +105,11 @@ sta::worst_slack_cmd max
 # ------------------------------------------------------------------------------
 
 # The tree balances the SRAMs with the registers, so the read data launches
-# up to 0.3 ns after its capture registers are clocked. Each SRAM clock pin
+# up to 0.5 ns after its capture registers are clocked. Each SRAM clock pin
 # moves up its branch, one buffer at a time, until it leads the earliest
-# capture register by sram_lead at the slow corner. A branch whose parent
-# already drives the fanout limit stays.
-set sram_lead 0.10
+# capture register by the corner's sram_lead at both corners. A branch whose
+# parent already drives the fanout limit stays.
+set sram_lead {slow 0.10 fast 0.03}
 set pending {}
 foreach inst [$block getInsts] {
     if {![tgen_is_sram $inst]} continue
@@ -122,12 +122,16 @@ foreach inst [$block getInsts] {
 }
 for {set step 0} {$step < 8 && [dict size $pending]} {incr step} {
     dict for {inst capture} $pending {
-        set name     [$inst getName]
-        set own      [tgen_arrival [get_pins $name/A_CLK] slow max]
-        set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin slow min }]]
-        set lead     [expr {$earliest - $own}]
-        puts [format "post_cts: %s clock %.3f ns, capture %.3f ns, lead %.3f ns" $name $own $earliest $lead]
-        if {$lead >= $sram_lead} { dict unset pending $inst; continue }
+        set name  [$inst getName]
+        set short 0
+        foreach corner {slow fast} {
+            set own      [tgen_arrival [get_pins $name/A_CLK] $corner max]
+            set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin $corner min }]]
+            set lead     [expr {$earliest - $own}]
+            puts [format "post_cts: %s %s clock %.3f ns, capture %.3f ns, lead %.3f ns" $name $corner $own $earliest $lead]
+            if {$lead < [dict get $sram_lead $corner]} { set short 1 }
+        }
+        if {!$short} { dict unset pending $inst; continue }
 
         set clock  [$inst findITerm A_CLK]
         set net    [$clock getNet]

@@ -15,25 +15,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # SRAM twin
 # ------------------------------------------------------------------------------
 
-# With the kit's Metal4 obstructions the global router gives Metal5 no
-# capacity over an SRAM (run r09), and Metal5 is the only layer that crosses
-# an upright strip. Global routing therefore sees a twin without them, with
-# the same pins and timing. post_global_route.tcl puts the kit's SRAM back
-# before anything is written, so detailed routing sees the real obstructions.
-set twin_name RM_IHPSG13_1P_64x64_c2_bm_bist_grt
-set views     $::env(TGEN_BUILD)/views
-read_lef -library $views/${twin_name}.lef
-read_liberty -corner slow $views/${twin_name}_slow_1p08V_125C.lib
-read_liberty -corner fast $views/${twin_name}_fast_1p32V_m55C.lib
-set twin [[ord::get_db] findMaster $twin_name]
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
-        if {![$inst swapMaster $twin]} { error "pre_global_route: cannot swap [$inst getName] to $twin_name" }
-        incr swapped
-    }
-}
-puts "pre_global_route: $swapped SRAMs routed as $twin_name"
+source $::env(TGEN_FLOW)/sram_twin.tcl
+tgen_sram_twin_in
 
 # ------------------------------------------------------------------------------
 # Clock wiring rules
