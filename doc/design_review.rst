@@ -12,7 +12,9 @@ tgen design review
 ==========
 
 The plan was reviewed against the requirements alone before design work, and
-again later by reading the plan. Each finding below gives the failing case,
+again later by reading the plan. The floorplan change of run r09 (upright
+SRAM strips) was reviewed in the same way, against the requirements and the
+changed plan alone (R4, R5). Each finding below gives the failing case,
 its severity, the fix now in the specification and the test or run that
 covers it. Runs are those of the verification plan (section 2).
 
@@ -152,3 +154,23 @@ covers it. Runs are those of the verification plan (section 2).
        window. A window whose overlapping halves sum to a constant (sine
        squared) would remove the ripple and is raised for decision.
      - model check of fidelity (tolerances stated in the model's notes)
+   * - R4
+     - In each column the strip facing east (R90) and the strip facing west
+       (R270) store their bits in opposite directions. Bit 0 of A_DOUT of X0
+       lies 10.75 um from the south end and that of Y0 773.73 um from it, so
+       the two sources of one operand bit are up to 1,108 um apart, about
+       415 um on average.
+     - minor
+     - West-facing strips are placed MXR90, so that bit 0 of every memory
+       lies at the south end (specification, 10.2).
+     - floorplan and scan target script (orientation and pin side of each
+       strip), run r09
+   * - R5
+     - The outline table stated one margin of 10.08 um and a utilization of
+       53.7%, while the die is 1190.70 um tall with 11.34 um margins north
+       and south and the script gives 54.2%. The 1.4 ratio holds for the die,
+       not the core.
+     - minor
+     - The outline section states both margins, the ratio of the die and
+       54.2% (specification, 10.1).
+     - floorplan and scan target script (outline and utilization)

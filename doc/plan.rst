@@ -599,7 +599,9 @@ There is no ring and nothing on TopMetal2.
 Each clock has one tree from its pin at the middle of the south edge. The
 SRAM clock pins must arrive no later than the registers that capture their
 read data, which helps both the 5.3 ns read and the SRAM input hold of about
-0.9 ns at the slow corner. The insertion delays of the two trees are matched,
+0.9 ns at the slow corner. After the tree each SRAM clock pin is moved up its
+branch until it leads the earliest of those registers by 0.10 ns at the slow
+corner and 0.03 ns at the fast one. The insertion delays of the two trees are matched,
 because the crossings between them are closed with 50 ps of hold uncertainty
 plus the 150 ps pin allowance.
 

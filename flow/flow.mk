@@ -42,7 +42,6 @@ PNR_SEC_floorplan = --section $(PNR_CONFIG)@Floorplan
 PNR_SEC_place     = --section "$(PNR_CONFIG)@Placement and scan"
 PNR_SEC_cts       = --section "$(PNR_CONFIG)@Clock tree"
 PNR_SEC_route     = --section "$(PNR_CONFIG)@Routing and finishing"
-PNR_SEC_eco       = --section "$(PNR_CONFIG)@Routing and finishing"
 PNR_SEC_final     = --section "$(PNR_CONFIG)@Routing and finishing"
 PNR_IN_synth     = $(PNR_COMMON) $(PNR_DESIGN_JSON) $(PNR_RTL) $(PNR_INC) $(PNR_ROOT)/constraints/tgen_func.sdc
 PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/pdn.tcl \
@@ -53,16 +52,13 @@ PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post
 PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl \
                    $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_ROOT)/flow/sram_twin.tcl \
                    $(PNR_ROOT)/flow/hooks/post_global_route.tcl
-PNR_IN_eco       = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/sram_twin.tcl \
-                   $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
-PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/eco $(PNR_ROOT)/scripts/flow_picture.py
+PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/scripts/flow_picture.py
 
 PNR_OUT_synth     = $(PNR_RESULTS)/1_synth.odb
 PNR_OUT_floorplan = $(PNR_RESULTS)/2_floorplan.odb
 PNR_OUT_place     = $(PNR_RESULTS)/3_place.odb
 PNR_OUT_cts       = $(PNR_RESULTS)/4_cts.odb
 PNR_OUT_route     = $(PNR_RESULTS)/5_route.odb
-PNR_OUT_eco       = $(PNR_RESULTS)/5_eco.odb
 PNR_OUT_final     = $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
@@ -114,15 +110,6 @@ PNR_RUN_cts   = $(PNR_ORFS) clean_cts && $(PNR_ORFS) do-cts && \
                 TGEN_STAGE=cts TGEN_PARASITICS=placement TGEN_DATABASE=$(PNR_RESULTS)/4_cts.odb $(PNR_FIGURES)
 PNR_RUN_route = $(PNR_ORFS) clean_route && $(PNR_ORFS) do-route && \
                 TGEN_STAGE=drt TGEN_PARASITICS=extract TGEN_DATABASE=$(PNR_RESULTS)/5_2_route.odb $(PNR_FIGURES)
-# The ECO starts from the filled route of the route stage and leaves its
-# result where the finishing steps read it.
-PNR_RUN_eco   = TGEN_ROUTED=$(PNR_RESULTS)/5_3_fillcell.odb TGEN_ECO=$(PNR_RESULTS)/5_eco.odb \
-                TGEN_ROUTE_DRC=$(PNR_REPORTS)/5_route_drc.rpt \
-                TGEN_VIEWS=$(PNR_VIEWS) TGEN_SDC=$(PNR_ROOT)/constraints/tgen_func.sdc \
-                TGEN_BUILD=$(PNR_BUILD) TGEN_FLOW=$(PNR_ROOT)/flow REPORTS_DIR=$(PNR_REPORTS) \
-                $(PNR_OPENROAD) $(PNR_ROOT)/flow/eco.tcl > $(PNR_LOGS)/5_4_eco.log 2>&1 && \
-                grep "^eco" $(PNR_LOGS)/5_4_eco.log && \
-                cp $(PNR_RESULTS)/5_eco.odb $(PNR_RESULTS)/5_route.odb
 PNR_RUN_final = $(PNR_ORFS) clean_finish && $(PNR_ORFS) do-finish && $(PNR_ORFS) do-gds && \
                 TGEN_STAGE=final TGEN_PARASITICS=extract TGEN_DATABASE=$(PNR_RESULTS)/6_final.odb $(PNR_FIGURES) && \
                 mkdir -p $(PNR_PICTURES) && \
@@ -145,8 +132,7 @@ $(eval $(call pnr_stage,floorplan,pnr-views synth))
 $(eval $(call pnr_stage,place,pnr-views floorplan))
 $(eval $(call pnr_stage,cts,pnr-views place))
 $(eval $(call pnr_stage,route,pnr-views cts))
-$(eval $(call pnr_stage,eco,pnr-views route))
-$(eval $(call pnr_stage,final,pnr-views eco))
+$(eval $(call pnr_stage,final,pnr-views route))
 
 # ------------------------------------------------------------------------------
 # Checks

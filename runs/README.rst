@@ -30,11 +30,18 @@ r06    f4c68eb    clock tree  +0.092    0.000      +0.035    .         .      17
 r06F   f4c68eb    global rt.  .         .          .         3,828     .      1704.00 x 1217.16    .
 r07    3cade6b    clock tree  +0.022    0.000      +0.046    .         .      1667.04 x 1190.70    764,004
 r08    (c)        placement   .         .          .         .         .      1667.04 x 1190.70    .
+r09    d878dec    placement   -0.392    -11.093    -0.500    .         .      1667.04 x 1190.70    .
+r09    d878dec    clock tree  +0.003    0.000      +0.075    .         .      1667.04 x 1190.70    778,436
+r09    d878dec    global rt.  -0.096    -0.424     -0.155    0         .      1667.04 x 1190.70    793,713
+r09D   (d)        det. route  .         .          .         .         30     1667.04 x 1190.70    .
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
-product stage was being split. (b) RTL of commit 73e5814 with MULTS = 3. (c) A copy of commit 3cade6b with
-band placement regions, stopped in global placement.
+product stage was being split. (b) RTL of commit 73e5814 with MULTS = 3. (c) A
+copy of commit 3cade6b with band placement regions, stopped in global
+placement. (d) Detailed routing of r09, stopped in its second pass after 30
+shorts had stayed for 40 iterations (the tail memory's Metal5 straps, fixed
+in 97238d5).
 
 The records are:
 
@@ -50,6 +57,8 @@ The records are:
   hold at both corners.
 * r08_band_regions.rst: placement regions per band, which did not converge,
   and the congestion of r06 read again.
+* r09_upright_strips.rst: the SRAM strips stand upright, and global routing
+  converges with an SRAM twin abstract.
 
-tgen_place.png is the placed layout of run r05, drawn by
+tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

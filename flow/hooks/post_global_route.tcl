@@ -3,6 +3,8 @@
 # Kit SRAM back in place, and figures after global routing
 # ==============================================================================
 
+unset_clock_uncertainty -hold [get_pins -hierarchical */u_macro/A_CLK]
+
 source $::env(TGEN_FLOW)/sram_twin.tcl
 tgen_sram_twin_out
 
