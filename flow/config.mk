@@ -94,6 +94,13 @@ export MAX_ROUTING_LAYER  = Metal5
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# Sign-off's extraction at the slow corner read SRAM A_DOUT nets up to 88 fF
+# against their 64 fF limit, and SRAM A_DIN slews up to 0.82 ns against
+# 0.60 ns, where the flow's estimates had passed them (run r11). Every repair
+# of slew and capacitance therefore keeps these margins, in percent.
+export CAP_MARGIN             = 40
+export SLEW_MARGIN            = 30
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TGEN_FLOW)/hooks/scan_stitch.tcl

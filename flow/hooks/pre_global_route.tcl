@@ -25,9 +25,11 @@ tgen_sram_twin_in
 # The SRAM's input hold, about 0.96 ns at the slow corner, read up to 0.39 ns
 # worse on the extracted route than at global routing (run r10: -0.473 ns at
 # u_tail A_DIN against -0.081 ns). The repair at global routing therefore
-# holds the SRAM inputs to 0.5 ns more hold uncertainty than the SDC's 0.05 ns.
-# post_global_route.tcl removes it before the constraints are written.
-set_clock_uncertainty -hold 0.55 [get_pins -hierarchical */u_macro/A_CLK]
+# holds the SRAM inputs to 0.25 ns more hold uncertainty than the SDC's
+# 0.05 ns. With 0.5 ns its delay cells cost u_y0 A_DIN 0.64 ns of setup at
+# sign-off (run r11). post_global_route.tcl removes it before the
+# constraints are written.
+set_clock_uncertainty -hold 0.30 [get_pins -hierarchical */u_macro/A_CLK]
 
 # ------------------------------------------------------------------------------
 # Clock wiring rules
