@@ -283,12 +283,14 @@ def main():
 
     tcl += ["", "# Halos on the pin edge and the free end"]
     for unit, name, orientation, side, x, y in placed:
+        # The end halo reaches past the pin halo, since a cell at that corner
+        # put its NWell 1.8 um too near the SRAM's (NW.b1, run r11).
         if side == "east":
             boxes = [(x + strip_short, y, x + strip_short + PIN_HALO, core[3]),
-                     (x, y - END_HALO, x + strip_short, y)]
+                     (x - PIN_HALO, y - END_HALO, x + strip_short + PIN_HALO, y)]
         elif side == "west":
             boxes = [(x - PIN_HALO, y, x, core[3]),
-                     (x, y - END_HALO, x + strip_short, y)]
+                     (x - PIN_HALO, y - END_HALO, x + strip_short + PIN_HALO, y)]
         else:
             boxes = [(x, y + strip_short, x + strip_long, y + strip_short + PIN_HALO),
                      (x + strip_long, y, x + strip_long + END_HALO, y + strip_short)]

@@ -40,11 +40,6 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "each reset pin is sampled by a two-flip-flop synchronizer of its domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "in test mode the reset pins drive the registers directly, and shift holds them inactive"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -55,6 +50,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, so bit 0 of each response is always 0 (specification, 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "address bits 1 and 0 select bytes of a 32-bit register and are ignored (specification, 6.1)"
 
 [[allow]]
 what   = "latch"

@@ -157,6 +157,48 @@ for {set step 0} {$step < 8 && [dict size $pending]} {incr step} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The tree builder gave the clk_cfg root 32 branch buffers (run r11), while
+# Liberty allows a fanout of 8. The loads of such a net are split by
+# position into groups of 8, each behind a buffer of the driver's kind.
+set split 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [tgen_driver $net]
+    if {$driver eq ""} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm] }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set master [[[$driver getInst] getMaster] getName]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set pins {}
+        set x 0
+        set y 0
+        foreach load $group {
+            set iterm [lindex $load 1]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lassign [$iterm getAvgXY] found px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
+            -buffer_name tgen_clock_split_$split -net_name tgen_clock_split_net
+        incr split
+    }
+}
+puts "post_cts: $split buffers split clock nets above a fanout of 8"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ------------------------------------------------------------------------------
 # clk_cfg insertion delay
 # ------------------------------------------------------------------------------
 

@@ -211,11 +211,24 @@ set scan_en  [tgen_port_load_net $block scan_en]
 set lockup   [$db findMaster $::env(TGEN_SCAN_LOCKUP)]
 set tiehi    [$db findMaster sg13g2_tiehi]
 set out_gate [$db findMaster sg13g2_and2_2]
+set port_buffer [$db findMaster sg13g2_buf_4]
 set latches  0
 set report   {}
 
 for {set chain 0} {$chain < $chains} {incr chain} {
     set source [tgen_port_load_net $block "scan_in\[$chain\]"]
+    set bterm  [$block findBTerm "scan_in\[$chain\]"]
+
+    # A scan input without loads in the netlist has no port buffer yet.
+    if {$source eq [$bterm getNet]} {
+        set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect $source
+        set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm X] connect $source
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+        $buffer setPlacementStatus PLACED
+    }
     set previous ""
     lappend report "chain $chain: [llength [lindex $members $chain]] flip-flops"
     foreach inst [lindex $members $chain] {
@@ -267,9 +280,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set cell [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
     [$cell findITerm A] connect $source
     [$cell findITerm B] connect $scan_en
-    [$cell findITerm X] connect $out
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$cell findITerm X] connect $gated
     $cell setLocation {*}[$previous getLocation]
     $cell setPlacementStatus PLACED
+
+    # Port buffer, as at every other output
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $out
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
 
 }
 
