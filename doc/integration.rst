@@ -57,7 +57,9 @@ the port behaviour document states.
 
 The macro is a rectangle 1.4 times as wide as tall. A square at the north-east
 corner, of side one fifth of the height, holds no cell and no Metal1 to Metal5
-shape, and is kept for the chip's process and temperature monitor. The supply
-pins VDD and VSS are vertical TopMetal1 straps. The macro uses nothing on
+shape, and is kept for the chip's process and temperature monitor. The
+macro's TopMetal1 supply straps do cross it. The supply pins VDD and VSS are
+vertical TopMetal1 straps, 2.2 um wide, at irregular positions, since three
+of them lie over each upright SRAM. The macro uses nothing on
 TopMetal2, which belongs to the chip. The static IR-drop limit of 3% per rail
 is shared between the macro and the chip, since the drops add.

@@ -526,6 +526,12 @@ utilization at the start               54.2 %
 keep-out, north-east corner            238.14 um square
 =====================================  =====================
 
+The RTL is frozen at commit 649fcf7, the last commit that changed rtl/,
+and the outline with it: a die of 1667.04 x 1190.70 um (1,984,944.5 um2)
+around a core of 1646.88 x 1168.02 um. The die area is a goal of the
+sign-off configuration. From here on an RTL change needs a reason from a
+report, a review or a failing test, named with the change.
+
 10.2 SRAM array and columns
 ---------------------------
 

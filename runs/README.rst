@@ -11,7 +11,8 @@ tgen runs
 Every run of the flow that decided something is listed below, with a record
 of its own where it changed the design. Slack is func mode at the slow corner
 (1.08 V, 125 C) with 5% OCV, from flow/check_place.tcl or the stage's own
-report. Hold before the clock tree is listed as read, since it is repaired
+report, which extracts the route with nominal OpenRCX; sign-off rows give
+the worst of all modes and corners from signoff's own extraction. Hold before the clock tree is listed as read, since it is repaired
 only after the tree. A dot marks a figure that the run did not produce. The
 overflow of r06F is the global router's at its tenth extra iteration, where
 the run was stopped.
@@ -34,6 +35,9 @@ r09    d878dec    placement   -0.392    -11.093    -0.500    .         .      16
 r09    d878dec    clock tree  +0.003    0.000      +0.075    .         .      1667.04 x 1190.70    778,436
 r09    d878dec    global rt.  -0.096    -0.424     -0.155    0         .      1667.04 x 1190.70    793,713
 r09D   (d)        det. route  .         .          .         .         30     1667.04 x 1190.70    .
+r10    97238d5    global rt.  -0.034    -0.106     -0.081    0         .      1667.04 x 1190.70    793,452
+r10    97238d5    det. route  +1.275    0.000      -0.473    .         0      1667.04 x 1190.70    793,512
+r11    d8869a5    sign-off    -0.642    .          -0.039    0         2      1667.04 x 1190.70    808,656
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -59,6 +63,10 @@ The records are:
   and the congestion of r06 read again.
 * r09_upright_strips.rst: the SRAM strips stand upright, and global routing
   converges with an SRAM twin abstract.
+* r10_first_route.rst: the first detailed route, with zero violations, and
+  a post-route ECO that failed.
+* r11_first_signoff.rst: the first make signoff from a clean checkout, and
+  its misses.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.
