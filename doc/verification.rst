@@ -323,13 +323,13 @@ make xcheck           four-state simulation (Icarus) of the RTL and of the      
                       transfers and a frame, and the netlist's DAC stream must
                       equal the RTL's
 make check-floorplan  holds the placed database and the flow's settings to the    a copy with tone_valid moved to the south
-                      floorplan and scan targets (utilization, aspect, keep-out,  edge, and a copy with u_x0 turned to MX
-                      pin sides, macro orientations, band heights, chains,
-                      routing layers)
+                      floorplan and scan targets (utilization, aspect, keep-out,  edge, a copy with u_x0 turned to MX (flat
+                      pin sides, macro orientations and their pin sides,          stack), and a copy of the r09 placement with
+                      column widths, chains, routing layers)                      u_x0 turned to MXR90 (pins west)
 ====================  ==========================================================  ===========================================
 
-On the placed database of the final RTL all three pass: eight chains of 426 and
-427 flip-flops flush intact, and neither the RTL nor the netlist shows an
-unknown control output. The netlist check first found scan_out unknown after
+On the routed database of run r11 all three pass: eight chains of 426 and 427
+flip-flops flush intact, and neither the RTL nor the netlist shows an unknown
+control output. The netlist check first found scan_out unknown after
 reset on six chains, which end on data flip-flops without a reset, and each
 scan output is now gated by scan_en.

@@ -8,39 +8,41 @@ clk_core (133.3 MHz). Seven 64x64 SRAMs hold the tone context, the two IFFT
 buffer sets and the overlap tail. The macro is implemented flat as one level,
 so its flat timing is the level's own timing.
 
-![Placed tgen](runs/tgen_place.png)
+![Routed tgen, run r11](runs/tgen_final.png)
 
 ## Status
 
-The macro is not signed off. The full-size design with MULTS = 3 is placed on
-its designed floorplan and meets 7.5 ns at the slow corner before the clock
-tree, and after the clock trees it meets setup and hold at both corners (run
-r07). On the earlier MULTS = 4 design global routing did not converge (run
-r06): the SRAM
-stack walls off the logic bands, and nets between bands find no detour. Routing,
-GDS and a full `signoff run` are therefore open (see signoff/pending,
-runs/r06_cts_grt.rst and runs/r08_band_regions.rst, where placement regions
-per band did not converge either). The targets against what was measured are listed below,
-each with the run and commit that measured it.
+The macro is not signed off. The full-size design (MULTS = 3) is routed to
+GDS on its designed floorplan: six SRAM strips stand upright along the north
+edge with the lane and tone columns between them, and the tail memory lies
+along the south edge. The table below comes from run r11, one `make signoff`
+from a clean checkout of commit d8869a5, which rebuilt everything to GDS and
+ran every sign-off check in both modes at every corner. Its verdict was
+SIGNOFF FAIL. What it found, and the fixes made since, are in
+runs/r11_first_signoff.rst and signoff/pending. The RTL is frozen at commit
+649fcf7, with the outline below.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured in r11 | Source |
 |---|---|---|---|
-| clk_core period, slow corner with OCV, placed | 7.5 ns, WNS >= 0 | WNS +0.193 ns, TNS 0 | r05, 649fcf7 |
-| Frame interval, sustained run | at most 680 cycles | 680 cycles | bench workload, 649fcf7 |
-| Bit-exact output against the model | every run | 12 of 12 runs pass, 30% stalls included | signoff bench, 649fcf7 |
-| Coverage (lines, branches) | 90%, 90% | 95.6%, 91.4% | signoff coverage, 649fcf7 |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants, 649fcf7 |
-| Cells | about 32,000 (limit 96,000) | 49,957 logic cells | signoff size, r05 |
-| Outline | 1.4:1 | 1667.04 x 1190.70 um (1.400) | r05, 649fcf7 |
-| Starting utilization | 54% | 53.7% | r05, 649fcf7 |
-| Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | r05, 649fcf7 |
-| Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops | r05, 649fcf7 |
-| Setup after the clock tree, slow corner | WNS >= 0 | +0.022 ns, TNS 0 | r07, 3cade6b |
-| Hold after the clock tree, both corners | >= 0 | +0.046 ns slow, +0.031 ns fast | r07, 3cade6b |
-| Insertion delay match, clk_cfg minus clk_core | matched | +0.155 ns slow, -0.084 ns fast | r07, 3cade6b |
-| SRAM clock ahead of its capture registers | lead >= 0 | 0.101 to 0.182 ns slow, 0.014 to 0.085 ns fast | r07, 3cade6b |
-| Global routing overflow | 0 | 3,828, not converging | r06 run F, f4c68eb |
-| Routing, DRC, LVS, IR drop (3%) | clean, 3% | not run | |
+| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | -0.642 ns at u_y0 A_DIN, 32 endpoints | signoff slack |
+| Hold, both modes, every corner | >= 0 | +0.005 ns func; -0.039 ns shift fast (reset synchronizer input) | signoff slack |
+| Frame interval, sustained run | at most 680 cycles | 680 cycles | signoff bench |
+| Bit-exact output against the model | every run | 12 of 12 runs, RTL and final netlist | signoff bench, gatesim |
+| Coverage (lines, branches) | 90%, 90% | 95.6%, 91.4% | signoff coverage |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants |
+| Cells | about 32,000 (limit 96,000) | 49,957 logic cells, 66,802 placed | signoff size, placement |
+| Outline | 1.4:1, fixed at RTL freeze | 1667.04 x 1190.70 um, 1,984,944.5 um2 | signoff goals |
+| Starting utilization | 54% | 54.2% | floorplan script |
+| Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | floorplan and scan target script |
+| Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops, shifted intact | scan shift simulation |
+| Insertion delay, clk_cfg minus clk_core | matched | +0.178 ns slow, +0.011 ns fast | clock report |
+| SRAM clock ahead of its capture registers | lead >= 0 | +0.107 to +0.416 ns slow, +0.034 to +0.072 ns fast | clock report |
+| Routing | no violation | 0 router violations, 0 antenna violations | signoff routing, antenna |
+| DRC, LVS | clean | 2 NW.b1; LVS clean | signoff drc, lvs |
+| Static IR drop | at most 3% | 0.13% (1.53 mV) | signoff ir |
+| Power, workload | reported | 57.0 mW | signoff power |
+| Electrical limits | none over | 21 SRAM input slews, 46 SRAM output loads, 1 clock fanout, 15 unbuffered scan ports | signoff electrical |
+| RTL against the final netlist | proved or matched | 379 registers differ over random cycles, cause open | signoff rtl |
 
 ## Documents
 
@@ -67,6 +69,7 @@ signed off. `make deps` installs pytest from PyPI.
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and placement into build/flow |
+| `make cts`, `make route`, `make final` | the later flow stages, each redone when the content of its inputs changed |
 | `make signoff` | full rebuild to GDS and every sign-off check |
 | `make cases` | regenerates tests/cases from the reference model |
 
