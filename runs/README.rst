@@ -38,6 +38,7 @@ r09D   (d)        det. route  .         .          .         .         30     16
 r10    97238d5    global rt.  -0.034    -0.106     -0.081    0         .      1667.04 x 1190.70    793,452
 r10    97238d5    det. route  +1.275    0.000      -0.473    .         0      1667.04 x 1190.70    793,512
 r11    d8869a5    sign-off    -0.642    .          -0.039    0         2      1667.04 x 1190.70    808,656
+r13    1cdedc0    sign-off    -0.002    .          -0.027    0         0      1667.04 x 1190.70    807,802
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -67,6 +68,11 @@ The records are:
   a post-route ECO that failed.
 * r11_first_signoff.rst: the first make signoff from a clean checkout, and
   its misses.
+* r13_signoff_fixes.rst: make signoff after the fixes from r11; one setup
+  and one hold endpoint, three SRAM pin limits and the RTL comparison stay
+  open.
 
 tgen_place.png is the placed layout of run r09, drawn by
-scripts/flow_picture.py from the placed database written as DEF.
+scripts/flow_picture.py from the placed database written as DEF, and
+tgen_final.png the routed layout of run r13, drawn by the same script from
+its GDS.

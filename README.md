@@ -8,40 +8,43 @@ clk_core (133.3 MHz). Seven 64x64 SRAMs hold the tone context, the two IFFT
 buffer sets and the overlap tail. The macro is implemented flat as one level,
 so its flat timing is the level's own timing.
 
-![Routed tgen, run r11](runs/tgen_final.png)
+![Routed tgen, run r13](runs/tgen_final.png)
 
 ## Status
 
 The macro is not signed off. The full-size design (MULTS = 3) is routed to
 GDS on its designed floorplan: six SRAM strips stand upright along the north
 edge with the lane and tone columns between them, and the tail memory lies
-along the south edge. The table below comes from run r11, one `make signoff`
-from a clean checkout of commit d8869a5, which rebuilt everything to GDS and
-ran every sign-off check in both modes at every corner. Its verdict was
-SIGNOFF FAIL. What it found, and the fixes made since, are in
-runs/r11_first_signoff.rst and signoff/pending. The RTL is frozen at commit
-649fcf7, with the outline below.
+along the south edge. The table below comes from run r13, one `make signoff`
+from a clean checkout of commit 1cdedc0, which rebuilt everything to GDS and
+ran every sign-off check in both modes at every corner, then the project's
+own checks. Its verdict was SIGNOFF FAIL: one setup endpoint 2 ps short, one
+hold endpoint 27 ps short, two SRAM input slews and one SRAM output load over
+their limits, the RTL comparison open and no recorded figures yet. Every
+other failed check failed only on a pending row that the clone still held
+(runs/r13_signoff_fixes.rst). The open items are in signoff/pending. The RTL
+is frozen at commit 649fcf7, with the outline below.
 
-| Target | Specification | Measured in r11 | Source |
+| Target | Specification | Measured in r13 | Source |
 |---|---|---|---|
-| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | -0.642 ns at u_y0 A_DIN, 32 endpoints | signoff slack |
-| Hold, both modes, every corner | >= 0 | +0.005 ns func; -0.039 ns shift fast (reset synchronizer input) | signoff slack |
+| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | -0.002 ns, 1 endpoint | signoff slack |
+| Hold, both modes, every corner | >= 0 | -0.027 ns at the fast corner, 1 endpoint | signoff slack |
 | Frame interval, sustained run | at most 680 cycles | 680 cycles | signoff bench |
 | Bit-exact output against the model | every run | 12 of 12 runs, RTL and final netlist | signoff bench, gatesim |
 | Coverage (lines, branches) | 90%, 90% | 95.6%, 91.4% | signoff coverage |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants |
-| Cells | about 32,000 (limit 96,000) | 49,957 logic cells, 66,802 placed | signoff size, placement |
+| Cells | about 32,000 (limit 96,000) | 49,957 logic cells, 66,703 placed | signoff size, placement |
 | Outline | 1.4:1, fixed at RTL freeze | 1667.04 x 1190.70 um, 1,984,944.5 um2 | signoff goals |
 | Starting utilization | 54% | 54.2% | floorplan script |
 | Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | floorplan and scan target script |
 | Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops, shifted intact | scan shift simulation |
-| Insertion delay, clk_cfg minus clk_core | matched | +0.178 ns slow, +0.011 ns fast | clock report |
-| SRAM clock ahead of its capture registers | lead >= 0 | +0.107 to +0.416 ns slow, +0.034 to +0.072 ns fast | clock report |
+| Insertion delay, clk_cfg minus clk_core | matched | +0.168 ns slow, +0.002 ns fast | clock report |
+| SRAM clock ahead of its capture registers | lead >= 0 | +0.125 to +0.290 ns slow, +0.030 to +0.082 ns fast | clock report |
 | Routing | no violation | 0 router violations, 0 antenna violations | signoff routing, antenna |
-| DRC, LVS | clean | 2 NW.b1; LVS clean | signoff drc, lvs |
-| Static IR drop | at most 3% | 0.13% (1.53 mV) | signoff ir |
+| DRC, LVS | clean | 0 violations, LVS clean (SRAM as black box) | signoff drc, lvs |
+| Static IR drop | at most 3% | 0.14% (1.63 mV) | signoff ir |
 | Power, workload | reported | 57.0 mW | signoff power |
-| Electrical limits | none over | 21 SRAM input slews, 46 SRAM output loads, 1 clock fanout, 15 unbuffered scan ports | signoff electrical |
+| Electrical limits | none over | 2 SRAM input slews, 1 SRAM output load | signoff electrical |
 | RTL against the final netlist | proved or matched | 379 registers differ over random cycles, cause open | signoff rtl |
 
 ## Documents
