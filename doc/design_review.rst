@@ -14,7 +14,7 @@ tgen design review
 The plan was reviewed against the requirements alone before design work, and
 again later by reading the plan. The floorplan change of run r09 (upright
 SRAM strips) was reviewed in the same way, against the requirements and the
-changed plan alone (R4, R5). Each finding below gives the failing case,
+plan's sections 5, 10 and 11 alone (R4, R5). Each finding below gives the failing case,
 its severity, the fix now in the specification and the test or run that
 covers it. Runs are those of the verification plan (section 2).
 

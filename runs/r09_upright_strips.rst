@@ -34,8 +34,8 @@ of the 200 bars of every SRAM (68 VSS!, 68 VDD!, 64 VDDARRAY!). The rows in
 the 15 um channels between back-to-back strips are cut, since pdngen found no
 strap to feed their rails (PDN-0179).
 
-The architecture change was reviewed against the requirements and the plan
-alone. Two low-severity findings came back: the bit order of facing strips
+The architecture change was reviewed against the requirements and the
+plan's sections on the IFFT data layout, floorplan and clocking alone. Two low-severity findings came back: the bit order of facing strips
 (fixed by MXR90) and figures of the outline table (corrected). The review
 also routed all 342 pins of one strip in both orientations with no
 violation.
