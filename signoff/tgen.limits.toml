@@ -6,8 +6,10 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# The plan is about 32,000 cells; the ceiling is twice that, since synthesis
-# settings alone move the count by half.
+# Planned size. The first synthesis gave about 50,000 logic cells with three
+# multiplies per butterfly. Sign-off allows 1.5 times this setting (96,000),
+# about twice the measured size, since synthesis settings alone move the count
+# by half.
 cells = 64000
 
 [limits]
@@ -92,3 +94,13 @@ load_ff = 25
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 680
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 1667.04 x 1190.70 um, from 54% starting utilization
+# and 1.4:1 on the placed netlist.
+[[goal]]
+figure = "die_area_um2"
+max    = 1984945

@@ -77,13 +77,3 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.75]
-
-# ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# The die at RTL freeze: 1667.04 x 1190.70 um from 54% starting utilization
-# and 1.4:1 on the placed netlist (design specification, section 10.1).
-[[goal]]
-figure = "die_area_um2"
-max    = 1984945
