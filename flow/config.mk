@@ -69,6 +69,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 100
 # to gates, above the stock limit for inferred memories.
 export SYNTH_MEMORY_MAX_BITS  = 8192
 
+# Register arrays become flip-flops before the coarse script merges them.
+export SYNTH_CANONICALIZE_TCL = $(TGEN_FLOW)/hooks/canonicalize.tcl
+
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1

@@ -43,7 +43,8 @@ PNR_SEC_place     = --section "$(PNR_CONFIG)@Placement and scan"
 PNR_SEC_cts       = --section "$(PNR_CONFIG)@Clock tree"
 PNR_SEC_route     = --section "$(PNR_CONFIG)@Routing and finishing"
 PNR_SEC_final     = --section "$(PNR_CONFIG)@Routing and finishing"
-PNR_IN_synth     = $(PNR_COMMON) $(PNR_DESIGN_JSON) $(PNR_RTL) $(PNR_INC) $(PNR_ROOT)/constraints/tgen_func.sdc
+PNR_IN_synth     = $(PNR_COMMON) $(PNR_DESIGN_JSON) $(PNR_RTL) $(PNR_INC) $(PNR_ROOT)/constraints/tgen_func.sdc \
+                   $(PNR_ROOT)/flow/hooks/canonicalize.tcl
 PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/pdn.tcl \
                    $(addprefix $(PNR_ROOT)/flow/hooks/,post_floorplan.tcl tracks.tcl fastroute.tcl)
 PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl
