@@ -98,10 +98,12 @@ export MAX_ROUTING_LAYER  = Metal5
 
 export PLACE_DENSITY          = 0.60
 
-# Sign-off's extraction at the slow corner read SRAM A_DOUT nets up to 88 fF
-# against their 64 fF limit, and SRAM A_DIN slews up to 0.82 ns against
-# 0.60 ns, where the flow's estimates had passed them (run r11). Every repair
-# of slew and capacitance therefore keeps these margins, in percent.
+# Repairs ahead of routing see only estimated wires. On the routed database
+# of run r13, sign-off's extraction gave SRAM A_DOUT nets up to 1.52 times
+# the placement estimate of their capacitance and SRAM inputs up to 1.43
+# times its slew at the 95th percentile. A 40% load margin covers every
+# A_DOUT net and a 30% slew margin 95% of the inputs; the post-route repair
+# takes the rest at sign-off's extraction (runs/r13_correlation.rst).
 export CAP_MARGIN             = 40
 export SLEW_MARGIN            = 30
 export GPL_TIMING_DRIVEN      = 1
@@ -138,3 +140,15 @@ export POST_GLOBAL_ROUTE_TCL  = $(TGEN_FLOW)/hooks/post_global_route.tcl
 
 # Filler only. Decap cells inserted after routing break spacing to the wires.
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Post-route repair
+# ------------------------------------------------------------------------------
+
+# The repair reads the sign-off command's extraction of the routed database,
+# so it needs only small margins of its own: those below cover the nets that
+# it rewires, which it can only estimate until the next extraction.
+export TGEN_ECO_SETUP_MARGIN  = 0.03
+export TGEN_ECO_HOLD_MARGIN   = 0.02
+export TGEN_ECO_SLEW_MARGIN   = 10
+export TGEN_ECO_CAP_MARGIN    = 10
