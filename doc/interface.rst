@@ -120,17 +120,25 @@ access to 0x0C or 0x10 while the core is not up   SLVERR   none, read data zero
 access to any other offset                        SLVERR   none, read data zero
 ================================================  =======  ============================
 
-The slave handles one write and one read at a time. It raises s_axi_awready
-and s_axi_wready together, one clk_cfg cycle after it sees both valids, so a
-master must present both before either is accepted. s_axi_arprot and
-s_axi_awprot are not provided. The outcomes where requests meet are listed
-below.
+The slave handles one write and one read at a time. The write and read
+channels are independent, so a write and a read can be accepted in the same
+clk_cfg cycle. The slave raises s_axi_awready and s_axi_wready together, one
+clk_cfg cycle after it sees both valids, so a master must present both before
+either is accepted, and a write is never half accepted. An address presented
+without its data, or data without its address, waits with its valid high.
+s_axi_arprot and s_axi_awprot are not provided. The outcomes where requests
+meet are listed below.
 
 ==================================================  ============================================================
 Case                                                Outcome
 ==================================================  ============================================================
-read and write of one register accepted in one      the read returns the old value
-cycle
+read and write of one register accepted in one      both respond in the next clk_cfg cycle and the read returns
+clk_cfg cycle                                       the value held before the write (for a counter, the count
+                                                    before the clear)
+read accepted one clk_cfg cycle after a write to    the read returns the written value
+the same register
+address presented before the data, or data before   nothing is accepted until both valids are high, then the
+the address                                         write proceeds as any other
 counter clear and counter increment in one          the counter reads zero afterwards, the increment is lost
 clk_core cycle
 counter at 0xFFFFFFFF and another event             the counter stays at 0xFFFFFFFF
@@ -162,14 +170,24 @@ core reset with updates in the queue                the queued updates are lost,
 core reset and the configuration registers          unchanged
 configuration reset during a tone update or a       unaffected
 DAC transfer
-configuration reset during an AXI transfer          the transfer is dropped, every AXI ready and valid is low,
-                                                    a write not yet acknowledged may or may not have taken effect
+configuration reset while a request waits for       nothing is accepted while the slave is in reset. A request
+acceptance (a read, or a write with one or both     whose valids stay high is accepted after the reset as a new
+valids high)                                        transfer and acts on the reset values, so a write with some
+                                                    strobes low merges its bytes into the reset value
+configuration reset of a transfer accepted in       the response is lost (no s_axi_bvalid or s_axi_rvalid). A
+clk_cfg cycle k + 1, with the pin low in cycle k    write has taken effect at edge k + 2, so an RW register
+                                                    returns to its reset value with the others and a counter
+                                                    clear still clears the counter
+configuration reset of a transfer accepted in       the response comes in cycle k + 2 as usual
+cycle k + 1, with the pin low from cycle k + 1
 configuration reset and the output                  mask and scale return to their reset values, frames starting
                                                     afterwards place no tone, the first silenced DAC sample is
                                                     sample 0 of the second frame whose boundary samples the reset
                                                     mask
-first access after a reset ends                     tone_ready rises once the 64 clearing cycles are over, AXI
-                                                    readies rise in the first clk_cfg cycle out of reset
+first access after a reset ends                     tone_ready rises once the 64 clearing cycles are over. With
+                                                    rst_cfg_n rising in clk_cfg cycle d, the slave samples the
+                                                    valids from cycle d + 2, so s_axi_awready and s_axi_arready
+                                                    are high in cycle d + 3 at the earliest
 ==================================================  ============================================================
 
 7 Test ports

@@ -30,6 +30,14 @@ refer into ``dut``. A run is selected by ``+test=<run>`` and reads its files
 relative to the repository root. ``+period_ns`` sets the clk_core period
 (7.5 ns by default).
 
+A run plays the case of its own name. The runs counters and reset_cfg then
+play a second case, axi_collision and reset_cfg_axi, because the sign-off
+command takes twelve runs at most. Between the two cases both reset pins are
+held low for eight or nine core cycles, so that the second case starts in
+reset as the reference model assumes and clk_cfg keeps its phase. Each case
+prints its own summary line, and the run passes only if both pass. A case can
+also be played alone by giving its name to ``+test``.
+
 1.2 Clocks and sampling
 -----------------------
 
@@ -39,7 +47,7 @@ cycle c are applied 1 ps after edge c and outputs of cycle c are sampled
 1 ps before edge c + 1. All inputs start low except dac_ready, and scan_en,
 test_mode and scan_in stay low in every run.
 
-The bench has three drivers. Their behaviour is listed below.
+The bench has four drivers. Their behaviour is listed below.
 
 ==============  =============================================================
 Driver          Behaviour
@@ -47,14 +55,22 @@ Driver          Behaviour
 Tone updates    One queue in event order. The oldest update is presented from
                 its event cycle until the cycle with tone_ready high. While
                 tone_valid is low the data pins carry a pseudo-random pattern.
-AXI4-Lite       One queue, one transaction at a time, started in the first
-                clk_cfg cycle at or after its event cycle and after the
-                previous response. awvalid and wvalid fall separately after
-                their own handshakes. bready and rready are always high.
-                Idle address and data pins carry a pseudo-random pattern.
+AXI write       One write at a time. awvalid and wvalid rise after their own
+                delays of 0 to 15 clk_cfg cycles from the start of the write
+                and each falls after its own handshake. bready is always high.
+AXI read        One read at a time. rready is always high.
 DAC side        dac_ready follows the READY events, or with flag bit 1 the
                 24 MS/s buffer of section 1.4.
 ==============  =============================================================
+
+AXI transactions are numbered in event order. A transaction starts in the
+first clk_cfg cycle at or after its event cycle in which its channel is free
+and every earlier transaction is done. A transaction marked overlap waits
+only for its own channel, so a write and a read can be presented in the same
+cycle. Without overlap marks the bench issues one transaction at a time, as
+in every case but axi_collision and reset_cfg_axi. A valid that is not yet
+accepted stays high through a configuration reset. Idle address and data pins
+carry a pseudo-random pattern.
 
 1.3 Checks
 ----------
@@ -74,9 +90,14 @@ Tone handshakes        Each update is accepted in exactly its expected cycle.
 AXI responses          bvalid or rvalid of each transaction first rises in the
                        expected cycle with the expected response, and rdata
                        matches where the model marks it as checked. No
-                       response arrives without a transaction waiting for it,
-                       and clk_cfg outputs do not change inside a clk_cfg
-                       cycle.
+                       response arrives on a channel without an accepted
+                       transaction waiting for it, and clk_cfg outputs do not
+                       change inside a clk_cfg cycle.
+Lost responses         A transaction that is accepted and unanswered when the
+                       bench sees the slave in reset (rst_cfg_n low two
+                       clk_cfg cycles earlier) is abandoned. This passes only
+                       if its expected cycle is NO_RESPONSE, and a response to
+                       a transaction expected as NO_RESPONSE fails.
 Reset windows          tone_ready and dac_valid are low from two cycles after
                        rst_core_n is low until 64 cycles after the logic leaves
                        reset. The AXI ready and valid outputs are low from two
@@ -90,8 +111,8 @@ frame_cycles           With flag bit 0, ``FIGURE frame_cycles N`` is printed
 Case files             Every file exists and holds at least the count given in
                        counts.hex, records are in cycle order, and an END is
                        present.
-Watchdog               The run fails if END is not reached within 256 cycles
-                       of its stated cycle.
+Watchdog               The run fails if the END of a case is not reached within
+                       256 cycles of its stated cycle.
 =====================  ======================================================
 
 Outputs are not judged before the reset pins, which are low from time zero,
@@ -132,10 +153,10 @@ axi.hex       72           per transaction: first response cycle [71:40],
 ============  ===========  ====================================================
 
 A transaction whose response is lost in a configuration reset carries
-0xFFFFFFFF as its response cycle. The bench then abandons it in the first
-clk_cfg cycle that the slave spends in reset while the response is
-outstanding. The reference model does not yet write such transactions, so
-no run contains one.
+0xFFFFFFFF (NO_RESPONSE) as its response cycle. The bench abandons it in the
+first clk_cfg cycle that the slave spends in reset while the response is
+outstanding, and the reference model predicts the same transactions by the
+same rule. The case reset_cfg_axi holds five of them.
 
 2.2 Events
 ----------
@@ -151,95 +172,124 @@ Kind  Name      Payload and effect
 3     READY     dac_ready takes payload[0] from this cycle on
 4     RSTCORE   rst_core_n takes payload[0] from this cycle on
 5     RSTCFG    rst_cfg_n takes payload[0] from this cycle on
-6     AXIWR     {addr[7:0], strb[3:0], data[31:0]} enters the AXI queue
+6     AXIWR     {addr[7:0], strb[3:0], data[31:0]} in [43:0] enters the AXI
+                queue, with the wvalid delay in [55:52] and the awvalid delay
+                in [51:48]
 7     AXIRD     addr[7:0] enters the AXI queue
 ====  ========  ==============================================================
+
+Bit 59 of an AXI payload marks the transaction as overlap (section 1.2).
 
 3 Runs
 ======
 
-Every run starts with both reset pins low, releases them in cycle 8, writes
+Every case starts with both reset pins low, releases them in cycle 8, writes
 the enable mask and is up in cycle 74. Scenario cycles that depend on a
 boundary are taken from a first pass of the reference model and placed
 relative to it. The generator checks that every burst leaves at least 20
-cycles before END, so a cut burst can only come from a core reset. The runs
+cycles before END, so a cut burst can only come from a core reset. The cases
 are listed below. Findings are those of the tgen design review, section 1,
 and sections are those of the Rolleston-TGEN specification.
 
-===========  ==================================================================  ==============
-Run          Scenario and checks                                                 Covers
-===========  ==================================================================  ==============
-workload     All 64 tones at random phase, frequency and chirp, amplitudes up    DR4, DR8, DR9,
-             to 4000, OUTPUT_SCALE 0x0100, a trigger every 300 cycles (about     3, 4.2, 5
-             one in two counted as an underrun), dac_ready high, one update
-             every 137 cycles, 12 frames. Measures frame_cycles (680) and
-             gives the activity for power.
-stalls       As workload with dac_ready low in 30% of the cycles and four gaps   DR5, 4.1, 4.3,
-             of 37 cycles, updates singly and in bursts of six throughout,       4.5
-             upper amplitude bits set to noise, 8 frames. Tone 63's
-             amplitude is rewritten with its own value every other cycle, so
-             tone_valid is high most of the time and tone_ready is compared
-             in nearly every cycle.
-boundary     Updates 7 to 5 cycles before a pending-trigger boundary, in the     DR10, DR12,
-             hold, in the boundary cycle and just after. A trigger in the        R1, 4.3
-             consuming cycle (kept) and one in the cycle before (dropped).
-             Seven updates to tone 63 from f = 122 to 131. From idle with
-             dac_ready low four queued updates then a trigger. A stream of
-             40 updates with a trigger pending while idle, where the frame
-             must start within six cycles.
-chirp        A steady tone and eight chirping tones crossing bin edges, at       DR1, 3.3
-             rates from 0.001 to 0.6 bin per frame, upwards and downwards,
-             across 127/128 and across the wrap from 255 to 0, 11 frames.
-placer       Tones in bins k and k + 128 in a row, k, k + 128, k, one bin in     DR2, 3.3, 4.4
-             tones 5 and 7, four tones in one bin with the third disabled,
-             all near full scale so the saturation order shows.
-             Tones move by one bin between frames 1 and 2, frame 3 places
-             nothing and frame 4 only two tones, testing the word-valid map.
-fullscale    Bins 32, 160, 96 and 224 filled to corner values by saturating      DR3, 3.1, 3.4,
-             additions, so pass 2 multiplies (-32766, -32766) by the 45-degree   3.5, 3.6
-             twiddle with a pre-sum of -65532. 48 more tones at full scale.
-             OUTPUT_SCALE 0x8000, 0xC000, 0xFFFF and 0x0100 in frames 1 to 4,
-             SATURATION_COUNT read when quiet.
-counters     Two triggers in a row while stalled. Clears of both counters        DR5, 6.1, 6.2
-             while stalled. A trigger in every cycle for 40 cycles with a
-             clear in the middle. SATURATION_COUNT cleared at f = 400 while
-             stalled. Unmapped offsets (SLVERR), ignored address bits, byte
-             strobes on the RW registers, strobe 0 on a counter.
-dac24        DAC-side buffer at 24 MS/s with a trigger every 711.11 cycles       DR7, 4.5
-             rounded, 7 frames, no buffer underflow, UNDERRUN_COUNT zero.
-reset_core   Core reset at f = 300 of an IFFT and in the middle of a burst,      DR11, R2, 7
-             with updates and AXI traffic around it. A tone update, a trigger
-             and a counter read in the first cycle with the pin high (SLVERR,
-             trigger ignored), configuration registers kept, output exact
-             after the clearing. The second reset falls one cycle before the
-             clk_cfg edge that captures a counter read, which still sees the
-             core up.
-reset_cfg    Configuration reset during a write to TONE_ENABLE_LO, after a       DR11, DR12,
-             read, in the odd core cycle two before a boundary (that frame       R2, 6.2, 7
-             still places tones, the next burst is the tail alone, the one
-             after is silent) and just before an output phase samples
-             OUTPUT_SCALE (the old scale still applies). The core keeps
-             running.
-idle_start   From idle with dac_ready low four updates fill the queue, a fifth   R1, 4.3
-             waits, then a trigger. The queue full when dac_ready returns
-             with a trigger in that cycle. Four updates queued in a tone pass
-             with a trigger pending.
-rounding     Lane products whose exact value v has (v + 2^14) mod 2^15 equal     3.1, 3.4, 5.2
-             to 0, 1, 32766 or 32767, in both parts. Three frames put one
-             tone in each bin 4m + 1 and solve the tones so that
-             x[128 + c] = x[192 + c] places the products of pass 7 with W^c
-             in one lane and with its quarter turn in the other. One frame
-             does the same for pass 6 with bins 4m + 3, and one fills the
-             positions 0 to 31 with 16384 or 16385 and 32 to 63 with -16384
-             or -16383, which places the W^0 products of passes 0 to 5. A
-             last frame without tones carries the tail. The generator checks
-             the run with the pass-by-pass trace of tests/ifft_trace.py,
-             which must match the model. Each lane must have at least 20
-             such products in pass 7 with and without the quarter turn, in
-             pass 6 and in passes 0 to 5, and an inverted bit 0 to 14 of
-             each rounding constant in either lane must change the expected
-             samples.
-===========  ==================================================================  ==============
+=============  ==================================================================  ==============
+Case           Scenario and checks                                                 Covers
+=============  ==================================================================  ==============
+workload       All 64 tones at random phase, frequency and chirp, amplitudes up    DR4, DR8, DR9,
+               to 4000, OUTPUT_SCALE 0x0100, a trigger every 300 cycles (about     3, 4.2, 5
+               one in two counted as an underrun), dac_ready high, one update
+               every 137 cycles, 12 frames. Measures frame_cycles (680) and
+               gives the activity for power.
+stalls         As workload with dac_ready low in 30% of the cycles and four gaps   DR5, 4.1, 4.3,
+               of 37 cycles, updates singly and in bursts of six throughout,       4.5
+               upper amplitude bits set to noise, 8 frames. Tone 63's
+               amplitude is rewritten with its own value every other cycle, so
+               tone_valid is high most of the time and tone_ready is compared
+               in nearly every cycle.
+boundary       Updates 7 to 5 cycles before a pending-trigger boundary, in the     DR10, DR12,
+               hold, in the boundary cycle and just after. A trigger in the        R1, 4.3
+               consuming cycle (kept) and one in the cycle before (dropped).
+               Seven updates to tone 63 from f = 122 to 131. From idle with
+               dac_ready low four queued updates then a trigger. A stream of
+               40 updates with a trigger pending while idle, where the frame
+               must start within six cycles.
+chirp          A steady tone and eight chirping tones crossing bin edges, at       DR1, 3.3
+               rates from 0.001 to 0.6 bin per frame, upwards and downwards,
+               across 127/128 and across the wrap from 255 to 0, 11 frames.
+placer         Tones in bins k and k + 128 in a row, k, k + 128, k, one bin in     DR2, 3.3, 4.4
+               tones 5 and 7, four tones in one bin with the third disabled,
+               all near full scale so the saturation order shows.
+               Tones move by one bin between frames 1 and 2, frame 3 places
+               nothing and frame 4 only two tones, testing the word-valid map.
+fullscale      Bins 32, 160, 96 and 224 filled to corner values by saturating      DR3, 3.1, 3.4,
+               additions, so pass 2 multiplies (-32766, -32766) by the 45-degree   3.5, 3.6
+               twiddle with a pre-sum of -65532. 48 more tones at full scale.
+               OUTPUT_SCALE 0x8000, 0xC000, 0xFFFF and 0x0100 in frames 1 to 4,
+               SATURATION_COUNT read when quiet.
+counters       Two triggers in a row while stalled. Clears of both counters        DR5, 6.1, 6.2
+               while stalled. A trigger in every cycle for 40 cycles with a
+               clear in the middle. SATURATION_COUNT cleared at f = 400 while
+               stalled. Unmapped offsets (SLVERR), ignored address bits, byte
+               strobes on the RW registers, strobe 0 on a counter.
+dac24          DAC-side buffer at 24 MS/s with a trigger every 711.11 cycles       DR7, 4.5
+               rounded, 7 frames, no buffer underflow, UNDERRUN_COUNT zero.
+reset_core     Core reset at f = 300 of an IFFT and in the middle of a burst,      DR11, R2, 7
+               with updates and AXI traffic around it. A tone update, a trigger
+               and a counter read in the first cycle with the pin high (SLVERR,
+               trigger ignored), configuration registers kept, output exact
+               after the clearing. The second reset falls one cycle before the
+               clk_cfg edge that captures a counter read, which still sees the
+               core up.
+reset_cfg      Configuration reset during a write to TONE_ENABLE_LO, after a       DR11, DR12,
+               read, in the odd core cycle two before a boundary (that frame       R2, 6.2, 7
+               still places tones, the next burst is the tail alone, the one
+               after is silent) and just before an output phase samples
+               OUTPUT_SCALE (the old scale still applies). The core keeps
+               running.
+idle_start     From idle with dac_ready low four updates fill the queue, a fifth   R1, 4.3
+               waits, then a trigger. The queue full when dac_ready returns
+               with a trigger in that cycle. Four updates queued in a tone pass
+               with a trigger pending.
+rounding       Lane products whose exact value v has (v + 2^14) mod 2^15 equal     3.1, 3.4, 5.2
+               to 0, 1, 32766 or 32767, in both parts. Three frames put one
+               tone in each bin 4m + 1 and solve the tones so that
+               x[128 + c] = x[192 + c] places the products of pass 7 with W^c
+               in one lane and with its quarter turn in the other. One frame
+               does the same for pass 6 with bins 4m + 3, and one fills the
+               positions 0 to 31 with 16384 or 16385 and 32 to 63 with -16384
+               or -16383, which places the W^0 products of passes 0 to 5. A
+               last frame without tones carries the tail. The generator checks
+               the run with the pass-by-pass trace of tests/ifft_trace.py,
+               which must match the model. Each lane must have at least 20
+               such products in pass 7 with and without the quarter turn, in
+               pass 6 and in passes 0 to 5, and an inverted bit 0 to 14 of
+               each rounding constant in either lane must change the expected
+               samples.
+axi_collision  Second case of the counters run. A write and a read of one          6.2
+               register accepted in one clk_cfg cycle, on TONE_ENABLE_LO in
+               both event orders, on TONE_ENABLE_HI with two byte strobes, on
+               OUTPUT_SCALE with the upper half set, and on both counters while
+               idle (read and clear, the SATURATION_COUNT clear without
+               strobes). Reads one clk_cfg cycle after and before a write. Six
+               writes and six reads of OUTPUT_SCALE on both channels at once,
+               in step and with the reads one cycle behind. Each register is
+               read back afterwards, and six frames with tones 6 and 7
+               saturating show the mask and scale at the DAC. The generator
+               checks that every pair responds in one cycle and that the
+               collided reads return the old values.
+reset_cfg_axi  Second case of the reset_cfg run. Configuration resets with the     7, 6.2
+               slave holding a write whose address is presented without its
+               data (the data follows the reset) and one whose data is
+               presented without its address (the address comes during the
+               reset), each together with a read accepted in the cycle before
+               the slave enters reset, whose response is lost. Reads with the
+               pin low one clk_cfg cycle earlier (answered after the reset)
+               and one cycle later (answered before it). A clear of
+               UNDERRUN_COUNT and an OUTPUT_SCALE write that lose their
+               responses. Registers are read back after every reset and frames
+               run throughout. The generator checks that exactly the five
+               intended responses are lost, that the held writes merge into
+               the reset values and that the lost clear took effect.
+=============  ==================================================================  ==============
 
 DR6, the skew allowance between the clock pins, cannot be seen in a
 zero-delay simulation and is left to the timing constraints.
@@ -247,12 +297,13 @@ zero-delay simulation and is left to the timing constraints.
 4 Running
 =========
 
-The cases are rebuilt with ``python3 tests/gen_cases.py`` (all runs, or the
-runs named). The bench is built from the repository root with
+The cases are rebuilt with ``python3 tests/gen_cases.py`` (all cases, or the
+cases named). The bench is built from the repository root with
 ``verilator --binary --timing -Wno-fatal --top-module tgen_tb tb/tgen_tb.sv
 rtl/*.sv`` together with models of the SRAM macro and of sg13g2_slgcp_1, and
-each run is started with ``+test=<run> +period_ns=7.5``. All twelve runs
-together take under one second in Verilator. Under Icarus a run takes
+each run is started with ``+test=<run> +period_ns=7.5``. The twelve runs,
+with their fourteen cases, took 0.9 s of simulation together in Verilator in
+the sign-off bench check of section 9. Under Icarus a run takes
 minutes, so it serves only for the 4-state checks.
 
 5 Limitations
@@ -260,10 +311,12 @@ minutes, so it serves only for the 4-state checks.
 
 The following cases are not covered by the runs.
 
-* A read and a write of one register accepted in the same clk_cfg cycle,
-  because the bench's single AXI queue issues one transaction at a time.
-* A write whose response is lost in a configuration reset, which the
-  reference model does not produce (section 2.1).
+* A response held back by the master, since bready and rready are always
+  high, and therefore a configuration reset while a response waits for its
+  ready.
+* A write half accepted by the slave, which cannot occur because
+  s_axi_awready and s_axi_wready rise together. The runs cover the address
+  or the data presented alone instead.
 * Test mode and scan, since scan_en and test_mode stay low.
 * The DAC latency. Samples are compared in order and not by cycle, so only a
   core reset that cuts a burst exposes it.
@@ -333,3 +386,64 @@ flip-flops flush intact, and neither the RTL nor the netlist shows an unknown
 control output. The netlist check first found scan_out unknown after
 reset on six chains, which end on data flip-flops without a reset, and each
 scan output is now gated by scan_en.
+
+9 AXI channel and reset cases
+=============================
+
+The cases axi_collision and reset_cfg_axi came with the two AXI channel
+drivers, and both pass against the RTL. Without overlap marks and valid
+delays the drivers issue one transaction at a time as the single queue did,
+so the twelve earlier cases were regenerated byte for byte.
+
+The function checks of the sign-off command (lock, design, bench, coverage
+and mutants, four threads) on this bench gave the figures below. They equal
+the figures recorded for sign-off run r13, before the change.
+
+=================  ===========================================================
+Check              Result
+=================  ===========================================================
+bench              12 runs with 14 cases, every run BENCH PASS
+coverage           lines 95.6 % (738 of 772), branches 91.4 % (415 of 454)
+mutants, all       29 of 30 caught, survivor 33 as in section 7
+mutants, control   20 of 20 caught
+=================  ===========================================================
+
+Under Icarus the runs counters and reset_cfg, each with both of its cases,
+pass as well, in 53 s and 82 s. The gate-level runs of the sign-off command
+were not repeated for this change.
+
+Each check that came with these cases was seen to fail once on a bad input,
+by hand and outside the repository, as listed below.
+
+======================  ======================================  ==============================================
+Check                   Bad input                               Seen
+======================  ======================================  ==============================================
+read data of a          axi_collision written by the model      the counters run fails in its second case,
+collided read           with the write applied before the       first at cycle 380: read of TONE_ENABLE_LO
+                        read (``write_before_read``)            expected 0x3F, got 0xFF
+lost response           axi.hex of reset_cfg_axi with           "response expected in cycle 480, lost in
+expected, none given    transaction 6 given cycle 480           configuration reset"
+lost response given,    transaction 9 marked NO_RESPONSE        "expected RVALID in cycle -1 ... got cycle
+answered                                                        526"
+response without a      a copy of tgen_regs that raises         "s_axi_bvalid with no write outstanding" from
+transaction, per        s_axi_bvalid, then s_axi_rvalid, in     cycle 14, "s_axi_rvalid with no read
+channel                 the handshake cycle                     outstanding" from cycle 378
+watchdog of each case   a copy of the bench with the limit at   "watchdog expired" in cycle 3263 of reset_cfg
+                        half the END cycle
+second case played      the counters run before                 "cannot open
+                        tests/cases/axi_collision existed       tests/cases/axi_collision/counts.hex",
+                                                                BENCH FAIL
+model tests             test_read_and_write_in_one_cycle with   each test fails with an assertion; the first
+                        ``write_before_read``,                  is kept in the suite as
+                        test_write_valids_apart with the        test_collision_check_fails_on_write_before_read
+                        delays dropped, the lost-transfer test
+                        with a master that never abandons, the
+                        lost-clear test with clears dropped
+                        before a reset
+generator checks        the read of the first pair one          "pair at cycle 376 answered in 380 and 382",
+                        clk_cfg cycle late, the overlap mark    "pair at cycle 1156 answered in 1160 and
+                        taken off the OUTPUT_SCALE read, the    1166", "lost responses [13, 29, 30, 34]",
+                        first reset pulse one cycle late, the   "lost responses [6, 13, 21, 29, 30, 34]",
+                        early read's pulse one cycle late, the  "clear not seen"
+                        lost clear sent to an unmapped offset
+======================  ======================================  ==============================================

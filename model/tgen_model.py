@@ -23,6 +23,13 @@ SATURATION_COUNT = 0x10
 OKAY   = 0
 SLVERR = 2
 
+NO_RESPONSE = 0xFFFFFFFF
+
+# AXI event payload: flags above the address and data
+AXI_OVERLAP     = 1 << 59
+AXI_DATA_DELAY  = 52
+AXI_ADDR_DELAY  = 48
+
 FLAG_FIGURE = 1
 FLAG_DAC24  = 2
 
@@ -287,15 +294,24 @@ class Stimulus:
     def ready(self, cycle, level):
         return self.add(cycle, READY, 1 if level else 0)
 
-    def axi_write(self, cycle, address, data, strobes=0xF):
-        payload = ((address & 0xFF) << 36) | ((strobes & 0xF) << 32) | (data & MASK32)
+    def axi_write(self, cycle, address, data, strobes=0xF, overlap=False, address_delay=0,
+                  data_delay=0):
+        payload = (axi_flags(overlap, address_delay, data_delay) | ((address & 0xFF) << 36)
+                   | ((strobes & 0xF) << 32) | (data & MASK32))
         return self.add(cycle, AXIWR, payload)
 
-    def axi_read(self, cycle, address):
-        return self.add(cycle, AXIRD, address & 0xFF)
+    def axi_read(self, cycle, address, overlap=False):
+        return self.add(cycle, AXIRD, axi_flags(overlap) | (address & 0xFF))
 
     def end(self, cycle):
         return self.add(cycle, END)
+
+
+def axi_flags(overlap=False, address_delay=0, data_delay=0):
+    if not (0 <= address_delay < 16 and 0 <= data_delay < 16):
+        raise CaseError('AXI valid delay out of range')
+    return ((AXI_OVERLAP if overlap else 0) | (address_delay << AXI_ADDR_DELAY)
+            | (data_delay << AXI_DATA_DELAY))
 
 
 def sort_events(events):
@@ -313,6 +329,7 @@ class Options:
     stall_delay: int = 1
     hold_pushes: bool = True
     push_latency: int = PUSH_LATENCY
+    write_before_read: bool = False
 
 
 @dataclasses.dataclass
@@ -599,11 +616,9 @@ class TgenModel:
         return SLVERR
 
     def cfg_edge(self, inputs, snapshot):
-        """clk_cfg edge; returns whether a response was lost to the reset."""
         if not self.cfg_sync[1]:
-            dropped = self.bvalid or self.rvalid
             self._reset_cfg()
-            return dropped
+            return
 
         # bready and rready are held high by the bench
         awvalid, wvalid, arvalid, awaddr, wstrb, wdata, araddr = inputs
@@ -612,19 +627,20 @@ class TgenModel:
         next_awready = awvalid and wvalid and not self.bvalid and not self.awready
         next_arready = arvalid and not self.rvalid and not self.arready
 
-        if ar_accept:
-            self.rresp, self.rdata, self.rcheck = self._register_read(araddr & 0xFC, *snapshot)
-        self.rvalid = ar_accept
-
+        # A read accepted with a write sees the value before the write
         self.clear_underrun = False
         self.clear_saturation = False
-        if aw_accept:
+        if aw_accept and self.options.write_before_read:
             self.bresp = self._register_write(awaddr & 0xFC, wstrb, wdata, snapshot[0])
+        if ar_accept:
+            self.rresp, self.rdata, self.rcheck = self._register_read(araddr & 0xFC, *snapshot)
+        if aw_accept and not self.options.write_before_read:
+            self.bresp = self._register_write(awaddr & 0xFC, wstrb, wdata, snapshot[0])
+        self.rvalid = ar_accept
         self.bvalid = aw_accept
 
         self.awready = next_awready
         self.arready = next_arready
-        return False
 
     # --------------------------------------------------------------------------
     # Sequencer terms of the current cycle
@@ -822,12 +838,15 @@ class Bench:
                 self.by_cycle[cycle].append((kind, payload, None))
 
         self.driver = collections.deque()
-        self.axi_queue = collections.deque()
-        self.transfer = None
-        self.axi_free = 0
+        self.requests = []
+        self.done = [False] * len(self.axi)
+        self.head = 0
+        self.following = {AXIWR: 0, AXIRD: 0}
+        self.channels = {AXIWR: None, AXIRD: None}
         self.ready_level = True
         self.core_pin = 0
         self.cfg_pin = 0
+        self.cfg_history = [0, 0]
         self.trigger = False
         self.axi_inputs = (False, False, False, 0, 0, 0, 0)
         self.dropped = []
@@ -852,7 +871,7 @@ class Bench:
             elif kind == RSTCFG:
                 self.cfg_pin = payload & 1
             elif kind in (AXIWR, AXIRD):
-                self.axi_queue.append((number, kind, payload))
+                self.requests.append((kind, payload))
 
     def tone_handshake(self, c, tone_ready):
         if self.driver and tone_ready:
@@ -885,33 +904,83 @@ class Bench:
         if self.fill > DAC24_CAPACITY:
             self.faults.append((c, 'overflow'))
 
+    def sample_pins(self):
+        self.cfg_history = [self.cfg_pin, self.cfg_history[0]]
+
+    def _next_request(self, kind):
+        for number in range(self.following[kind], len(self.requests)):
+            if self.requests[number][0] == kind:
+                return number
+        return None
+
     def axi_master(self, c, outputs, responses):
+        """One clk_cfg cycle of the write and read channel drivers.
+
+        A transfer starts once its channel is free and, unless it is marked
+        overlap, once every earlier transfer is done. The slave's reset is
+        taken from the pin two clk_cfg cycles back, as the bench does.
+        """
         awready, arready, bvalid, rvalid = outputs
         k = c // 2
-        if self.transfer is None and self.axi_queue and k >= self.axi_free:
-            self.transfer = list(self.axi_queue.popleft()) + [False]
 
-        inputs = (False, False, False, 0, 0, 0, 0)
-        if self.transfer is not None:
-            number, kind, payload, accepted = self.transfer
-            if not accepted:
-                if kind == AXIWR:
-                    inputs = (True, True, False, (payload >> 36) & 0xFF, (payload >> 32) & 0xF,
-                              payload & MASK32, 0)
-                    self.transfer[3] = awready
-                else:
-                    inputs = (False, False, True, 0, 0, 0, payload & 0xFF)
-                    self.transfer[3] = arready
-            elif (bvalid if kind == AXIWR else rvalid):
-                self.axi[number] = (c,) + responses[kind]
-                self.transfer = None
-                self.axi_free = k + 1
-        self.axi_inputs = inputs
+        # responses that fall inside a configuration reset
+        if not self.cfg_history[1]:
+            for kind, transfer in self.channels.items():
+                if transfer is not None and transfer.accepted():
+                    self.axi[transfer.number] = (NO_RESPONSE, 0, 0, 0)
+                    self.dropped.append(transfer.number)
+                    self.done[transfer.number] = True
+                    self.channels[kind] = None
+        while self.head < len(self.requests) and self.done[self.head]:
+            self.head += 1
 
-    def drop_transfer(self):
-        if self.transfer is not None and self.transfer[3]:
-            self.dropped.append(self.transfer[0])
-            self.transfer = None
+        # start
+        for kind in (AXIWR, AXIRD):
+            number = self._next_request(kind) if self.channels[kind] is None else None
+            if number is not None and (self.requests[number][1] & AXI_OVERLAP or number == self.head):
+                self.channels[kind] = _Transfer(number, k, kind == AXIRD)
+                self.following[kind] = number + 1
+
+        # drive
+        awvalid = wvalid = arvalid = False
+        awaddr = wstrb = wdata = araddr = 0
+        write = self.channels[AXIWR]
+        if write is not None:
+            payload = self.requests[write.number][1]
+            if not write.address_done and k - write.start >= (payload >> AXI_ADDR_DELAY) & 0xF:
+                awvalid, awaddr = True, (payload >> 36) & 0xFF
+            if not write.data_done and k - write.start >= (payload >> AXI_DATA_DELAY) & 0xF:
+                wvalid, wstrb, wdata = True, (payload >> 32) & 0xF, payload & MASK32
+        read = self.channels[AXIRD]
+        if read is not None and not read.address_done:
+            arvalid, araddr = True, self.requests[read.number][1] & 0xFF
+        self.axi_inputs = (awvalid, wvalid, arvalid, awaddr, wstrb, wdata, araddr)
+
+        # responses, then handshakes, of this clk_cfg cycle
+        for kind, valid in ((AXIWR, bvalid), (AXIRD, rvalid)):
+            transfer = self.channels[kind]
+            if transfer is not None and transfer.accepted() and valid:
+                self.axi[transfer.number] = (c,) + responses[kind]
+                self.done[transfer.number] = True
+                self.channels[kind] = None
+        if write is not None:
+            write.address_done = write.address_done or (awvalid and awready)
+            write.data_done = write.data_done or (wvalid and awready)
+        if read is not None:
+            read.address_done = read.address_done or (arvalid and arready)
+
+
+class _Transfer:
+    __slots__ = ('number', 'start', 'address_done', 'data_done')
+
+    def __init__(self, number, start, read):
+        self.number = number
+        self.start = start
+        self.address_done = False
+        self.data_done = read
+
+    def accepted(self):
+        return self.address_done and self.data_done
 
 
 # ------------------------------------------------------------------------------
@@ -961,9 +1030,9 @@ def simulate(events, flags=0, options=None):
         model.sync_edge(bench.core_pin, dac_ready)
 
         if c % 2 == 1:
-            if model.cfg_edge(bench.axi_inputs, snapshot):
-                bench.drop_transfer()
+            model.cfg_edge(bench.axi_inputs, snapshot)
             model.cfg_sync = [bench.cfg_pin, model.cfg_sync[0]]
+            bench.sample_pins()
 
     return Result(dac=dac, dac_cycles=dac_cycles, tone=bench.tone, axi=bench.axi,
                   boundaries=model.boundaries, max_fifo=model.max_fifo,
@@ -1001,8 +1070,8 @@ def write_case(directory, events, flags=0, options=None):
     missing_axi = [n for n, response in enumerate(result.axi) if response is None]
     if missing_tone:
         raise CaseError('tone updates without handshake: %s' % missing_tone)
-    if missing_axi or result.dropped_axi:
-        raise CaseError('AXI transfers without response: %s' % (missing_axi or result.dropped_axi))
+    if missing_axi:
+        raise CaseError('AXI transfers without response: %s' % missing_axi)
     if result.dac_buffer_faults:
         raise CaseError('DAC buffer fault: %s' % result.dac_buffer_faults[:4])
     if result.fifo_overflows:

@@ -23,6 +23,7 @@ module tgen_tb;
   localparam int DRAIN_PERIOD  = 400;
   localparam int CLEAR_CYCLES  = 64;
   localparam int CHECK_START   = 8;
+  localparam int CASE_GAP      = 8;
   localparam real DRIVE_NS     = 0.001;
 
   localparam logic [3:0] KIND_END     = 4'd0;
@@ -123,6 +124,7 @@ module tgen_tb;
   // ==========================================================================
 
   string       test_name;
+  string       case_name;
   string       case_dir;
   real         period_ns;
   real         half_ns;
@@ -151,6 +153,8 @@ module tgen_tb;
   bit          finished;
   bit          end_reached;
   bit          setup_done;
+  bit          case_printed;
+  int          case_errors;
   logic [31:0] junk;
 
   int          stim_next;
@@ -159,19 +163,33 @@ module tgen_tb;
   int          tone_tail;
   int          tone_head;
 
-  bit          axi_write  [0:AXI_DEPTH-1];
-  logic [7:0]  axi_addr   [0:AXI_DEPTH-1];
-  logic [3:0]  axi_strb   [0:AXI_DEPTH-1];
-  logic [31:0] axi_data   [0:AXI_DEPTH-1];
+  bit          axi_write    [0:AXI_DEPTH-1];
+  bit          axi_overlap  [0:AXI_DEPTH-1];
+  logic [3:0]  axi_aw_delay [0:AXI_DEPTH-1];
+  logic [3:0]  axi_w_delay  [0:AXI_DEPTH-1];
+  logic [7:0]  axi_addr     [0:AXI_DEPTH-1];
+  logic [3:0]  axi_strb     [0:AXI_DEPTH-1];
+  logic [31:0] axi_data     [0:AXI_DEPTH-1];
+  bit          axi_done     [0:AXI_DEPTH-1];
   int          axi_tail;
   int          axi_head;
-  bit          axi_busy;
-  bit          aw_pending;
-  bit          w_pending;
-  bit          ar_pending;
-  bit          response_seen;
+  int          axi_finished;
   logic [4:0]  axi_even;
   logic [35:0] axi_even_data;
+
+  bit          wr_busy;
+  int          wr_number;
+  int          wr_next;
+  int          wr_start;
+  bit          aw_done;
+  bit          w_done;
+  bit          b_seen;
+
+  bit          rd_busy;
+  int          rd_number;
+  int          rd_next;
+  bit          ar_done;
+  bit          r_seen;
 
   int          dac_seen;
   bit          dac_held;
@@ -182,6 +200,7 @@ module tgen_tb;
   bit          cfg_pin_d1;
   bit          cfg_pin_d2;
   int          core_run;
+  realtime     case_start_ns;
 
   int          burst_fill;
   int          burst_start;
@@ -197,13 +216,20 @@ module tgen_tb;
   // Reporting
   // ==========================================================================
 
+  task automatic print_case();
+    if (case_printed || case_name == "")
+      return;
+    case_printed = 1'b1;
+    $display("tgen_tb: test %s, case %s, %0d cycles, DAC %0d/%0d, tone %0d/%0d, AXI %0d/%0d, mismatches %0d",
+             test_name, case_name, cycle, dac_seen, dac_count, tone_head, tone_count, axi_finished,
+             axi_count, errors - case_errors);
+  endtask
+
   task automatic finish_run();
     if (finished)
       return;
     finished = 1'b1;
-    $display("tgen_tb: test %s, %0d cycles, DAC %0d/%0d, tone %0d/%0d, AXI %0d/%0d, mismatches %0d",
-             test_name, cycle, dac_seen, dac_count, tone_head, tone_count, axi_head, axi_count,
-             errors);
+    print_case();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -364,10 +390,14 @@ module tgen_tb;
         KIND_RSTCFG:
           rst_cfg_n = payload[0];
         KIND_AXIWR, KIND_AXIRD: begin
-          axi_write[axi_tail] = (kind == KIND_AXIWR);
-          axi_addr[axi_tail]  = (kind == KIND_AXIWR) ? payload[43:36] : payload[7:0];
-          axi_strb[axi_tail]  = payload[35:32];
-          axi_data[axi_tail]  = payload[31:0];
+          axi_write[axi_tail]    = (kind == KIND_AXIWR);
+          axi_overlap[axi_tail]  = payload[59];
+          axi_aw_delay[axi_tail] = (kind == KIND_AXIWR) ? payload[51:48] : 4'd0;
+          axi_w_delay[axi_tail]  = (kind == KIND_AXIWR) ? payload[55:52] : 4'd0;
+          axi_addr[axi_tail]     = (kind == KIND_AXIWR) ? payload[43:36] : payload[7:0];
+          axi_strb[axi_tail]     = payload[35:32];
+          axi_data[axi_tail]     = payload[31:0];
+          axi_done[axi_tail]     = 1'b0;
           axi_tail++;
         end
         default: ;
@@ -389,31 +419,72 @@ module tgen_tb;
 
   // The master follows the pins, not the slave: a transaction whose response
   // would fall inside a configuration reset is abandoned, and its axi.hex
-  // entry must carry NO_RESPONSE as the cycle.
+  // entry must carry NO_RESPONSE as the cycle. A valid not yet accepted is
+  // held through the reset.
+  task automatic abandon(input int number);
+    if (axi_exp[number][71:40] != NO_RESPONSE)
+      report($sformatf("AXI transaction %0d: response expected in cycle %0d, lost in configuration reset",
+                       number, axi_exp[number][71:40]));
+    axi_done[number] = 1'b1;
+    axi_finished++;
+  endtask
+
+  // Next transaction of one channel, or axi_tail if none has arrived
+  function automatic int next_of(input bit write, input int from);
+    int number;
+    number = from;
+    while (number < axi_tail && axi_write[number] != write)
+      number++;
+    return number;
+  endfunction
+
   task automatic drive_axi();
-    if (axi_busy && !aw_pending && !w_pending && !ar_pending && !cfg_pin_d2) begin
-      if (axi_exp[axi_head][71:40] != NO_RESPONSE)
-        report($sformatf("AXI transaction %0d: response expected in cycle %0d, lost in configuration reset",
-                         axi_head, axi_exp[axi_head][71:40]));
-      axi_busy = 1'b0;
+    int number;
+    int step;
+
+    if (wr_busy && aw_done && w_done && !cfg_pin_d2) begin
+      abandon(wr_number);
+      wr_busy = 1'b0;
+    end
+    if (rd_busy && ar_done && !cfg_pin_d2) begin
+      abandon(rd_number);
+      rd_busy = 1'b0;
+    end
+    while (axi_head < axi_tail && axi_done[axi_head])
       axi_head++;
+
+    // Start, after every earlier transaction unless marked overlap
+    if (!wr_busy) begin
+      number = next_of(1'b1, wr_next);
+      if (number < axi_tail && (axi_overlap[number] || number == axi_head)) begin
+        wr_busy   = 1'b1;
+        wr_number = number;
+        wr_next   = number + 1;
+        wr_start  = cycle >>> 1;
+        aw_done   = 1'b0;
+        w_done    = 1'b0;
+        b_seen    = 1'b0;
+      end
+    end
+    if (!rd_busy) begin
+      number = next_of(1'b0, rd_next);
+      if (number < axi_tail && (axi_overlap[number] || number == axi_head)) begin
+        rd_busy   = 1'b1;
+        rd_number = number;
+        rd_next   = number + 1;
+        ar_done   = 1'b0;
+        r_seen    = 1'b0;
+      end
     end
 
-    if (!axi_busy && axi_head < axi_tail) begin
-      axi_busy      = 1'b1;
-      response_seen = 1'b0;
-      aw_pending    = axi_write[axi_head];
-      w_pending     = axi_write[axi_head];
-      ar_pending    = !axi_write[axi_head];
-    end
-
-    s_axi_awvalid = aw_pending;
-    s_axi_wvalid  = w_pending;
-    s_axi_arvalid = ar_pending;
-    s_axi_awaddr  = aw_pending ? axi_addr[axi_head] : junk[23:16];
-    s_axi_wdata   = w_pending ? axi_data[axi_head] : ~junk;
-    s_axi_wstrb   = w_pending ? axi_strb[axi_head] : junk[11:8];
-    s_axi_araddr  = ar_pending ? axi_addr[axi_head] : junk[31:24];
+    step = (cycle >>> 1) - wr_start;
+    s_axi_awvalid = wr_busy && !aw_done && step >= axi_aw_delay[wr_number];
+    s_axi_wvalid  = wr_busy && !w_done && step >= axi_w_delay[wr_number];
+    s_axi_arvalid = rd_busy && !ar_done;
+    s_axi_awaddr  = s_axi_awvalid ? axi_addr[wr_number] : junk[23:16];
+    s_axi_wdata   = s_axi_wvalid ? axi_data[wr_number] : ~junk;
+    s_axi_wstrb   = s_axi_wvalid ? axi_strb[wr_number] : junk[11:8];
+    s_axi_araddr  = s_axi_arvalid ? axi_addr[rd_number] : junk[31:24];
   endtask
 
   task automatic drive_cycle();
@@ -539,29 +610,30 @@ module tgen_tb;
 
   task automatic check_axi();
     logic [71:0] expected;
-    expected = axi_exp[axi_head];
 
     if (s_axi_bvalid === 1'b1) begin
-      if (!axi_busy || !axi_write[axi_head] || aw_pending || w_pending)
+      if (!wr_busy || !aw_done || !w_done)
         report("s_axi_bvalid with no write outstanding");
-      else if (!response_seen) begin
-        response_seen = 1'b1;
+      else if (!b_seen) begin
+        b_seen   = 1'b1;
+        expected = axi_exp[wr_number];
         if (cycle != expected[71:40] || s_axi_bresp !== expected[33:32])
           report($sformatf("AXI transaction %0d (write %h): expected BVALID in cycle %0d resp %0d, got cycle %0d resp %0d",
-                           axi_head, axi_addr[axi_head], $signed(expected[71:40]), expected[33:32],
+                           wr_number, axi_addr[wr_number], $signed(expected[71:40]), expected[33:32],
                            cycle, s_axi_bresp));
       end
     end
 
     if (s_axi_rvalid === 1'b1) begin
-      if (!axi_busy || axi_write[axi_head] || ar_pending)
+      if (!rd_busy || !ar_done)
         report("s_axi_rvalid with no read outstanding");
-      else if (!response_seen) begin
-        response_seen = 1'b1;
+      else if (!r_seen) begin
+        r_seen   = 1'b1;
+        expected = axi_exp[rd_number];
         if (cycle != expected[71:40] || s_axi_rresp !== expected[33:32] ||
             (expected[36] && s_axi_rdata !== expected[31:0]))
           report($sformatf("AXI transaction %0d (read %h): expected RVALID in cycle %0d resp %0d data %h, got cycle %0d resp %0d data %h",
-                           axi_head, axi_addr[axi_head], $signed(expected[71:40]), expected[33:32],
+                           rd_number, axi_addr[rd_number], $signed(expected[71:40]), expected[33:32],
                            expected[31:0], cycle, s_axi_rresp, s_axi_rdata));
       end
     end
@@ -576,16 +648,22 @@ module tgen_tb;
           (s_axi_rvalid === 1'b1 && {s_axi_rresp, s_axi_rdata} !== axi_even_data[33:0]))
         report("AXI output changed between the two core cycles of a clk_cfg cycle");
 
-      if (axi_busy && response_seen) begin
-        axi_busy = 1'b0;
-        axi_head++;
+      if (wr_busy && b_seen) begin
+        wr_busy = 1'b0;
+        axi_done[wr_number] = 1'b1;
+        axi_finished++;
       end
-      if (aw_pending && s_axi_awready === 1'b1)
-        aw_pending = 1'b0;
-      if (w_pending && s_axi_wready === 1'b1)
-        w_pending = 1'b0;
-      if (ar_pending && s_axi_arready === 1'b1)
-        ar_pending = 1'b0;
+      if (rd_busy && r_seen) begin
+        rd_busy = 1'b0;
+        axi_done[rd_number] = 1'b1;
+        axi_finished++;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        w_done = 1'b1;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        ar_done = 1'b1;
     end
   endtask
 
@@ -614,7 +692,7 @@ module tgen_tb;
   // End of run
   // ==========================================================================
 
-  task automatic close_run();
+  task automatic close_case();
     if (stim_next < stim_count)
       report($sformatf("%0d stimulus records after END", stim_count - stim_next));
     if (dac_seen < dac_count)
@@ -623,9 +701,11 @@ module tgen_tb;
     if (tone_head < tone_count)
       report($sformatf("tone update %0d expected in cycle %0d, missing (%0d of %0d accepted)",
                        tone_head, tone_exp[tone_head], tone_head, tone_count));
+    while (axi_head < axi_tail && axi_done[axi_head])
+      axi_head++;
     if (axi_head < axi_count)
       report($sformatf("AXI transaction %0d expected in cycle %0d, missing (%0d of %0d done)",
-                       axi_head, $signed(axi_exp[axi_head][71:40]), axi_head, axi_count));
+                       axi_head, $signed(axi_exp[axi_head][71:40]), axi_finished, axi_count));
 
     if (flags[0]) begin
       if (frame_cycles < 0) begin
@@ -636,16 +716,24 @@ module tgen_tb;
           report($sformatf("frame_cycles %0d exceeds %0d", frame_cycles, FRAME_LIMIT));
       end
     end
-    finish_run();
+    print_case();
   endtask
 
   // ==========================================================================
-  // Clocks and main loop
+  // Case sequence
   // ==========================================================================
 
-  initial begin
-    clk_core      = 1'b0;
-    clk_cfg       = 1'b0;
+  // Two runs play a second case after their own, since the sign-off command
+  // takes twelve runs at most
+  function automatic string second_case(input string name);
+    if (name == "counters")
+      return "axi_collision";
+    if (name == "reset_cfg")
+      return "reset_cfg_axi";
+    return "";
+  endfunction
+
+  task automatic clear_state();
     rst_core_n    = 1'b0;
     rst_cfg_n     = 1'b0;
     tone_valid    = 1'b0;
@@ -667,24 +755,30 @@ module tgen_tb;
     test_mode     = 1'b0;
     scan_in       = '0;
 
-    cycle           = 0;
-    errors          = 0;
-    finished        = 1'b0;
     end_reached     = 1'b0;
-    setup_done      = 1'b0;
+    case_printed    = 1'b0;
+    case_errors     = errors;
     junk            = 32'h2545_f491;
     stim_next       = 0;
     tone_tail       = 0;
     tone_head       = 0;
     axi_tail        = 0;
     axi_head        = 0;
-    axi_busy        = 1'b0;
-    aw_pending      = 1'b0;
-    w_pending       = 1'b0;
-    ar_pending      = 1'b0;
-    response_seen   = 1'b0;
+    axi_finished    = 0;
     axi_even        = '0;
     axi_even_data   = '0;
+    wr_busy         = 1'b0;
+    wr_number       = 0;
+    wr_next         = 0;
+    wr_start        = 0;
+    aw_done         = 1'b0;
+    w_done          = 1'b0;
+    b_seen          = 1'b0;
+    rd_busy         = 1'b0;
+    rd_number       = 0;
+    rd_next         = 0;
+    ar_done         = 1'b0;
+    r_seen          = 1'b0;
     dac_seen        = 0;
     dac_held        = 1'b0;
     dac_last        = '0;
@@ -707,6 +801,47 @@ module tgen_tb;
     axi_count       = 0;
     flags           = '0;
     end_cycle       = -1;
+  endtask
+
+  task automatic start_case(input string name);
+    clear_state();
+    case_name     = name;
+    case_dir      = {"tests/cases/", name, "/"};
+    case_start_ns = $realtime;
+    load_case();
+    if (!load_ok) begin
+      errors++;
+      finish_run();
+    end
+  endtask
+
+  // Both reset pins stay low for CASE_GAP cycles or one more before the next
+  // case starts, so that it begins in reset as the model assumes, and the
+  // core cycle keeps its parity against clk_cfg.
+  task automatic next_case();
+    string name;
+    name = second_case(case_name);
+    if (case_name != test_name || name == "") begin
+      finish_run();
+      return;
+    end
+    start_case(name);
+    cycle = cycle[0] ? -CASE_GAP - 1 : -CASE_GAP - 2;
+  endtask
+
+  // ==========================================================================
+  // Clocks and main loop
+  // ==========================================================================
+
+  initial begin
+    cycle      = 0;
+    errors     = 0;
+    finished   = 1'b0;
+    setup_done = 1'b0;
+    case_name  = "";
+    clear_state();
+    clk_core   = 1'b0;
+    clk_cfg    = 1'b0;
 
     // Plusargs and case files
     test_name = "";
@@ -715,19 +850,14 @@ module tgen_tb;
     period_ns = 7.5;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5;
-    half_ns  = period_ns / 2.0;
-    case_dir = {"tests/cases/", test_name, "/"};
+    half_ns = period_ns / 2.0;
 
     if (test_name == "") begin
       $display("tgen_tb: no +test=<run> given");
       errors = 1;
       finish_run();
     end else begin
-      load_case();
-      if (!load_ok) begin
-        errors = 1;
-        finish_run();
-      end
+      start_case(test_name);
     end
     setup_done = !finished;
 
@@ -742,8 +872,10 @@ module tgen_tb;
       clk_core = 1'b0;
       #(half_ns - DRIVE_NS);
       sample_cycle();
-      if (end_reached)
-        close_run();
+      if (end_reached) begin
+        close_case();
+        next_case();
+      end
       #(DRIVE_NS);
       cycle++;
     end
@@ -755,9 +887,13 @@ module tgen_tb;
 
   initial begin
     wait (setup_done);
-    #((end_cycle + 256) * period_ns);
-    report($sformatf("watchdog expired, END of cycle %0d not reached", end_cycle));
-    finish_run();
+    forever begin
+      #(16 * period_ns);
+      if ($realtime - case_start_ns > (end_cycle + CASE_GAP + 256) * period_ns) begin
+        report($sformatf("watchdog expired, END of cycle %0d not reached", end_cycle));
+        finish_run();
+      end
+    end
   end
 
 endmodule

@@ -91,11 +91,21 @@ class Case:
     def reset_cfg(self, cycle, level):
         self.add(cycle, RSTCFG, level)
 
-    def write(self, cycle, address, data, strobe=0xF):
-        self.add(even(cycle), AXIWR, (address << 36) | (strobe << 32) | (data & 0xFFFFFFFF))
+    def write(self, cycle, address, data, strobe=0xF, overlap=False, address_delay=0, data_delay=0):
+        flags = tgen_model.axi_flags(overlap, address_delay, data_delay)
+        record = (even(cycle), AXIWR, flags | (address << 36) | (strobe << 32) | (data & 0xFFFFFFFF))
+        self.records.append(record)
+        return record
 
-    def read(self, cycle, address):
-        self.add(even(cycle), AXIRD, address)
+    def read(self, cycle, address, overlap=False):
+        record = (even(cycle), AXIRD, tgen_model.axi_flags(overlap) | address)
+        self.records.append(record)
+        return record
+
+    # Transfer number of an AXI record, as the bench and the model count them
+    def number(self, record):
+        transfers = [event for event in self.events() if event[1] in (AXIWR, AXIRD)]
+        return next(index for index, event in enumerate(transfers) if event is record)
 
     def end(self, cycle):
         self.add(cycle, END)
@@ -1011,6 +1021,213 @@ def rounding():
 
 
 # ============================================================================
+# axi_collision
+# ============================================================================
+
+# Pairs that must be accepted in one clk_cfg cycle, so both respond together
+def same_cycle(case, result, pairs, name):
+    for write, read in pairs:
+        first, second = result.axi[case.number(write)], result.axi[case.number(read)]
+        check(first[0] == second[0], "%s: pair at cycle %d answered in %d and %d"
+              % (name, write[0], first[0], second[0]))
+
+
+def axi_collision():
+    rng = random.Random(12)
+    case = Case()
+    prologue(case, 0xFF)
+    for index in range(6):
+        case.program(UP - 20, index, **random_tone(rng, 4000, 0.0))
+
+    # Tones 6 and 7 share bin 50 at full scale, so every frame that places
+    # both saturates in the placer
+    case.program(UP - 20, 6, frequency=bin_frequency(50), amplitude=32767)
+    case.program(UP - 20, 7, frequency=bin_frequency(50), amplitude=32767)
+
+    start = UP + 100
+    b0 = start + 1
+    for number in range(8):
+        case.trigger(start + 300 * number)
+
+    # Read and write of TONE_ENABLE_LO in one cycle, in both orders, then
+    # with the read one clk_cfg cycle after and one before the write
+    pairs = []
+    cycle = even(b0 + 200)
+    pairs.append((case.write(cycle, TONE_ENABLE_LO, 0x3F), case.read(cycle, TONE_ENABLE_LO, overlap=True)))
+    case.read(cycle + 20, TONE_ENABLE_LO)
+    cycle += 100
+    read = case.read(cycle, TONE_ENABLE_LO)
+    pairs.append((case.write(cycle, TONE_ENABLE_LO, 0xF3, overlap=True), read))
+    cycle += 100
+    case.write(cycle, TONE_ENABLE_LO, 0xCF)
+    after = case.read(cycle + 2, TONE_ENABLE_LO, overlap=True)
+    cycle += 100
+    before = case.read(cycle, TONE_ENABLE_LO)
+    case.write(cycle + 2, TONE_ENABLE_LO, 0xFC, overlap=True)
+    case.read(cycle + 20, TONE_ENABLE_LO)
+
+    # TONE_ENABLE_HI with two byte strobes, and OUTPUT_SCALE with the upper
+    # half set, each met by a read in the same cycle
+    cycle = even(b0 + FRAME + 200)
+    pairs.append((case.write(cycle, TONE_ENABLE_HI, 0xA5ABCD5A, strobe=0x6),
+                  case.read(cycle, TONE_ENABLE_HI, overlap=True)))
+    case.read(cycle + 20, TONE_ENABLE_HI)
+    cycle += 100
+    pairs.append((case.write(cycle, OUTPUT_SCALE, 0xFFFF0180), case.read(cycle, OUTPUT_SCALE, overlap=True)))
+    case.read(cycle + 20, OUTPUT_SCALE)
+
+    # Six writes and six reads of OUTPUT_SCALE on both channels at once, in
+    # step and then with the reads one clk_cfg cycle behind
+    cycle = even(b0 + 2 * FRAME + 200)
+    scales = [0x0100 + 0x20 * number for number in range(6)]
+    stream = []
+    for scale in scales:
+        stream.append((case.write(cycle, OUTPUT_SCALE, scale, overlap=True),
+                       case.read(cycle, OUTPUT_SCALE, overlap=True)))
+    pairs.extend(stream)
+    cycle += 100
+    for scale in (0x0240, 0x0200, 0x01C0, 0x0180, 0x0140, 0x00C0):
+        case.write(cycle, OUTPUT_SCALE, scale, overlap=True)
+        case.read(cycle + 2, OUTPUT_SCALE, overlap=True)
+
+    # Counters read and cleared in one cycle once the frames are over; the
+    # SATURATION_COUNT clear has no strobes
+    quiet = b0 + 4 * FRAME + OUT_END + 60
+    counters = (case.read(quiet, UNDERRUN_COUNT), case.write(quiet, UNDERRUN_COUNT, 0, overlap=True))
+    pairs.append(counters[::-1])
+    case.read(quiet + 20, UNDERRUN_COUNT)
+    saturation = (case.write(quiet + 40, SATURATION_COUNT, 0xFFFFFFFF, strobe=0),
+                  case.read(quiet + 40, SATURATION_COUNT, overlap=True))
+    pairs.append(saturation)
+    case.read(quiet + 60, SATURATION_COUNT)
+
+    # One more frame with the mask and scale left by the collisions
+    case.trigger(quiet + 100)
+    case.read(quiet + 100 + OUT_END + 40, TONE_ENABLE_LO)
+    case.read(quiet + 100 + OUT_END + 40, OUTPUT_SCALE)
+    case.end(quiet + 100 + OUT_END + 80)
+
+    result = simulate(case, 0)
+    same_cycle(case, result, pairs, "axi_collision")
+    check(result.boundaries[:5] == [b0 + number * FRAME for number in range(5)],
+          "axi_collision: frames at %s" % result.boundaries)
+    value = lambda record: result.axi[case.number(record)][3]
+    check([value(read) for _, read in pairs[:2]] == [0xFF, 0x3F], "axi_collision: reads not old")
+    check((value(after), value(before)) == (0xCF, 0xCF), "axi_collision: neighbour reads moved")
+    check([value(read) for _, read in stream] == [0x0180] + scales[:-1], "axi_collision: stream moved")
+    check(value(counters[0]) > 0 and value(saturation[1]) > 0, "axi_collision: counters were zero")
+    check(all(result.axi[case.number(read)][1] for _, read in pairs), "axi_collision: unchecked read")
+    return case, 0
+
+
+# ============================================================================
+# reset_cfg_axi
+# ============================================================================
+
+# Pin low for `cycles` clk_cfg cycles from the start of clk_cfg cycle k
+def cfg_pulse(case, k, cycles):
+    case.reset_cfg(2 * k, 0)
+    case.reset_cfg(2 * (k + cycles), 1)
+
+
+def restore(case, cycle, enable, scale):
+    case.write(cycle, TONE_ENABLE_LO, enable)
+    case.write(cycle, OUTPUT_SCALE, scale)
+
+
+def reset_cfg_axi():
+    rng = random.Random(13)
+    case = Case()
+    prologue(case, 0xFF, scale=0x0200)
+    for index in range(8):
+        case.program(UP - 20, index, **random_tone(rng, 4000, 0.01))
+
+    start = UP + 100
+    b0 = start + 1
+    for number in range(17):
+        case.trigger(start + 300 * number)
+    case.write(b0 + 100, TONE_ENABLE_HI, 0x12345678)
+    case.write(b0 + 100, TONE_ENABLE_LO, 0xFFFF00FF)
+    case.write(b0 + 100, OUTPUT_SCALE, 0x0340)
+
+    # Write with its address only, and a read accepted in the cycle before
+    # the slave enters reset. The read's response is lost. The data comes
+    # after the reset, so the write lands on the reset value of the scale.
+    k = even(b0 + 300) // 2
+    lost = [case.read(2 * k, TONE_ENABLE_HI)]
+    case.write(2 * k, OUTPUT_SCALE, 0x000000C0, strobe=0x1, overlap=True, data_delay=10)
+    cfg_pulse(case, k, 4)
+    scale = case.read(2 * k + 40, OUTPUT_SCALE)
+    case.read(2 * k + 40, TONE_ENABLE_HI)
+    case.read(2 * k + 40, TONE_ENABLE_LO)
+    case.write(2 * k + 60, TONE_ENABLE_LO, 0xFFFF00FF)
+    case.write(2 * k + 60, TONE_ENABLE_HI, 0x12345678)
+
+    # Data only, and again a read in flight. The address comes while the
+    # slave is in reset, and the write is accepted once it runs again.
+    k = even(b0 + FRAME + 300) // 2
+    lost.append(case.read(2 * k, OUTPUT_SCALE))
+    case.write(2 * k, TONE_ENABLE_LO, 0x0000003C, strobe=0x1, overlap=True, address_delay=6)
+    cfg_pulse(case, k, 8)
+    enable = case.read(2 * k + 40, TONE_ENABLE_LO)
+    case.read(2 * k + 40, TONE_ENABLE_HI)
+    case.read(2 * k + 40, OUTPUT_SCALE)
+    restore(case, 2 * k + 60, 0xFF, 0x0280)
+    case.write(2 * k + 60, TONE_ENABLE_HI, 0x12345678)
+
+    # Reads of TONE_ENABLE_HI with the pin low one clk_cfg cycle earlier
+    # (not accepted, answered after the reset) and one cycle later (answered
+    # before it)
+    k = even(b0 + 2 * FRAME + 300) // 2
+    early = case.read(2 * k, TONE_ENABLE_HI)
+    cfg_pulse(case, k - 1, 4)
+    restore(case, 2 * k + 40, 0xFF, 0x0280)
+    case.write(2 * k + 40, TONE_ENABLE_HI, 0x12345678)
+    k += 40
+    late = case.read(2 * k, TONE_ENABLE_HI)
+    cfg_pulse(case, k + 1, 4)
+    restore(case, 2 * k + 40, 0xFF, 0x0280)
+
+    # A clear of UNDERRUN_COUNT accepted just before the reset loses its
+    # response but still clears, while a read of the counter is in flight
+    k = even(b0 + 3 * FRAME + 300) // 2
+    count = case.read(2 * k - 40, UNDERRUN_COUNT)
+    lost.append(case.write(2 * k, UNDERRUN_COUNT, 0))
+    lost.append(case.read(2 * k, UNDERRUN_COUNT, overlap=True))
+    cfg_pulse(case, k, 4)
+    cleared = case.read(2 * k + 40, UNDERRUN_COUNT)
+    restore(case, 2 * k + 40, 0xFF, 0x0200)
+
+    # An accepted write of OUTPUT_SCALE loses its response and the scale
+    # returns to its reset value with the rest
+    k = even(b0 + 4 * FRAME + 300) // 2
+    lost.append(case.write(2 * k, OUTPUT_SCALE, 0x0300))
+    cfg_pulse(case, k, 4)
+    case.read(2 * k + 40, OUTPUT_SCALE)
+    case.write(2 * k + 40, TONE_ENABLE_LO, 0xFF)
+
+    last = b0 + 8 * FRAME
+    case.read(last + OUT_END + 40, TONE_ENABLE_LO)
+    case.read(last + OUT_END + 40, OUTPUT_SCALE)
+    case.read(last + OUT_END + 40, UNDERRUN_COUNT)
+    case.end(last + OUT_END + 80)
+
+    result = simulate(case, 0)
+    check(result.boundaries[:9] == [b0 + number * FRAME for number in range(9)],
+          "reset_cfg_axi: frames at %s" % result.boundaries)
+    check(sorted(result.dropped_axi) == sorted(case.number(record) for record in lost),
+          "reset_cfg_axi: lost responses %s" % result.dropped_axi)
+    response = lambda record: result.axi[case.number(record)]
+    check(response(scale)[3] == 0x01C0 and response(enable)[3] == 0x003C,
+          "reset_cfg_axi: held writes not on reset values")
+    check(response(early)[3] == 0 and response(late)[3] == 0x12345678,
+          "reset_cfg_axi: neighbour reads moved")
+    check(response(count)[3] > 0 and response(cleared)[2:] == (tgen_model.OKAY, 0),
+          "reset_cfg_axi: clear not seen")
+    return case, 0
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -1027,6 +1244,8 @@ RUNS = {
     "reset_cfg":  reset_cfg,
     "idle_start": idle_start,
     "rounding":   rounding,
+    "axi_collision": axi_collision,
+    "reset_cfg_axi": reset_cfg_axi,
 }
 
 

@@ -419,14 +419,78 @@ def test_cfg_reset_before_acceptance_delays_transfer():
 
 
 def test_cfg_reset_after_acceptance_drops_transfer(tmp_path):
+    # Accepted in clk_cfg cycle 101 with the slave in reset from cycle 102
     stimulus = cfg_reset_stimulus(200, 230)
     result = tm.simulate(stimulus.events)
-    assert result.dropped_axi == [1] and result.axi[1] is None
-    with pytest.raises(tm.CaseError):
-        tm.write_case(str(tmp_path), stimulus.events)
+    assert result.dropped_axi == [1]
+    assert result.axi[1] == (tm.NO_RESPONSE, 0, 0, 0)
+    tm.write_case(str(tmp_path), stimulus.events)
+    lines = (tmp_path / 'axi.hex').read_text().splitlines()
+    assert lines[2] == 'ffffffff0000000000'
 
     result = tm.simulate(cfg_reset_stimulus(202, 230).events)
     assert result.axi[1] == (204, 0, tm.OKAY, 0)
+
+
+def test_cfg_reset_keeps_clear_of_lost_write():
+    # Two triggers while stalled give one underrun. The clear and a read of
+    # the counter are accepted in clk_cfg cycle 101 and lose their responses.
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.ready(90, False).trigger(100).trigger(110).ready(120, True)
+    stimulus.axi_read(150, tm.UNDERRUN_COUNT)
+    stimulus.axi_write(200, tm.UNDERRUN_COUNT, 0)
+    stimulus.axi_read(200, tm.UNDERRUN_COUNT, overlap=True)
+    stimulus.add(200, tm.RSTCFG, 0).add(208, tm.RSTCFG, 1)
+    stimulus.axi_read(260, tm.UNDERRUN_COUNT)
+    stimulus.end(300)
+    result = tm.simulate(stimulus.events)
+    assert result.axi[0][3] == 1
+    assert result.dropped_axi == [1, 2]
+    assert result.axi[3] == (264, 1, tm.OKAY, 0)
+
+
+# ------------------------------------------------------------------------------
+# Write and read channels
+# ------------------------------------------------------------------------------
+
+def collision_reads(options=None):
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.axi_write(20, tm.TONE_ENABLE_LO, 0x11)
+    stimulus.axi_write(100, tm.TONE_ENABLE_LO, 0x22)
+    stimulus.axi_read(100, tm.TONE_ENABLE_LO, overlap=True)
+    stimulus.axi_write(200, tm.TONE_ENABLE_LO, 0x33)
+    stimulus.axi_read(202, tm.TONE_ENABLE_LO, overlap=True)
+    stimulus.end(300)
+    return tm.simulate(stimulus.events, 0, options).axi
+
+
+# Both accepted in clk_cfg cycle 51, so the read returns the old value. A
+# read accepted one cycle after a write returns the new one.
+def check_collision(axi):
+    assert axi[1] == (104, 0, tm.OKAY, 0) and axi[2] == (104, 1, tm.OKAY, 0x11)
+    assert axi[3] == (204, 0, tm.OKAY, 0) and axi[4] == (206, 1, tm.OKAY, 0x33)
+
+
+def test_read_and_write_in_one_cycle():
+    check_collision(collision_reads())
+
+
+def test_collision_check_fails_on_write_before_read():
+    with pytest.raises(AssertionError):
+        check_collision(collision_reads(tm.Options(write_before_read=True)))
+
+
+def test_write_valids_apart():
+    # The slave takes the write one clk_cfg cycle after both valids are up
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.axi_write(100, tm.OUTPUT_SCALE, 0x180, address_delay=3)
+    stimulus.axi_write(200, tm.OUTPUT_SCALE, 0x1C0, data_delay=5)
+    stimulus.axi_read(200, tm.OUTPUT_SCALE, overlap=True)
+    stimulus.end(300)
+    result = tm.simulate(stimulus.events)
+    assert result.axi[0] == (110, 0, tm.OKAY, 0)
+    assert result.axi[1] == (214, 0, tm.OKAY, 0)
+    assert result.axi[2] == (204, 1, tm.OKAY, 0x180)
 
 
 # ------------------------------------------------------------------------------
