@@ -9,7 +9,7 @@ import sys
 
 import odb
 
-# Tie sharing keeps every pin within 20 um of its group's centre, and its
+# Tie sharing keeps every pin within 20 um of its group's center, and its
 # legalization moves a tie cell up to about 17 um more (run r13 placement).
 MAX_FANOUT   = 8
 MAX_DISTANCE = 40.0
