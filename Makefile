@@ -11,11 +11,13 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/tgen.toml
 
 .PHONY: help deps model-test cases cases-check unit function function-mutants \
-        early ci signoff clean
+        early ci signoff views check-views clean
 
 help:
 	@echo "make ci        checks that CI runs on every landing"
 	@echo "make signoff   full rebuild to GDS and every sign-off check"
+	@echo "make views     hand-off views from the final database"
+	@echo "make check-views  pins, corners and port budgets of the views"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -58,6 +60,7 @@ function-mutants:
 # ------------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/views.mk
 
 # Constraints and taps of the placed database, at every mode and corner
 early: place
