@@ -72,12 +72,13 @@ early: place
 
 -include scripts/checks.mk
 
-# The project's own checks run after the command, so that each verdict is
-# printed even where an earlier one failed. The target fails if any fails.
+# The project's own checks and the hand-off views follow the command, so that
+# each verdict is printed even where an earlier one failed. The target fails
+# if any fails.
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/tgen || status=1; \
-	for check in scan-shift xcheck check-floorplan clock-report; do \
+	for check in scan-shift xcheck check-floorplan check-ties clock-report views check-views; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \

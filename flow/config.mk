@@ -51,9 +51,11 @@ export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(TGEN_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(TGEN_VIEWS)/$(TGEN_SRAM)_slow_1p08V_125C.lib
+                         $(TGEN_VIEWS)/$(TGEN_SRAM)_slow_1p08V_125C.lib \
+                         $(TGEN_VIEWS)/$(TGEN_SRAM)_r90_slow_1p08V_125C.lib
 export FAST_LIB_FILES  = $(TGEN_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                         $(TGEN_VIEWS)/$(TGEN_SRAM)_fast_1p32V_m55C.lib
+                         $(TGEN_VIEWS)/$(TGEN_SRAM)_fast_1p32V_m55C.lib \
+                         $(TGEN_VIEWS)/$(TGEN_SRAM)_r90_fast_1p32V_m55C.lib
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -108,7 +110,9 @@ export CAP_MARGIN             = 40
 export SLEW_MARGIN            = 30
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TGEN_FLOW)/hooks/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TGEN_FLOW)/hooks/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(TGEN_FLOW)/hooks/post_detail_place.tcl
 
 export TGEN_SCAN_CHAINS       = 8
 export TGEN_SCAN_LOCKUP       = sg13g2_dllrq_1

@@ -42,24 +42,32 @@ PNR_SEC_floorplan = --section $(PNR_CONFIG)@Floorplan
 PNR_SEC_place     = --section "$(PNR_CONFIG)@Placement and scan"
 PNR_SEC_cts       = --section "$(PNR_CONFIG)@Clock tree"
 PNR_SEC_route     = --section "$(PNR_CONFIG)@Routing and finishing"
+PNR_SEC_eco       = --section "$(PNR_CONFIG)@Routing and finishing" --section "$(PNR_CONFIG)@Post-route repair"
 PNR_SEC_final     = --section "$(PNR_CONFIG)@Routing and finishing"
 PNR_IN_synth     = $(PNR_COMMON) $(PNR_DESIGN_JSON) $(PNR_RTL) $(PNR_INC) $(PNR_ROOT)/constraints/tgen_func.sdc \
                    $(PNR_ROOT)/flow/hooks/canonicalize.tcl
 PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/pdn.tcl \
                    $(addprefix $(PNR_ROOT)/flow/hooks/,post_floorplan.tcl tracks.tcl fastroute.tcl)
-PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl
+PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl \
+                   $(PNR_ROOT)/scripts/sram_rotated_view.py $(PNR_ROOT)/flow/sram_upright.tcl \
+                   $(addprefix $(PNR_ROOT)/flow/hooks/,pre_place.tcl post_detail_place.tcl tie_share.tcl)
 PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl \
                    $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
 PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl \
                    $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_ROOT)/flow/sram_twin.tcl \
                    $(PNR_ROOT)/flow/hooks/post_global_route.tcl
-PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/scripts/flow_picture.py
+PNR_IN_eco       = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/extract.tcl \
+                   $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/flow/sram_twin.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
+PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/eco $(PNR_ROOT)/scripts/flow_picture.py $(PNR_ROOT)/flow/extract.tcl \
+                   $(PNR_ROOT)/scripts/unit_boxes.py $(PNR_ROOT)/scripts/unit_picture.py \
+                   $(PNR_ROOT)/flow/timing_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc $(PNR_ROOT)/constraints/tgen_shift.sdc
 
 PNR_OUT_synth     = $(PNR_RESULTS)/1_synth.odb
 PNR_OUT_floorplan = $(PNR_RESULTS)/2_floorplan.odb
 PNR_OUT_place     = $(PNR_RESULTS)/3_place.odb
 PNR_OUT_cts       = $(PNR_RESULTS)/4_cts.odb
 PNR_OUT_route     = $(PNR_RESULTS)/5_route.odb
+PNR_OUT_eco       = $(PNR_RESULTS)/5_4_eco.odb
 PNR_OUT_final     = $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
@@ -67,9 +75,10 @@ PNR_OUT_final     = $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.gds
 # ------------------------------------------------------------------------------
 
 # Run-time copies of the SRAM Liberty views, with the A_DOUT capacitance limit
-# restated in picofarads. Every stage reads them. Global routing also reads a
-# twin of the SRAM without its Metal4 obstructions, with Liberty copies under
-# the twin's name (flow/hooks/pre_global_route.tcl).
+# restated in picofarads. Every stage reads them. Placement reads a twin of the
+# SRAM drawn upright (flow/sram_upright.tcl), and global routing a twin without
+# its Metal4 obstructions (flow/sram_twin.tcl), each with Liberty copies under
+# the twin's name.
 .PHONY: pnr-views
 pnr-views:
 	@mkdir -p $(PNR_VIEWS)
@@ -78,12 +87,15 @@ pnr-views:
 	    sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(PNR_KIT_LIB)/$$view > $(PNR_VIEWS)/$$view.new; \
 	    grep -q "max_capacitance : 0.064" $(PNR_VIEWS)/$$view.new || { echo "pnr-views: $$view has no A_DOUT limit to correct"; exit 1; }; \
 	    cmp -s $(PNR_VIEWS)/$$view.new $(PNR_VIEWS)/$$view && rm $(PNR_VIEWS)/$$view.new || mv $(PNR_VIEWS)/$$view.new $(PNR_VIEWS)/$$view; \
-	    sed 's/$(PNR_SRAM)/$(PNR_SRAM)_grt/g' $(PNR_VIEWS)/$$view > $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new; \
-	    cmp -s $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib && \
-	        rm $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new || \
-	        mv $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib.new $(PNR_VIEWS)/$(PNR_SRAM)_grt_$$corner.lib; \
+	    for twin in grt r90; do \
+	        sed 's/$(PNR_SRAM)/$(PNR_SRAM)_'$$twin'/g' $(PNR_VIEWS)/$$view > $(PNR_VIEWS)/$(PNR_SRAM)_$${twin}_$$corner.lib.new; \
+	        cmp -s $(PNR_VIEWS)/$(PNR_SRAM)_$${twin}_$$corner.lib.new $(PNR_VIEWS)/$(PNR_SRAM)_$${twin}_$$corner.lib && \
+	            rm $(PNR_VIEWS)/$(PNR_SRAM)_$${twin}_$$corner.lib.new || \
+	            mv $(PNR_VIEWS)/$(PNR_SRAM)_$${twin}_$$corner.lib.new $(PNR_VIEWS)/$(PNR_SRAM)_$${twin}_$$corner.lib; \
+	    done; \
 	done
 	@python3 $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_KIT_LEF)/$(PNR_SRAM).lef $(PNR_VIEWS)/$(PNR_SRAM)_grt.lef
+	@python3 $(PNR_ROOT)/scripts/sram_rotated_view.py $(PNR_KIT_LEF)/$(PNR_SRAM).lef $(PNR_VIEWS)/$(PNR_SRAM)_r90.lef
 
 # ------------------------------------------------------------------------------
 # Stage recipes
@@ -98,8 +110,8 @@ PNR_RUN_floorplan = mkdir -p $(PNR_FLOORPLAN) && \
                         --out $(PNR_FLOORPLAN) && \
                     $(PNR_ORFS) clean_floorplan && $(PNR_ORFS) do-floorplan
 
-# Timing after the tree and after detailed routing comes from a session of
-# its own, since extraction in the router's session drops its patches.
+# Timing after the tree comes from a session of its own. After routing it
+# comes from the post-route repair, which reads sign-off's extraction.
 PNR_FIGURES = TGEN_VIEWS=$(PNR_VIEWS) TGEN_SDC=$(PNR_ROOT)/constraints/tgen_func.sdc REPORTS_DIR=$(PNR_REPORTS) \
               $(PNR_OPENROAD) $(PNR_ROOT)/flow/stage_report.tcl
 
@@ -108,14 +120,45 @@ PNR_KIT      = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 PNR_RUN_place = $(PNR_ORFS) clean_place && $(PNR_ORFS) do-place
 PNR_RUN_cts   = $(PNR_ORFS) clean_cts && $(PNR_ORFS) do-cts && \
-                TGEN_STAGE=cts TGEN_PARASITICS=placement TGEN_DATABASE=$(PNR_RESULTS)/4_cts.odb $(PNR_FIGURES)
-PNR_RUN_route = $(PNR_ORFS) clean_route && $(PNR_ORFS) do-route && \
-                TGEN_STAGE=drt TGEN_PARASITICS=extract TGEN_DATABASE=$(PNR_RESULTS)/5_2_route.odb $(PNR_FIGURES)
-PNR_RUN_final = $(PNR_ORFS) clean_finish && $(PNR_ORFS) do-finish && $(PNR_ORFS) do-gds && \
-                TGEN_STAGE=final TGEN_PARASITICS=extract TGEN_DATABASE=$(PNR_RESULTS)/6_final.odb $(PNR_FIGURES) && \
+                TGEN_STAGE=cts TGEN_DATABASE=$(PNR_RESULTS)/4_cts.odb $(PNR_FIGURES)
+PNR_RUN_route = $(PNR_ORFS) clean_route && $(PNR_ORFS) do-route
+# Post-route repair and the final figures read the sign-off command's
+# extraction: one SPEF per corner, each read with its corner.
+PNR_PARASITICS = $(PNR_BUILD)/parasitics
+PNR_EXTRACT    = $(PNR_OPENROAD) $(PNR_ROOT)/flow/extract.tcl
+PNR_ENV_ECO    = TGEN_ROOT=$(PNR_ROOT) TGEN_BUILD=$(PNR_BUILD) TGEN_FLOW=$(PNR_ROOT)/flow \
+                 RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) \
+                 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+                 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+                 $(shell sed -n 's/^export \(TGEN_ECO_[A-Z_]*\) *= *\(.*\)/\1=\2/p' $(PNR_ROOT)/flow/config.mk)
+
+PNR_RUN_eco = TGEN_DATABASE=$(PNR_RESULTS)/5_route.odb TGEN_SPEF_DIR=$(PNR_PARASITICS)/route $(PNR_EXTRACT) \
+                  > $(PNR_LOGS)/5_4_extract.log 2>&1 && \
+              $(PNR_ENV_ECO) TGEN_SPEF_DIR=$(PNR_PARASITICS)/route $(PNR_OPENROAD) $(PNR_ROOT)/flow/eco.tcl \
+                  > $(PNR_LOGS)/5_4_eco.log 2>&1 && \
+              tail -n 4 $(PNR_LOGS)/5_4_eco.log
+
+PNR_TIMING = for mode in func shift; do \
+                 TGEN_ROOT=$(PNR_ROOT) TGEN_VIEWS=$(PNR_VIEWS) TGEN_DATABASE=$(PNR_RESULTS)/6_final.odb \
+                 TGEN_SPEF_DIR=$(PNR_PARASITICS)/final TGEN_MODE=$$mode TGEN_REPORT=$(PNR_REPORTS)/tgen_final_$$mode.txt \
+                 $(PNR_OPENROAD) $(PNR_ROOT)/flow/timing_report.tcl > $(PNR_LOGS)/6_timing_$$mode.log 2>&1 && \
+                 cat $(PNR_REPORTS)/tgen_final_$$mode.txt || exit 1; \
+             done
+
+PNR_RUN_final = $(PNR_ORFS) clean_finish && \
+                cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/6_1_fill.odb && \
+                $(PNR_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed && $(PNR_ORFS) do-gds && \
+                TGEN_DATABASE=$(PNR_RESULTS)/6_final.odb TGEN_SPEF_DIR=$(PNR_PARASITICS)/final $(PNR_EXTRACT) \
+                    > $(PNR_LOGS)/6_extract.log 2>&1 && \
+                $(PNR_TIMING) && \
                 mkdir -p $(PNR_PICTURES) && \
                 klayout -zz -rd input=$(PNR_RESULTS)/6_final.gds -rd output=$(PNR_PICTURES)/tgen_final.png \
-                    -rd layers=$(PNR_KIT)/sg13g2.lyp -r $(PNR_ROOT)/scripts/flow_picture.py
+                    -rd layers=$(PNR_KIT)/sg13g2.lyp -r $(PNR_ROOT)/scripts/flow_picture.py && \
+                $(PNR_OPENROAD) -python $(PNR_ROOT)/scripts/unit_boxes.py \
+                    --odb $(PNR_RESULTS)/6_final.odb --out $(PNR_PICTURES)/tgen_units.boxes && \
+                klayout -zz -rd input=$(PNR_PICTURES)/tgen_units.boxes -rd output=$(PNR_PICTURES)/tgen_units.png \
+                    -rd "title=tgen at commit $$(git -C $(PNR_ROOT) describe --always --dirty 2>/dev/null || echo unknown), routed database 6_final" \
+                    -r $(PNR_ROOT)/scripts/unit_picture.py
 
 define pnr_stage
 .PHONY: $(1)
@@ -133,7 +176,8 @@ $(eval $(call pnr_stage,floorplan,pnr-views synth))
 $(eval $(call pnr_stage,place,pnr-views floorplan))
 $(eval $(call pnr_stage,cts,pnr-views place))
 $(eval $(call pnr_stage,route,pnr-views cts))
-$(eval $(call pnr_stage,final,pnr-views route))
+$(eval $(call pnr_stage,eco,pnr-views route))
+$(eval $(call pnr_stage,final,pnr-views eco))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -154,6 +198,28 @@ check-floorplan: place
 	$(PNR_OPENROAD) -python $(PNR_ROOT)/scripts/check_floorplan.py \
 	    --odb $(PNR_RESULTS)/3_place.odb --start $(PNR_RESULTS)/2_1_floorplan.odb \
 	    --config $(PNR_ROOT)/flow/config.mk
+
+# Every formerly tied pin keeps its constant with the ties shared, within a
+# short wire. Connectivity does not change between resizing and the end of
+# detailed placement, so 3_4 stands for the ties before sharing.
+.PHONY: check-ties
+check-ties: place
+	$(PNR_OPENROAD) -python $(PNR_ROOT)/scripts/check_ties.py \
+	    --before $(PNR_RESULTS)/3_4_place_resized.odb --after $(PNR_RESULTS)/3_place.odb
+
+# The placement coloured by unit, of any database
+PNR_UNIT_DATABASE ?= $(PNR_RESULTS)/6_final.odb
+PNR_UNIT_NAME      = $(basename $(notdir $(PNR_UNIT_DATABASE)))
+
+.PHONY: unit-picture
+unit-picture:
+	mkdir -p $(PNR_PICTURES)
+	$(PNR_OPENROAD) -python $(PNR_ROOT)/scripts/unit_boxes.py \
+	    --odb $(PNR_UNIT_DATABASE) --out $(PNR_PICTURES)/$(PNR_UNIT_NAME)_units.boxes
+	klayout -zz -rd input=$(PNR_PICTURES)/$(PNR_UNIT_NAME)_units.boxes \
+	    -rd output=$(PNR_PICTURES)/$(PNR_UNIT_NAME)_units.png \
+	    -rd "title=tgen at commit $$(git -C $(PNR_ROOT) describe --always --dirty 2>/dev/null || echo unknown), database $(PNR_UNIT_NAME)" \
+	    -r $(PNR_ROOT)/scripts/unit_picture.py
 
 # Insertion delay and skew of each clock, by default on the built tree
 PNR_CLOCK_DATABASE ?= $(PNR_RESULTS)/4_cts.odb

@@ -57,8 +57,9 @@ proc tgen_stage_report {stage {antennas 0}} {
 # Standalone use
 # ------------------------------------------------------------------------------
 
-# openroad flow/stage_report.tcl with TGEN_DATABASE, TGEN_STAGE and
-# TGEN_PARASITICS (placement or extract) reports on a saved database.
+# openroad flow/stage_report.tcl with TGEN_DATABASE and TGEN_STAGE reports on
+# a saved database with placement parasitics. A routed database is timed by
+# flow/timing_report.tcl instead.
 if {[info exists ::env(TGEN_STAGE)]} {
     set kit   $::env(FLOW_HOME)/platforms/ihp-sg13g2
     set views $::env(TGEN_VIEWS)
@@ -71,17 +72,12 @@ if {[info exists ::env(TGEN_STAGE)]} {
     read_db $::env(TGEN_DATABASE)
     source $kit/setRC.tcl
 
-    if {$::env(TGEN_PARASITICS) eq "extract"} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    } else {
-        estimate_parasitics -placement
-    }
+    estimate_parasitics -placement
 
     # The flow's view of the constraints, with the test controls free
     set ::env(TGEN_SCAN_FREE) 1
     set ::clock_tree_built 1
     read_sdc $::env(TGEN_SDC)
     set_propagated_clock [all_clocks]
-    tgen_stage_report $::env(TGEN_STAGE) [expr {$::env(TGEN_PARASITICS) eq "extract"}]
+    tgen_stage_report $::env(TGEN_STAGE)
 }
