@@ -309,14 +309,34 @@ items (one setup and one hold endpoint, three SRAM pin limits, the comparison
 with the RTL and the sign-off record) that remain open in the sign-off
 pending list (signoff/pending).
 
-``make views`` builds the hand-off views into build/views/. They are:
+``make views`` builds the hand-off views into build/views/ from the final
+database, and ``make check-views`` checks them. ``make signoff`` runs both.
+The views are listed below.
 
-* tgen.gds, the layout with the kit's SRAM layout merged,
-* tgen.lef, the abstract with the pins, the supply straps and the
-  obstructions, and the keep-out left free,
-* tgen_slow_1p08V_125C.lib and tgen_fast_1p32V_m40C.lib, the Liberty timing
-  views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners,
-* tgen.v, the gate-level netlist,
-* tgen_slow_1p08V_125C.spef and tgen_fast_1p32V_m40C.spef, the extracted
-  parasitics at the two corners,
-* tgen.sdc, the hand-off constraints of the macro's clocks and ports.
+===========================  =================================================
+File                         Contents
+===========================  =================================================
+tgen.gds                     layout, with the kit's SRAM layout merged
+tgen.lef                     abstract: pins, TopMetal1 supply straps, and
+                             Metal1 to Metal5 blocked as an L that leaves the
+                             keep-out free
+tgen_slow.lib                Liberty timing view, slow corner (1.08 V, 125 C)
+tgen_fast.lib                Liberty timing view, fast corner (1.32 V, -40 C)
+tgen_slow_clocks.txt         mean register clock arrival of the slow view
+tgen_fast_clocks.txt         mean register clock arrival of the fast view
+tgen.v                       gate-level netlist
+tgen_slow.spef               parasitics, slow corner (max RC)
+tgen_fast.spef               parasitics, fast corner (min RC)
+tgen_handoff_func.sdc        clocks and port budgets, functional mode
+tgen_handoff_shift.sdc       clocks and port budgets, scan shift
+===========================  =================================================
+
+Each Liberty view is written in a session with its own corner alone, from
+the mode's constraints without driving cells, so the fast view keeps its own
+clock-to-output. The writer ignores derates and gives one clock-to-output
+table per output, which also serves hold. Against flat timing at the slow
+corner, output hold from the view is therefore about 1.1 ns optimistic
+(tone_ready) and input setup about 0.29 ns optimistic (dac_ready). The chip
+must keep that margin at the macro's ports or time the macro flat. The
+hand-off SDC is plain SDC, generated from the mode constraints with each
+budget counted from the clock itself.

@@ -204,8 +204,9 @@ sta::worst_slack_cmd max
 
 # clk_cfg has a short tree of its own, far ahead of clk_core. A chain of
 # buffers at its port brings its mean register arrival to that of clk_core.
-# The chain scales less than a loaded tree between the corners, so stages
-# are added while the summed slow and fast shortfall exceeds half a stage.
+# The chain scales less than a loaded tree between the corners, so no count
+# of stages matches both. Stages are added one at a time while the larger of
+# the two corners' mismatches still falls.
 set registers [tgen_register_pins]
 set core_pins [dict get $registers clk_core]
 set cfg_pins  [dict get $registers clk_cfg]
@@ -213,33 +214,41 @@ set core_mean [dict create slow [tgen_mean_latency $core_pins clk_core slow] fas
 set port      [$block findBTerm clk_cfg]
 set location  [[lindex [$port getBPins] 0] getBBox]
 set anchor    [list [expr {[$location xMin] / 1000.0}] 15.0]
-proc tgen_cfg_shortfall {core_mean cfg_pins} {
-    set shortfall 0.0
+
+proc tgen_cfg_mismatch {core_mean cfg_pins} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set worst 0.0
     foreach corner {slow fast} {
-        set shortfall [expr {$shortfall + [dict get $core_mean $corner] - [tgen_mean_latency $cfg_pins clk_cfg $corner]}]
+        set worst [expr {max($worst, abs([dict get $core_mean $corner] - [tgen_mean_latency $cfg_pins clk_cfg $corner]))}]
     }
-    return $shortfall
+    return $worst
 }
 
+# insert_buffer appends a number to the name that it is given.
 proc tgen_cfg_stage {port anchor index} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$port getNet] getName]] \
-        -location $anchor -buffer_name tgen_cfg_delay_$index -net_name tgen_cfg_delay_net
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$port getNet] getName]] \
+        -location $anchor -buffer_name tgen_cfg_delay_$index -net_name tgen_cfg_delay_net]
+    return [get_full_name $buffer]
 }
 
-# One stage gives its delay, and the rest follow at once.
-set shortfall [tgen_cfg_shortfall $core_mean $cfg_pins]
-puts [format "post_cts: clk_cfg short of clk_core by %.3f ns, slow plus fast" $shortfall]
-if {$shortfall > 0} {
-    tgen_cfg_stage $port $anchor 0
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set remaining [tgen_cfg_shortfall $core_mean $cfg_pins]
-    set stages    [expr {max(0, round($remaining / ($shortfall - $remaining)))}]
-    puts [format "post_cts: one stage gives %.3f ns, %d more stages" [expr {$shortfall - $remaining}] $stages]
-    for {set index 1} {$index <= $stages} {incr index} { tgen_cfg_stage $port $anchor $index }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+# A stage that made the mismatch larger is taken out again.
+set mismatch [tgen_cfg_mismatch $core_mean $cfg_pins]
+set stages   0
+while {$stages < 40} {
+    set last [tgen_cfg_stage $port $anchor $stages]
+    set next [tgen_cfg_mismatch $core_mean $cfg_pins]
+    if {$next >= $mismatch} {
+        # remove_buffers without a match would strip every buffer, the tree too
+        if {[$block findInst $last] eq "NULL"} { error "post_cts: $last not found" }
+        remove_buffers $last
+        set mismatch [tgen_cfg_mismatch $core_mean $cfg_pins]
+        break
+    }
+    set mismatch $next
+    incr stages
 }
+puts [format "post_cts: %d clk_cfg delay stages, larger corner mismatch %.3f ns" $stages $mismatch]
 foreach corner {slow fast} {
     puts [format "post_cts: %s mean register arrival clk_core %.3f ns, clk_cfg %.3f ns" $corner \
         [dict get $core_mean $corner] [tgen_mean_latency $cfg_pins clk_cfg $corner]]
