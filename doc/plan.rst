@@ -585,7 +585,25 @@ memory and the array, DAC pins on the east edge beside the south region, and
 the clock, reset, AXI and test pins on the south edge east of the tail
 memory, with the clocks at the middle.
 
-10.3 Power grid
+10.3 Placement and repair
+-------------------------
+
+The placers take an SRAM's pin offsets from its unrotated master, so with the
+strips turned they pulled the cells of SRAM nets towards where the pins would
+lie unrotated, a median 720 um from the real pins (run r14). During placement
+each upright strip is therefore an upright twin of the SRAM abstract, placed
+without rotation so that every pin lies where the turned kit pin lies, and
+the kit's SRAM returns after detailed placement. Tie cells are then shared,
+at most eight pins to a cell within 40 um, and four to a cell along an SRAM
+edge.
+
+After detailed routing the database is extracted as at sign-off, one SPEF
+per corner, and repaired on those parasitics: an SRAM pin over its slew or
+load limit gets a buffer at the pin edge, then slew, load, setup and hold
+are repaired with small margins of their own, the new cells are placed with
+the old ones held, and the changed nets are routed again.
+
+10.4 Power grid
 ---------------
 
 The grid has Metal1 rails and vertical TopMetal1 straps 2.2 um wide, which
@@ -609,7 +627,10 @@ read data, which helps both the 5.3 ns read and the SRAM input hold of about
 branch until it leads the earliest of those registers by 0.10 ns at the slow
 corner and 0.03 ns at the fast one. The insertion delays of the two trees are matched,
 because the crossings between them are closed with 50 ps of hold uncertainty
-plus the 150 ps pin allowance.
+plus the 150 ps pin allowance. clk_cfg's own tree is short, so a chain of
+buffers at its pin delays it. The chain scales less than the loaded clk_core
+tree between the corners, so stages are added one at a time while the larger
+of the slow and fast mismatches still falls.
 
 Every flip-flop is a scan flip-flop. Eight chains, balanced within one
 flip-flop and stitched by location after placement, run from scan_in[i] to
