@@ -1,226 +1,31 @@
 # ==============================================================================
 # eco.tcl
-# Post-route timing and electrical repair on extracted parasitics
+# Post-route repair, one round for each mode
 # ==============================================================================
 
 # openroad flow/eco.tcl with TGEN_SPEF_DIR holding the slow and fast SPEF of
-# 5_route.odb (flow/extract.tcl). Writes 5_4_eco.odb and its figures.
+# 5_route.odb (flow/extract.tcl). Writes 5_4_eco.odb.
+#
+# Each mode's constraints are read in a session of their own, since the
+# shift mode times paths that functional mode holds false (the reset pins
+# into their synchronizers, for one). The functional round goes first, and
+# the shift round repairs what remains on a fresh extraction of its result.
 
-set kit     $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set views   $::env(TGEN_BUILD)/views
-set sram    RM_IHPSG13_1P_64x64_c2_bm_bist
 set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
+set threads [ord::thread_count]
+set flow    $::env(TGEN_FLOW)
+set spef    [file dirname $::env(TGEN_SPEF_DIR)]
 
-# ------------------------------------------------------------------------------
-# Database, parasitics and constraints
-# ------------------------------------------------------------------------------
-
-define_corners slow fast
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $views/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $views/${sram}_fast_1p32V_m55C.lib
-read_db $results/5_route.odb
-
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TGEN_SPEF_DIR)/tgen_$corner.spef
+proc tgen_openroad {threads script args} {
+    exec env {*}$args openroad -threads $threads -no_splash -exit $script >@ stdout 2>@ stderr
 }
 
-# The functional SDC with the test controls free, so that the shift paths
-# get hold repair too. Sign-off then holds them by case analysis per mode.
-set ::env(TGEN_SCAN_FREE) 1
-set ::clock_tree_built 1
-read_sdc $::env(TGEN_ROOT)/constraints/tgen_func.sdc
-source $kit/setRC.tcl
+tgen_openroad $threads $flow/eco_round.tcl TGEN_ECO_MODE=func TGEN_ECO_INPUT=$results/5_route.odb \
+    TGEN_ECO_OUTPUT=$results/5_4_eco_func.odb TGEN_SPEF_DIR=$::env(TGEN_SPEF_DIR)
 
-source $::env(TGEN_FLOW)/stage_report.tcl
-tgen_stage_report eco_before
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/eco_before_setup.rpt
-report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3 > $reports/eco_before_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
+tgen_openroad $threads $flow/extract.tcl TGEN_DATABASE=$results/5_4_eco_func.odb TGEN_SPEF_DIR=$spef/eco_func
 
-# ------------------------------------------------------------------------------
-# State before repair
-# ------------------------------------------------------------------------------
+tgen_openroad $threads $flow/eco_round.tcl TGEN_ECO_MODE=shift TGEN_ECO_INPUT=$results/5_4_eco_func.odb \
+    TGEN_ECO_OUTPUT=$results/5_4_eco.odb TGEN_SPEF_DIR=$spef/eco_func
 
-set block [ord::get_db_block]
-
-proc tgen_net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before_nets [dict create]
-set wired 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [tgen_net_pins $net]
-    if {[$net getWire] ne "NULL"} { incr wired }
-}
-puts "eco: [dict size $before_nets] signal nets, $wired with wires"
-
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-remove_fillers
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-source $::env(TGEN_FLOW)/sram_twin.tcl
-tgen_sram_twin_in
-
-global_route -start_incremental
-
-# ------------------------------------------------------------------------------
-# SRAM pin buffers
-# ------------------------------------------------------------------------------
-
-# An SRAM pin over its slew or load limit at sign-off's extraction gets a
-# buffer at the pin edge. repair_design alone cannot mend these: it times the
-# nets that it splits by wire load, and a buffer that it leaves halfway along
-# the wire kept u_tc1 A_DIN[36] over its limit (run r13, trial ECO).
-proc tgen_edge_location {pin} {
-    set iterm [sta::sta_to_db_pin $pin]
-    set sram  [[$iterm getInst] getBBox]
-    lassign [$iterm getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set step [expr {8 * $dbu}]
-    set dx [expr {$x - ([$sram xMin] + [$sram xMax]) / 2.0}]
-    set dy [expr {$y - ([$sram yMin] + [$sram yMax]) / 2.0}]
-    if {abs($dx) / [$sram getDX] > abs($dy) / [$sram getDY]} {
-        set x [expr {$dx > 0 ? [$sram xMax] + $step : [$sram xMin] - $step}]
-    } else {
-        set y [expr {$dy > 0 ? [$sram yMax] + $step : [$sram yMin] - $step}]
-    }
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# The SRAM's input slew limit at the slow corner, and the SDC's load limit on
-# its outputs
-set slew_limit [tcl::mathfunc::min {*}[lmap {match value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} [exec cat $views/${sram}_slow_1p08V_125C.lib]] { set value }]]
-set load_limit 0.064e-12
-
-set srams [get_cells -hierarchical */u_macro]
-set slew_share [expr {1.0 - $::env(TGEN_ECO_SLEW_MARGIN) / 100.0}]
-set load_share [expr {1.0 - $::env(TGEN_ECO_CAP_MARGIN) / 100.0}]
-set pin_buffers 0
-foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
-    if {[string match *A_CLK [get_full_name $pin]]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [sta::pin_sim_logic_value $pin] in {0 1}} continue
-    if {[get_property $pin slew_max] > $slew_share * $slew_limit} {
-        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [tgen_edge_location $pin] \
-            -buffer_name tgen_sram_in_[incr pin_buffers]
-    }
-}
-foreach pin [get_pins -of_objects $srams -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    if {[sta::Net_capacitance $net [sta::cmd_scene] max] > $load_share * $load_limit} {
-        insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [tgen_edge_location $pin] \
-            -buffer_name tgen_sram_out_[incr pin_buffers]
-    }
-}
-puts "eco: $pin_buffers buffers at SRAM pin edges"
-
-repair_design -slew_margin $::env(TGEN_ECO_SLEW_MARGIN) -cap_margin $::env(TGEN_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(TGEN_ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(TGEN_ECO_HOLD_MARGIN)
-
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name]} continue
-    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-tgen_sram_twin_out
-
-# ------------------------------------------------------------------------------
-# Wires of changed nets
-# ------------------------------------------------------------------------------
-
-# A net is routed again when its pins changed, or when a cell on it was
-# added, moved, resized or removed.
-set touched_insts [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $now} {
-        dict set touched_insts $name 1
-    }
-}
-set added   0
-set changed 0
-foreach inst [$block getInsts] {
-    if {[dict exists $before_insts [$inst getName]]} continue
-    incr added
-}
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [tgen_net_pins $net]}]
-    if {!$redo} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $touched_insts [[$iterm getInst] getName]]} { set redo 1; break }
-        }
-    }
-    if {$redo} {
-        incr changed
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-}
-puts "eco: $added cells added, [dict size $touched_insts] cells new, moved or resized, $changed nets changed, $destroyed wires destroyed"
-
-# ------------------------------------------------------------------------------
-# Detailed routing
-# ------------------------------------------------------------------------------
-
-set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $results/5_4_eco.odb
-write_sdc -no_timestamp $results/5_4_eco.sdc
 puts "eco: wrote $results/5_4_eco.odb"

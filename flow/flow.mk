@@ -56,8 +56,9 @@ PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post
 PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl \
                    $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_ROOT)/flow/sram_twin.tcl \
                    $(PNR_ROOT)/flow/hooks/post_global_route.tcl
-PNR_IN_eco       = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/extract.tcl \
-                   $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/flow/sram_twin.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
+PNR_IN_eco       = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/eco_round.tcl $(PNR_ROOT)/flow/extract.tcl \
+                   $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/flow/sram_twin.tcl $(PNR_ROOT)/constraints/tgen_func.sdc \
+                   $(PNR_ROOT)/constraints/tgen_shift.sdc
 PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/eco $(PNR_ROOT)/scripts/flow_picture.py $(PNR_ROOT)/flow/extract.tcl \
                    $(PNR_ROOT)/scripts/unit_boxes.py $(PNR_ROOT)/scripts/unit_picture.py \
                    $(PNR_ROOT)/flow/timing_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc $(PNR_ROOT)/constraints/tgen_shift.sdc
@@ -221,12 +222,14 @@ unit-picture:
 	    -rd "title=tgen at commit $$(git -C $(PNR_ROOT) describe --always --dirty 2>/dev/null || echo unknown), database $(PNR_UNIT_NAME)" \
 	    -r $(PNR_ROOT)/scripts/unit_picture.py
 
-# Insertion delay and skew of each clock, by default on the built tree
-PNR_CLOCK_DATABASE ?= $(PNR_RESULTS)/4_cts.odb
+# Insertion delay and skew of each clock, by default on the final database
+# at sign-off's extraction
+PNR_CLOCK_DATABASE ?= $(PNR_RESULTS)/6_final.odb
 
 clock-report:
 	@mkdir -p $(PNR_BUILD)/checks
 	set -o pipefail; TGEN_ROOT=$(PNR_ROOT) TGEN_VIEWS=$(PNR_VIEWS) TGEN_DATABASE=$(PNR_CLOCK_DATABASE) \
+	    TGEN_SPEF_DIR=$(PNR_PARASITICS)/final \
 	    $(PNR_OPENROAD) $(PNR_ROOT)/scripts/clock_report.tcl 2>&1 | grep -v "^\[INFO" | \
 	    tee $(PNR_BUILD)/checks/clock_report_$(basename $(notdir $(PNR_CLOCK_DATABASE))).txt
 

@@ -23,15 +23,21 @@ source $kit/setRC.tcl
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
-# A routed database is extracted, a placed one estimated from placement.
+# A routed database reads the SPEF of each corner that flow/extract.tcl wrote
+# (TGEN_SPEF_DIR), a placed one is estimated from placement.
 set block  [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    if {![info exists ::env(TGEN_SPEF_DIR)]} {
+        puts "FAIL  $database is routed and no TGEN_SPEF_DIR names its parasitics"
+        exit 1
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $::env(TGEN_SPEF_DIR)/tgen_$corner.spef
+    }
 } else {
     estimate_parasitics -placement
 }
@@ -181,6 +187,9 @@ if {$reached != $sram_count || !$sram_count} {
 # ------------------------------------------------------------------------------
 
 puts ""
+# The clocks may reach the pins 150 ps apart, and the crossings are closed
+# with that allowance only, so the trees themselves must match within it.
+set pin_allowance 0.150
 puts "Mean register insertion delay between the clocks (ns)"
 set clocks [lsort [dict keys $means]]
 if {[llength $clocks] < 2} { lappend failures "clock matching section needs two clocks" }
@@ -192,8 +201,13 @@ foreach corner $corners {
     }
     if {[llength $clocks] >= 2 && [dict exists $means [lindex $clocks 0] register $corner] &&
         [dict exists $means [lindex $clocks 1] register $corner]} {
-        append row [format "  difference %7.3f" [expr {[dict get $means [lindex $clocks 0] register $corner] -
-                                                       [dict get $means [lindex $clocks 1] register $corner]}]]
+        set difference [expr {[dict get $means [lindex $clocks 0] register $corner] -
+                              [dict get $means [lindex $clocks 1] register $corner]}]
+        append row [format "  difference %7.3f" $difference]
+        if {abs($difference) > $pin_allowance} {
+            lappend failures [format "mean register insertion of %s and %s differs by %.3f ns at %s, over the %.3f ns pin allowance" \
+                {*}$clocks $difference $corner $pin_allowance]
+        }
     }
     puts $row
 }
@@ -262,6 +276,7 @@ foreach inst [lsort [lmap inst [$block getInsts] { if {[is_sram $inst]} { $inst 
         set lead [expr {$earliest - [dict get $own $key]}]
         puts [format "%-16s %-5s %9.3f %9.3f %9d %9.3f%s" $inst $corner [dict get $own $key] $earliest \
             [dict size $capture] $lead [expr {$lead < 0 ? "  late" : ""}]]
+        if {$lead < 0} { lappend failures [format "%s clock arrives %.3f ns after its capture registers at %s" $inst [expr {-$lead}] $corner] }
         incr read_rows
     }
 }
