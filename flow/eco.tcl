@@ -9,7 +9,11 @@
 # Each mode's constraints are read in a session of their own, since the
 # shift mode times paths that functional mode holds false (the reset pins
 # into their synchronizers, for one). The functional round goes first, and
-# the shift round repairs what remains on a fresh extraction of its result.
+# the shift round repairs what remains on a fresh extraction of its result,
+# including any slew, load or fanout that the first round's timing repair
+# left (one buffer driving 10 pins in run r14). A second design repair after
+# the timing repair of one round stopped on RSZ-0074 in run r15, since the
+# incremental global route had no tree for a net that the hold repair split.
 
 set results $::env(RESULTS_DIR)
 set threads [ord::thread_count]

@@ -142,9 +142,6 @@ repair_design -slew_margin $::env(TGEN_ECO_SLEW_MARGIN) -cap_margin $::env(TGEN_
 repair_timing -setup -setup_margin $::env(TGEN_ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(TGEN_ECO_HOLD_MARGIN)
 
-# The timing repair can load a net past the fanout limit again (run r14)
-repair_design -slew_margin $::env(TGEN_ECO_SLEW_MARGIN) -cap_margin $::env(TGEN_ECO_CAP_MARGIN)
-
 # Only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
