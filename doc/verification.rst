@@ -359,7 +359,7 @@ lane 1 and survived the first eleven runs. It is caught now.
 8 Own checks beside the bench
 =============================
 
-Three checks that the sign-off command does not make are scripts of the
+The checks that the sign-off command does not make are scripts of the
 project, run by ``make signoff`` and by hand as listed below.
 
 ====================  ==========================================================  ===========================================
@@ -379,6 +379,20 @@ make check-floorplan  holds the placed database and the flow's settings to the  
                       floorplan and scan targets (utilization, aspect, keep-out,  edge, a copy with u_x0 turned to MX (flat
                       pin sides, macro orientations and their pin sides,          stack), and a copy of the r09 placement with
                       column widths, chains, routing layers)                      u_x0 turned to MXR90 (pins west)
+make check-ties       compares the tied pins before and after tie sharing, pin    a copy with one tied-low pin moved onto a
+                      by pin through ties, buffers and inverters: each keeps its  tie-high net, and r13's unshared placement
+                      constant, no pin is newly tied, fanout is at most 8 and     (fanout 21, 777 um)
+                      no tie lies over 40 um from its pin
+make clock-report     insertion delay, skew and SRAM clock lead of the final      r13's tree, where clk_cfg's mean register
+                      database at sign-off's extraction: the two clocks' mean     insertion exceeded clk_core's by 0.168 ns
+                      register insertion must match within the 150 ps pin         at the slow corner
+                      allowance, and no SRAM clock may arrive after its
+                      capture registers
+make check-views      the hand-off views: LEF and Liberty pins and sides equal    a view without frame_trigger, a fast view
+                      the RTL's ports and the floorplan's sides, the fast view's  written with both corners loaded, and a LEF
+                      clock-to-output lies below the slow one's, and two          without the outline that frees the keep-out
+                      instances linked in OpenSTA meet the port budgets at both
+                      corners
 ====================  ==========================================================  ===========================================
 
 On the routed database of run r11 all three pass: eight chains of 426 and 427
