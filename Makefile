@@ -72,12 +72,16 @@ early: place
 
 -include scripts/checks.mk
 
+# SIGNOFF_FLAGS="--release --record" applies the release bars and renews
+# runs/signoff.csv; without it the run compares against that record.
+SIGNOFF_FLAGS ?=
+
 # The project's own checks and the hand-off views follow the command, so that
 # each verdict is printed even where an earlier one failed. The target fails
 # if any fails.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/tgen || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tgen || status=1; \
 	for check in scan-shift xcheck check-floorplan check-ties clock-report views check-views; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \

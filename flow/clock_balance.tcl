@@ -1,0 +1,98 @@
+# ==============================================================================
+# clock_balance.tcl
+# clk_cfg delay chain against clk_core, after routing
+# ==============================================================================
+
+# The chain at clk_cfg's pin is sized at the tree on placement estimates, and
+# sign-off's extraction of r15's final database put clk_cfg's mean register
+# insertion 0.244 ns after clk_core's at the slow corner (0.103 ns fast),
+# where the tree had read 0.076 ns. The post-route repair sizes it again on
+# the extracted parasitics: stages go, one at a time, while the larger of the
+# two corners' mismatches falls.
+
+proc tgen_clock_arrival {pin corner side clock} {
+    set found ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> at source]} continue
+        if {$at ne $corner || $source ne $clock} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Register clock pins of each clock, SRAMs and clock gates aside
+proc tgen_clock_registers {} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+        foreach clock {clk_core clk_cfg} {
+            if {[tgen_clock_arrival $pin slow max $clock] ne ""} { dict lappend found $clock $pin }
+        }
+    }
+    return $found
+}
+
+# clk_cfg's mean register insertion less clk_core's, at each corner
+proc tgen_clock_mismatch {registers} {
+    sta::worst_slack_cmd max
+    set mismatch {}
+    foreach corner {slow fast} {
+        set mean {}
+        foreach clock {clk_core clk_cfg} {
+            set total 0.0
+            set pins [dict get $registers $clock]
+            foreach pin $pins {
+                set total [expr {$total + ([tgen_clock_arrival $pin $corner min $clock] +
+                                           [tgen_clock_arrival $pin $corner max $clock]) / 2.0}]
+            }
+            dict set mean $clock [expr {$total / [llength $pins]}]
+        }
+        dict set mismatch $corner [expr {[dict get $mean clk_cfg] - [dict get $mean clk_core]}]
+    }
+    return $mismatch
+}
+
+proc tgen_worst {mismatch} {
+    return [expr {max(abs([dict get $mismatch slow]), abs([dict get $mismatch fast]))}]
+}
+
+# A stage's delay at each corner is the clock arrival at its output less
+# that at its input, and it goes only if the larger mismatch then falls.
+proc tgen_balance_cfg_chain {} {
+    set block     [ord::get_db_block]
+    set registers [tgen_clock_registers]
+    set mismatch  [tgen_clock_mismatch $registers]
+    puts [format "clock_balance: clk_cfg after clk_core by %.3f ns slow, %.3f ns fast" \
+        [dict get $mismatch slow] [dict get $mismatch fast]]
+    set removed 0
+    while 1 {
+        set stages [lsort [lmap inst [$block getInsts] {
+            if {[string match tgen_cfg_delay_* [$inst getName]]} { $inst getName } else continue
+        }]]
+        if {![llength $stages]} break
+        set stage [lindex $stages end]
+        set after {}
+        foreach corner {slow fast} {
+            set delay [expr {[tgen_clock_arrival [get_pins $stage/X] $corner max clk_cfg] -
+                             [tgen_clock_arrival [get_pins $stage/A] $corner max clk_cfg]}]
+            dict set after $corner [expr {[dict get $mismatch $corner] - $delay}]
+        }
+        if {[tgen_worst $after] >= [tgen_worst $mismatch]} break
+
+        # remove_buffers without a match would strip every buffer, the tree too
+        remove_buffers $stage
+        set mismatch [tgen_clock_mismatch $registers]
+        incr removed
+    }
+    puts [format "clock_balance: %d stages removed, clk_cfg after clk_core by %.3f ns slow, %.3f ns fast" \
+        $removed [dict get $mismatch slow] [dict get $mismatch fast]]
+}
