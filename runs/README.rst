@@ -11,8 +11,11 @@ tgen runs
 Every run of the flow that decided something is listed below, with a record
 of its own where it changed the design. Slack is func mode at the slow corner
 (1.08 V, 125 C) with 5% OCV, from flow/check_place.tcl or the stage's own
-report, which extracts the route with nominal OpenRCX; sign-off rows give
-the worst of all modes and corners from signoff's own extraction. Hold before the clock tree is listed as read, since it is repaired
+report; sign-off rows give the worst of all modes and corners from signoff's
+own extraction. Up to r13 the routed figures of the flow came from an
+extraction that left every wire without capacitance (runs/r13_correlation.rst)
+and are not comparable with sign-off; from r14 on they come from sign-off's
+extraction. The r14 det. route row is read before the post-route repair. Hold before the clock tree is listed as read, since it is repaired
 only after the tree. A dot marks a figure that the run did not produce. The
 overflow of r06F is the global router's at its tenth extra iteration, where
 the run was stopped.
@@ -39,6 +42,9 @@ r10    97238d5    global rt.  -0.034    -0.106     -0.081    0         .      16
 r10    97238d5    det. route  +1.275    0.000      -0.473    .         0      1667.04 x 1190.70    793,512
 r11    d8869a5    sign-off    -0.642    .          -0.039    0         2      1667.04 x 1190.70    808,656
 r13    1cdedc0    sign-off    -0.002    .          -0.027    0         0      1667.04 x 1190.70    807,802
+r14    262076b    det. route  -0.692    -11.408    +0.010    0         0      1667.04 x 1190.70    806,044
+r14    8849a76    sign-off    +0.035    .          -0.025    0         0      1667.04 x 1190.70    806,296
+r15    962b928    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,473
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -71,8 +77,16 @@ The records are:
 * r13_signoff_fixes.rst: make signoff after the fixes from r11; one setup
   and one hold endpoint, three SRAM pin limits and the RTL comparison stay
   open.
+* r13_correlation.rst: the flow's timing against sign-off on r13's database,
+  within 3 ps once each corner reads its own SPEF, and the repair margins.
+* r14_rtl_eco.rst: register arrays matched by name, so the RTL comparison
+  passes, and the first post-route repair at sign-off's extraction.
+* r15_closure.rst: make signoff with the upright placement twin, shared tie
+  cells and a repair round for each mode; every sign-off check passes, the
+  record is open, and the clock report finds clk_cfg 0.244 ns late.
 
 tgen_place.png is the placed layout of run r09, drawn by
-scripts/flow_picture.py from the placed database written as DEF, and
-tgen_final.png the routed layout of run r13, drawn by the same script from
-its GDS.
+scripts/flow_picture.py from the placed database written as DEF.
+tgen_final.png and tgen_units.png are the routed layout of the release run,
+drawn by scripts/flow_picture.py from its GDS and by scripts/unit_boxes.py
+and scripts/unit_picture.py from its database, coloured by unit.
