@@ -19,7 +19,8 @@ the result with a hop of 128 samples. The output is a stream of complex
 samples to the DAC interface at one sample a cycle in bursts of 128.
 
 The block is one hardened macro, ``tgen``, implemented flat as one level. The
-chip has two instances, one per feedline.
+chip has two instances, one per feedline. This specification describes
+release 1.0, whose design is commit ac6a651, built and judged in run r16.
 
 1.1 Clocks and modes
 --------------------
