@@ -15,7 +15,8 @@ tgen synthesizes up to 64 readout tones for one resonator feedline and streams
 complex samples to a DAC interface at a clk_core rate of 133.3 MHz. The chip
 holds two instances, one per feedline. Each instance is a hard macro on IHP
 SG13G2, implemented and checked flat as one level, so its views describe the
-whole macro. Its main figures are listed below.
+whole macro. These notes describe release 1.0, whose design is commit
+ac6a651, built and judged in run r16. Its main figures are listed below.
 
 ==========================  ====================================================
 Figure                      Value
@@ -24,7 +25,7 @@ outline                     1667.04 x 1190.70 um, fixed at RTL freeze
 signal routing              Metal1 to Metal5
 supply pins                 VDD and VSS on TopMetal1, nothing on TopMetal2
 memories                    seven RM_IHPSG13_1P_64x64_c2_bm_bist of the kit
-logic cells                 49,957 (run r13)
+logic cells                 49,972 (run r16)
 ==========================  ====================================================
 
 2 Clocks and resets
@@ -52,24 +53,23 @@ the macro's clock latency.
 2.2 Insertion delays
 --------------------
 
-The insertion delays below come from the clock report of run r13, measured on
-its clock-tree database before routing. They will be replaced by the figures
-of the hand-off timing views (section 8). The minimum is the earliest arrival,
-the maximum the latest, and the mean is taken over early and late arrivals.
+The insertion delays below are those of the hand-off timing views
+(tgen_slow_clocks.txt and tgen_fast_clocks.txt) of release 1.0, run r16.
+They are the clock arrivals at the macro's registers without derates, with
+the SRAMs and clock gates left out.
 
 ========  ==========  ======  ======  ==========  ==========  ==========
 Clock     Sinks       Count   Corner  Min (ns)    Mean (ns)   Max (ns)
 ========  ==========  ======  ======  ==========  ==========  ==========
-clk_core  registers   3,293   slow    1.322       1.646       2.013
-clk_core  SRAMs       7       slow    1.145       1.299       1.459
-clk_cfg   registers   123     slow    1.717       1.813       1.909
-clk_core  registers   3,293   fast    0.653       0.802       0.979
-clk_core  SRAMs       7       fast    0.595       0.654       0.719
-clk_cfg   registers   123     fast    0.757       0.804       0.850
+clk_core  registers   3,293   slow    1.405       1.771       2.110
+clk_cfg   registers   123     slow    1.889       1.896       1.905
+clk_core  registers   3,293   fast    0.634       0.789       0.929
+clk_cfg   registers   123     fast    0.823       0.828       0.837
 ========  ==========  ======  ======  ==========  ==========  ==========
 
-The mean register insertion delay of clk_cfg exceeds that of clk_core by
-0.168 ns at the slow corner and 0.002 ns at the fast one. This difference lies
+With derates, as sign-off times the macro, the mean register insertion delay
+of clk_cfg exceeds that of clk_core by 0.054 ns at the slow corner and
+0.020 ns at the fast one (clock report of run r16). This difference lies
 inside the macro and is part of its own timing, so the pin allowance of
 section 2.1 comes on top of it.
 
@@ -252,17 +252,17 @@ The macro's static IR-drop limit is 3% of the supply on each rail. It covers
 the drop inside the macro only, measured with an ideal supply along the whole
 length of every TopMetal1 strap. The drop of the chip's grid up to the straps,
 and along the straps between TopMetal2 crossings, adds to it at the macro's
-cells. The figures of run r13 are listed below.
+cells. The figures of run r16 are listed below.
 
 ======  ======  ==================  =====================
 Rail    Pins    Worst drop          Share of 1.20 V
 ======  ======  ==================  =====================
-VDD     28      1.63 mV             0.14%
-VSS     22      1.39 mV             0.12%
+VDD     28      1.61 mV             0.13%
+VSS     22      2.51 mV             0.21%
 ======  ======  ==================  =====================
 
-The power behind these figures is 57.0 mW for one instance at the workload of
-the sign-off bench (run r13). Its activity comes from a simulation without
+The power behind these figures is 55.2 mW for one instance at the workload of
+the sign-off bench (run r16). Its activity comes from a simulation without
 cell delays, so glitch power is not included. The current of a monitor supplied from the
 straps in the keep-out is not included either.
 
@@ -270,7 +270,7 @@ straps in the keep-out is not included either.
 ======
 
 Every flip-flop of the macro is a scan flip-flop. Eight chains, stitched by
-location after placement, run from scan_in[i] to scan_out[i]. In run r13 they
+location after placement, run from scan_in[i] to scan_out[i]. In run r16 they
 hold 3,415 flip-flops in seven chains of 427 and one of 426, and the scan
 shift simulation passed them intact. The one place where a chain passes from
 clk_cfg to clk_core holds a lockup latch (sg13g2_dllrq_1). scan_out is gated
@@ -297,17 +297,15 @@ timed mode of the macro.
 Sign-off checks the kit's SRAM as a black box in DRC and LVS. tgen.gds
 carries the kit's layout of RM_IHPSG13_1P_64x64_c2_bm_bist under that cell
 name, merged from the kit's GDS, so the chip must treat the same cell as a
-black box and take any other copy of it from the same kit. Run r13 found no
+black box and take any other copy of it from the same kit. Run r16 found no
 DRC violation and a clean LVS with the SRAMs as black boxes. Its DRC did not
 check density, so the chip's fill and density check must cover the macro.
 
 8 Hand-off views
 ================
 
-The macro is not yet signed off, since run r13 ended SIGNOFF FAIL on a few
-items (one setup and one hold endpoint, three SRAM pin limits, the comparison
-with the RTL and the sign-off record) that remain open in the sign-off
-pending list (signoff/pending).
+Release 1.0 is signed off: the sign-off command's release run of run r16
+ended SIGNOFF PASS with 29 checks passed (runs/r16_release.rst).
 
 ``make views`` builds the hand-off views into build/views/ from the final
 database, and ``make check-views`` checks them. ``make signoff`` runs both.

@@ -6,56 +6,113 @@ advances up to 64 tones, places each one in the nearest of 256 bins, runs a
 result, giving 128 complex samples to the DAC interface every 680 cycles of
 clk_core (133.3 MHz). Seven 64x64 SRAMs hold the tone context, the two IFFT
 buffer sets and the overlap tail. The macro is implemented flat as one level,
-so its flat timing is the level's own timing.
+so its flat timing is the level's own timing. A chip holds two instances, one
+per resonator feedline (doc/integration.rst).
 
-![Routed tgen, run r13](runs/tgen_final.png)
+![tgen placed and routed, coloured by unit, run r16](runs/tgen_units.png)
 
-## Status
+The picture shows the routed database of run r16 coloured by unit, with the
+six SRAM strips standing upright along the north edge, the tail memory along
+the south edge and the monitor keep-out hatched at the north-east corner.
+runs/tgen_final.png is the same layout drawn from its GDS.
 
-The macro is not signed off. The full-size design (MULTS = 3) is routed to
-GDS on its designed floorplan: six SRAM strips stand upright along the north
-edge with the lane and tone columns between them, and the tail memory lies
-along the south edge. The table below comes from run r13, one `make signoff`
-from a clean checkout of commit 1cdedc0, which rebuilt everything to GDS and
-ran every sign-off check in both modes at every corner, then the project's
-own checks. Its verdict was SIGNOFF FAIL: one setup endpoint 2 ps short, one
-hold endpoint 27 ps short, two SRAM input slews and one SRAM output load over
-their limits, the RTL comparison open and no recorded figures yet. Every
-other failed check failed only on a pending row that the clone still held
-(runs/r13_signoff_fixes.rst). The open items are in signoff/pending. The RTL
-is frozen at commit 649fcf7, with the outline below.
+## Release 1.0
 
-| Target | Specification | Measured in r13 | Source |
+Release 1.0 of tgen is design commit ac6a651, built and judged in run r16
+(runs/r16_release.rst). It is signed off: the release run, `make signoff
+SIGNOFF_FLAGS=--release` after a run of its own had written
+runs/signoff.csv, ended as follows, and every one of the project's own checks and
+the view check passed.
+
+    SIGNOFF PASS tgen: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+lock is not applicable in a clone without the locked files beside it. The
+drc check ran without the kit's extra rules and without density, as the
+command does for a release of over 10,000 cells. doc/plan.rst and
+doc/integration.rst state the same release. Commits after ac6a651 add
+records and documents only. The targets below come from the release run.
+
+| Target | Specification | Measured in r16 | Source |
 |---|---|---|---|
-| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | -0.002 ns, 1 endpoint | signoff slack |
-| Hold, both modes, every corner | >= 0 | -0.027 ns at the fast corner, 1 endpoint | signoff slack |
+| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | +0.084 ns | signoff slack |
+| Hold, both modes, every corner | >= 0 | +0.0225 ns (fast corner) | signoff slack |
 | Frame interval, sustained run | at most 680 cycles | 680 cycles | signoff bench |
-| Bit-exact output against the model | every run | 12 of 12 runs, RTL and final netlist | signoff bench, gatesim |
+| Bit-exact output against the model | every run | every run, RTL and final netlist (14 cases in 12 runs) | signoff bench, gatesim |
 | Coverage (lines, branches) | 90%, 90% | 95.6%, 91.4% | signoff coverage |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants |
-| Cells | about 32,000 (limit 96,000) | 49,957 logic cells, 66,703 placed | signoff size, placement |
+| Cells | about 50,000 (limit 96,000) | 49,972 logic cells, 59,893 placed | signoff size, placement |
 | Outline | 1.4:1, fixed at RTL freeze | 1667.04 x 1190.70 um, 1,984,944.5 um2 | signoff goals |
-| Starting utilization | 54% | 54.2% | floorplan script |
-| Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | floorplan and scan target script |
+| Starting utilization | 54% | 53.7% | floorplan and scan target check |
+| Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | floorplan and scan target check |
 | Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops, shifted intact | scan shift simulation |
-| Insertion delay, clk_cfg minus clk_core | matched | +0.168 ns slow, +0.002 ns fast | clock report |
-| SRAM clock ahead of its capture registers | lead >= 0 | +0.125 to +0.290 ns slow, +0.030 to +0.082 ns fast | clock report |
+| Insertion delay, clk_cfg minus clk_core | within the 150 ps pin allowance | +0.054 ns slow, +0.020 ns fast | clock report |
+| SRAM clock ahead of its capture registers | lead >= 0 | +0.039 to +0.225 ns slow, +0.033 to +0.088 ns fast | clock report |
+| Tie cells | shared among nearby pins | 1,701, every tied pin at its constant | tie check |
 | Routing | no violation | 0 router violations, 0 antenna violations | signoff routing, antenna |
 | DRC, LVS | clean | 0 violations, LVS clean (SRAM as black box) | signoff drc, lvs |
-| Static IR drop | at most 3% | 0.14% (1.63 mV) | signoff ir |
-| Power, workload | reported | 57.0 mW | signoff power |
-| Electrical limits | none over | 2 SRAM input slews, 1 SRAM output load | signoff electrical |
-| RTL against the final netlist | proved or matched | 379 registers differ over random cycles, cause open | signoff rtl |
+| Static IR drop | at most 3% | 0.21% (2.51 mV) | signoff ir |
+| Power, workload | reported | 55.2 mW | signoff power |
+| Electrical limits | none over | none over | signoff electrical |
+| RTL against the final netlist | proved or matched | matched; 36 of 12,282 points rest on random cycles | signoff rtl |
+| Hand-off views | built and checked | all passed, two instances meet the port budgets | view check |
+| Recorded figures | within 2% of runs/signoff.csv | 16 of 16 items within 2% | signoff record |
+
+The design holds about 50,000 logic cells (49,972 in r16), against the
+32,000 that the plan first estimated: three Booth multiplies in each of two
+butterfly lanes and the window and scale multiplies dominate. The locked
+limits now plan about 50,000, with a ceiling of 96,000.
+
+## Closed and open
+
+Closed since the first full run (r13): setup and hold in both modes at every
+corner, the SRAM input slews and output loads, the comparison of the final
+netlist with the RTL, the recorded figures (runs/signoff.csv), the flow's
+timing against sign-off (within 3 ps, runs/r13_correlation.rst), the
+post-route repair as a flow stage, the placement of cells beside the rotated
+SRAMs, shared tie cells, the insertion delays of the two clocks within the
+pin allowance, the hand-off views with their check, and the AXI collision and
+configuration-reset bench cases.
+
+Open, and listed where they are measured:
+
+* The Liberty views ignore derates, so against flat timing at the slow corner
+  output hold is about 1.1 ns optimistic (tone_ready) and input setup about
+  0.29 ns (dac_ready); doc/integration.rst states the margin the chip keeps.
+* The sine window's hop-rate ripple of 2.97 dB (review finding R3) is a
+  property of the specified window that the chip sees.
+* The macro's TopMetal1 supply straps cross the monitor keep-out, which is
+  free on the device layers and Metal1 to Metal5.
+* u_x0's SRAM nets lie a median 388 um from their pins after placement, and
+  lane 1 spreads east of u_y1 (runs/r15_closure.rst).
+* The testbench holds bready and rready high, so a reset while a response
+  waits for its ready is not covered (doc/verification.rst).
+
+## Hand-off views
+
+`make views` builds the views below into build/views/ from the final
+database in about a minute, and `make check-views` checks them; `make
+signoff` runs both. None is committed. doc/integration.rst says how the chip
+places, connects, times and tests the macro with them.
+
+| View | File | Contents |
+|---|---|---|
+| GDS | tgen.gds | layout, with the kit's SRAM layout merged |
+| LEF | tgen.lef | pins on the floorplan's sides, TopMetal1 supply pins, Metal1 to Metal5 blocked except the keep-out |
+| Liberty, slow | tgen_slow.lib | 1.08 V, 125 C, written with that corner alone |
+| Liberty, fast | tgen_fast.lib | 1.32 V, -40 C, written with that corner alone |
+| Netlist | tgen.v | final gate-level Verilog |
+| SPEF | tgen_slow.spef, tgen_fast.spef | max RC at the slow corner, min RC at the fast one |
+| SDC | tgen_handoff_func.sdc, tgen_handoff_shift.sdc | clocks and port budgets of each mode, plain SDC |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | specification: function, number formats, frame schedule, IFFT layout, registers, resets, floorplan and clocking |
+| doc/plan.rst | specification: function, number formats, frame schedule, IFFT layout, registers, resets, floorplan, placement and repair, clocking |
 | doc/interface.rst | behaviour at the ports and registers, with the outcome wherever requests meet |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
-| doc/verification.rst | testbench, case files, runs and mutants |
-| doc/integration.rst | what the chip must provide |
+| doc/verification.rst | testbench, case files, runs, mutants and the project's own checks |
+| doc/integration.rst | what the chip must provide, and the hand-off views |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -72,8 +129,11 @@ signed off. `make deps` installs pytest from PyPI.
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and placement into build/flow |
-| `make cts`, `make route`, `make final` | the later flow stages, each redone when the content of its inputs changed |
-| `make signoff` | full rebuild to GDS and every sign-off check |
+| `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
+| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in about 2 hours on 8 threads; `SIGNOFF_FLAGS="--release --record"` applies the release bars and renews runs/signoff.csv |
+| `make views`, `make check-views` | the hand-off views and their check, from the final database |
+| `make scan-shift`, `make xcheck`, `make check-floorplan`, `make check-ties`, `make clock-report` | the project's own checks of the layout |
+| `make unit-picture` | the placement coloured by unit, of any database |
 | `make cases` | regenerates tests/cases from the reference model |
 
 build/ is a link to a folder under /var/cache, made by hand and not committed.
