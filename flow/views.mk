@@ -5,7 +5,7 @@
 
 VIEWS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 VIEWS_OUT      ?= $(abspath $(PNR_BUILD)/../views)
-VIEWS_THREADS  ?= 4
+VIEWS_THREADS  ?= $(or $(THREADS),4)
 VIEWS_PYTHON   ?= $(PYTHON_EXE)
 
 VIEWS_FINAL     = $(PNR_RESULTS)/6_final
@@ -26,14 +26,6 @@ VIEWS_RULES     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pat
 
 # A step reruns when the content of its inputs changed, as the flow's stages
 # do. The views never start the flow, and read the final database as it is.
-VIEWS_IN_sdc  = $(VIEWS_ROOT)/flow/views_sdc.tcl $(VIEWS_ROOT)/constraints/tgen_func.sdc \
-                $(VIEWS_ROOT)/constraints/tgen_shift.sdc
-VIEWS_OUT_sdc = $(VIEWS_OUT)/tgen_handoff_func.sdc $(VIEWS_OUT)/tgen_handoff_shift.sdc
-VIEWS_RUN_sdc = for mode in func shift; do \
-                    tclsh $(VIEWS_ROOT)/flow/views_sdc.tcl $(VIEWS_ROOT)/constraints/tgen_$$mode.sdc \
-                        $(VIEWS_OUT)/tgen_handoff_$$mode.sdc || exit 1; \
-                done
-
 VIEWS_IN_gds  = $(VIEWS_FINAL).gds
 VIEWS_OUT_gds = $(VIEWS_OUT)/tgen.gds
 VIEWS_RUN_gds = cp $(VIEWS_FINAL).gds $(VIEWS_OUT)/tgen.gds.new && mv $(VIEWS_OUT)/tgen.gds.new $(VIEWS_OUT)/tgen.gds
@@ -46,15 +38,20 @@ VIEWS_IN_spef  = $(VIEWS_FINAL).odb $(VIEWS_ROOT)/flow/views_spef.tcl $(VIEWS_RU
 VIEWS_OUT_spef = $(VIEWS_OUT)/tgen.v $(VIEWS_OUT)/tgen_slow.spef $(VIEWS_OUT)/tgen_fast.spef
 VIEWS_RUN_spef = $(VIEWS_ENV) $(VIEWS_OPENROAD) $(VIEWS_ROOT)/flow/views_spef.tcl
 
-VIEWS_IN_slow  = $(VIEWS_STAMPS)/spef $(VIEWS_STAMPS)/sdc $(VIEWS_ROOT)/flow/views_liberty.tcl \
-                 $(VIEWS_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_KIT_LIB)/$(VIEWS_SRAM)_slow_1p08V_125C.lib
-VIEWS_OUT_slow = $(VIEWS_OUT)/tgen_slow.lib $(VIEWS_OUT)/tgen_slow_clocks.txt
-VIEWS_RUN_slow = VIEWS_CORNER=slow $(VIEWS_ENV) $(VIEWS_STA) $(VIEWS_ROOT)/flow/views_liberty.tcl
-
-VIEWS_IN_fast  = $(VIEWS_STAMPS)/spef $(VIEWS_STAMPS)/sdc $(VIEWS_ROOT)/flow/views_liberty.tcl \
-                 $(VIEWS_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_KIT_LIB)/$(VIEWS_SRAM)_fast_1p32V_m55C.lib
-VIEWS_OUT_fast = $(VIEWS_OUT)/tgen_fast.lib $(VIEWS_OUT)/tgen_fast_clocks.txt
-VIEWS_RUN_fast = VIEWS_CORNER=fast $(VIEWS_ENV) $(VIEWS_STA) $(VIEWS_ROOT)/flow/views_liberty.tcl
+# Timing views: for each mode and corner a late and an early model, the clock
+# insertion and the hand-off SDC (flow/views_timing.sh)
+VIEWS_MODES    = func shift
+VIEWS_CORNERS  = slow fast
+VIEWS_IN_timing  = $(VIEWS_STAMPS)/spef $(addprefix $(VIEWS_ROOT)/flow/,views_timing.sh views_common.tcl views_reference.tcl \
+                   views_sdc.tcl views_drive.tcl views_liberty.tcl) \
+                   $(VIEWS_ROOT)/constraints/tgen_func.sdc $(VIEWS_ROOT)/constraints/tgen_shift.sdc \
+                   /opt/signoff/sdc.tcl \
+                   $(VIEWS_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_KIT_LIB)/$(VIEWS_SRAM)_slow_1p08V_125C.lib \
+                   $(VIEWS_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_KIT_LIB)/$(VIEWS_SRAM)_fast_1p32V_m55C.lib
+VIEWS_OUT_timing = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                   $(VIEWS_OUT)/tgen_$(mode)_$(corner)_late.lib $(VIEWS_OUT)/tgen_$(mode)_$(corner)_early.lib \
+                   $(VIEWS_OUT)/tgen_$(mode)_$(corner)_clocks.txt $(VIEWS_OUT)/tgen_handoff_$(mode)_$(corner).sdc))
+VIEWS_RUN_timing = $(VIEWS_ROOT)/flow/views_timing.sh $(VIEWS_ROOT) $(VIEWS_OUT) $(VIEWS_THREADS)
 
 # Each step leaves its log and its run time in seconds under logs/.
 define views_step
@@ -75,23 +72,21 @@ views-$(1): $(2)
 	else exit $$$$status; fi
 endef
 
-# The tool sessions run one after another, so that make -j keeps to
-# VIEWS_THREADS.
-$(eval $(call views_step,sdc,))
+# The steps run one after another, so that make -j keeps to VIEWS_THREADS;
+# the timing step runs VIEWS_THREADS one-thread sessions side by side.
 $(eval $(call views_step,gds,))
 $(eval $(call views_step,lef,))
 $(eval $(call views_step,spef,views-lef))
-$(eval $(call views_step,slow,views-spef views-sdc))
-$(eval $(call views_step,fast,views-slow))
+$(eval $(call views_step,timing,views-spef))
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: views check-views
-views: views-sdc views-gds views-lef views-spef views-slow views-fast
+views: views-gds views-lef views-spef views-timing
 	@echo "views in $(VIEWS_OUT), seconds of the last build of each step:"
-	@for step in sdc gds lef spef slow fast; do \
+	@for step in gds lef spef timing; do \
 	    printf "  %-5s %6s\n" $$step "$$(cat $(VIEWS_LOGS)/$$step.seconds 2>/dev/null || echo '?')"; \
 	done
 
@@ -101,5 +96,6 @@ check-views:
 	@mkdir -p $(VIEWS_CHECKS)
 	@test -n "$(VIEWS_PYTHON)" || { echo "check-views: PYTHON_EXE with the klayout module is not set"; exit 1; }
 	set -o pipefail; $(VIEWS_PYTHON) $(VIEWS_ROOT)/scripts/check_views.py --views $(VIEWS_OUT) \
-	    --floorplan $(PNR_FLOORPLAN) --rtl $(VIEWS_ROOT)/rtl/tgen.sv --work $(VIEWS_CHECKS) \
+	    --floorplan $(PNR_FLOORPLAN) --rtl $(VIEWS_ROOT)/rtl/tgen.sv --constraints $(VIEWS_ROOT)/constraints \
+	    --work $(VIEWS_CHECKS) \
 	    --threads $(VIEWS_THREADS) 2>&1 | tee $(VIEWS_CHECKS)/check_views.txt

@@ -403,44 +403,83 @@ def kit_speedup(kit):
     return means["fast"] / means["slow"]
 
 
-def check_liberty(views, ports, kit):
+# ------------------------------------------------------------------------------
+# View sets
+# ------------------------------------------------------------------------------
+
+
+def view_sets(views):
+    """(mode, corner) -> late and early model, hand-off SDC and clock file; and whether 1.0's form stands in."""
+    sets = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            sets[(mode, corner)] = {
+                "late": os.path.join(views, f"tgen_{mode}_{corner}_late.lib"),
+                "early": os.path.join(views, f"tgen_{mode}_{corner}_early.lib"),
+                "sdc": os.path.join(views, f"tgen_handoff_{mode}_{corner}.sdc"),
+                "clocks": os.path.join(views, f"tgen_{mode}_{corner}_clocks.txt")}
+    names = [path for entry in sets.values() for path in entry.values()]
+    if not any(os.path.isfile(path) for path in names) and os.path.isfile(os.path.join(views, "tgen_slow.lib")):
+        # Release 1.0: one model per corner for both modes and both checks, one
+        # hand-off SDC per mode. Judged as it is, so that its misses show.
+        for (mode, corner), entry in sets.items():
+            entry.update(late=os.path.join(views, f"tgen_{corner}.lib"), early=os.path.join(views, f"tgen_{corner}.lib"),
+                         sdc=os.path.join(views, f"tgen_handoff_{mode}.sdc"),
+                         clocks=os.path.join(views, f"tgen_{corner}_clocks.txt"))
+        return sets, True
+    return sets, False
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+
+def check_liberty(sets, ports, kit):
     print("\n=== Liberty")
     loaded = {}
-    for corner, settings in CORNERS.items():
-        view = model(os.path.join(views, f"tgen_{corner}.lib"))
-        loaded[corner] = view
-        check(view["name"] == "tgen", f"{corner} view holds cell {view['name']}")
-        check(abs(view["voltage"] - settings["voltage"]) < 1e-6
-              and abs(view["temperature"] - settings["temperature"]) < 1e-6,
-              f"{corner} view written at {view['voltage']} V, {view['temperature']} C "
-              f"(corner {settings['voltage']} V, {settings['temperature']} C)")
-        check(set(view["pins"]) == set(ports),
-              f"{corner} view's {len(view['pins'])} pins equal the RTL's {len(ports)} ports"
-              + describe_difference(set(view["pins"]), set(ports)))
-        wrong = sorted(name for name in set(view["pins"]) & set(ports) if view["pins"][name]["direction"] != ports[name])
-        check(not wrong, f"{corner} view's pin directions equal the RTL's" + (f", not {wrong[:4]}" if wrong else ""))
-
-    slow, fast = clock_to_output(loaded["slow"]), clock_to_output(loaded["fast"])
-    for corner, view in loaded.items():
-        outputs = clock_to_output(view)
-        for clock in sorted({clock for clock, _ in outputs.values()}):
-            delays = [delay for name, (source, delay) in outputs.items() if source == clock]
-            print(f"      {corner} clock-to-output from {clock} at {LOAD_PF * 1000:.0f} fF: "
-                  f"{min(delays):.3f} to {max(delays):.3f} ns over {len(delays)} outputs")
-        for clock, delay in sorted(insertion(view).items()):
-            print(f"      {corner} {clock} insertion delay, max clock tree path: {delay:.3f} ns")
+    for (mode, corner), entry in sorted(sets.items()):
+        settings = CORNERS[corner]
+        for side in ("late", "early"):
+            path = entry[side]
+            view = model(path)
+            loaded[(mode, corner, side)] = view
+            label = f"{os.path.basename(path)} as {mode} {corner} {side}"
+            check(view["name"] == "tgen", f"{label}: cell {view['name']}")
+            check(abs(view["voltage"] - settings["voltage"]) < 1e-6
+                  and abs(view["temperature"] - settings["temperature"]) < 1e-6,
+                  f"{label}: written at {view['voltage']} V, {view['temperature']} C "
+                  f"(corner {settings['voltage']} V, {settings['temperature']} C)")
+            check(set(view["pins"]) == set(ports),
+                  f"{label}: {len(view['pins'])} pins equal the RTL's {len(ports)} ports"
+                  + describe_difference(set(view["pins"]), set(ports)))
+            wrong = sorted(name for name in set(view["pins"]) & set(ports)
+                           if view["pins"][name]["direction"] != ports[name])
+            check(not wrong, f"{label}: pin directions equal the RTL's" + (f", not {wrong[:4]}" if wrong else ""))
+        late, early = clock_to_output(loaded[(mode, corner, "late")]), clock_to_output(loaded[(mode, corner, "early")])
+        check(set(late) == set(early) and late, f"{mode} {corner}: late and early models time the same {len(late)} outputs")
+        above = sorted(name for name in set(late) & set(early) if early[name][1] > late[name][1] + 1e-6)
+        check(not above, f"{mode} {corner}: no early clock-to-output above the late one at {LOAD_PF * 1000:.0f} fF"
+              + (f", but {above[:4]}" if above else ""))
+        for clock in sorted({clock for clock, _ in late.values()}):
+            delays = [delay for source, delay in late.values() if source == clock]
+            shortest = [delay for source, delay in early.values() if source == clock]
+            print(f"      {mode} {corner} clock-to-output from {clock} at {LOAD_PF * 1000:.0f} fF: "
+                  f"early {min(shortest):.3f}, late {max(delays):.3f} ns over {len(delays)} outputs")
 
     # A fast view written with the slow corner loaded keeps the slow launch
     # through the macro's clock tree, and comes out only a few percent faster.
     speedup = kit_speedup(kit)
     limit = (1.0 + speedup) / 2.0
-    check(set(slow) == set(fast) and slow, f"both views time the same {len(slow)} outputs")
-    worst = max(((fast[name][1] / slow[name][1], name) for name in set(slow) & set(fast)), default=(9.9, "none"))
-    check(all(fast[name][1] < slow[name][1] for name in set(slow) & set(fast)),
-          "every fast clock-to-output is below the slow one")
-    check(worst[0] <= limit,
-          f"fast over slow clock-to-output at most {limit:.2f}, halfway between the kit flip-flop's "
-          f"{speedup:.2f} and 1 (worst {worst[0]:.2f} at {worst[1]})")
+    for mode in MODES:
+        for side in ("late", "early"):
+            slow = clock_to_output(loaded[(mode, "slow", side)])
+            fast = clock_to_output(loaded[(mode, "fast", side)])
+            common = set(slow) & set(fast)
+            worst = max(((fast[name][1] / slow[name][1], name) for name in common), default=(9.9, "none"))
+            check(common and all(fast[name][1] < slow[name][1] for name in common) and worst[0] <= limit,
+                  f"{mode} {side}: fast over slow clock-to-output at most {limit:.2f}, halfway between the kit "
+                  f"flip-flop's {speedup:.2f} and 1 (worst {worst[0]:.2f} at {worst[1]})")
     return loaded
 
 
@@ -449,7 +488,7 @@ def check_liberty(views, ports, kit):
 # ------------------------------------------------------------------------------
 
 
-def check_spef_netlist_sdc(views, ports):
+def check_spef_netlist_sdc(views, ports, sets):
     print("\n=== SPEF, netlist and SDC")
     for corner, scale in (("slow", "1.12"), ("fast", "0.88")):
         with open(os.path.join(views, f"tgen_{corner}.spef")) as handle:
@@ -469,12 +508,257 @@ def check_spef_netlist_sdc(views, ports):
             found[name] = direction
     check(found == ports, f"netlist's {len(found)} ports and directions equal the RTL's"
           + describe_difference(set(found), set(ports)))
-    for mode in MODES:
-        text = read(os.path.join(views, f"tgen_handoff_{mode}.sdc"))
+    for (mode, corner), entry in sorted(sets.items()):
+        text = read(entry["sdc"])
         foreign = sorted(set(re.findall(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|reference_pin", text, re.M)))
         budgets = len(re.findall(r"^set_(?:input|output)_delay ", text, re.M))
-        check(not foreign and budgets, f"{mode} hand-off SDC holds {budgets} port budgets and reads on its own"
-              + (f", but uses {foreign}" if foreign else ""))
+        check(not foreign and budgets, f"{mode} {corner}: {os.path.basename(entry['sdc'])} holds {budgets} port "
+              f"budgets and reads on its own" + (f", but uses {foreign}" if foreign else ""))
+
+
+# ------------------------------------------------------------------------------
+# Port by port against flat timing
+# ------------------------------------------------------------------------------
+
+LIBRARIES = {
+    "slow": ["sg13g2_stdcell_slow_1p08V_125C.lib", "RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"],
+    "fast": ["sg13g2_stdcell_fast_1p32V_m40C.lib", "RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib"],
+}
+DERATES = ["set_timing_derate -early 0.95 -cell_delay", "set_timing_derate -late 1.05 -cell_delay",
+           "set_timing_derate -early 0.95 -net_delay", "set_timing_derate -late 1.05 -net_delay"]
+OPTIMISM_LIMIT = 0.005
+PESSIMISM_LIMIT = 0.100
+HANDOFF_LIMIT = 0.005
+UNTIMED = 1e10
+
+# Worst slack of each port in the session's constraints, setup (max) and hold
+# (min), over the paths that start at an input or end at an output.
+SLACKS_TCL = r"""
+proc worst {args} {
+    set worst ""
+    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        if {[$end is_unconstrained]} continue
+        set slack [$end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return [expr {$worst eq "" ? 1e30 : $worst * 1e9}]
+}
+foreach port [all_inputs -no_clocks] {
+    puts "slack [get_full_name $port] [worst -from $port -path_delay max] [worst -from $port -path_delay min]"
+}
+foreach port [all_outputs] {
+    puts "slack [get_full_name $port] [worst -to $port -path_delay max] [worst -to $port -path_delay min]"
+}
+puts "slacks done"
+"""
+
+FLAT_TCL = r"""
+read_liberty {kit}/{standard}
+read_liberty {kit}/{sram}
+read_verilog {views}/tgen.v
+link_design tgen
+read_spef {views}/tgen_{corner}.spef
+{constraints}
+"""
+
+TOP_TCL = r"""
+read_liberty {kit}/{standard}
+{models}
+read_verilog {work}/tgen_top.v
+link_design tgen_top
+source {sdc}
+{drivers}
+{derates}
+# The models' arcs carry sign-off's derates already.
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */tgen]
+set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */tgen]
+set_propagated_clock [all_clocks]
+"""
+
+
+def sdc_comments(path):
+    """The driver commands that a hand-off SDC keeps as comments."""
+    return [match for match in re.findall(r"^#\s+(set_driving_cell .*)$", read(path), re.M)]
+
+
+def port_buses(ports):
+    """Port name -> [direction, bits], a bus's bits listed and a single bit's list empty."""
+    buses = {}
+    for port, direction in ports.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+        name, bit = (match.group(1), int(match.group(2))) if match else (port, None)
+        entry = buses.setdefault(name, [direction, []])
+        if bit is not None:
+            entry[1].append(bit)
+    return buses
+
+
+def top_netlist(ports, path):
+    """A top with the macro's own ports, each wired straight to one instance."""
+    buses = port_buses(ports)
+    lines = ["module tgen_top (" + ", ".join(buses) + ");"]
+    for name, (direction, bits) in buses.items():
+        width = f"[{max(bits)}:{min(bits)}] " if bits else ""
+        lines.append(f"  {direction} {width}{name};")
+    lines.append("  tgen u_tgen (" + ", ".join(f".{name}({name})" for name in buses) + ");")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def read_slacks(log):
+    found = {}
+    for name, setup, hold in re.findall(r"^slack (\S+) (\S+) (\S+)$", log, re.M):
+        found[name] = (float(setup), float(hold))
+    return found if re.search(r"^slacks done$", log, re.M) else None
+
+
+def group_of(name):
+    match = re.fullmatch(r"(\w+)\[\d+\]", name)
+    return match.group(1) if match else name
+
+
+def timed(value):
+    return None if abs(value) >= UNTIMED else value
+
+
+def port_rows(results, ports, mode, corner):
+    """One row per port group and check: each session's worst bit, and the bits most optimistic and most
+    pessimistic against flat sign-off timing, bit by bit."""
+    rows = {}
+    for name in sorted(ports, key=lambda text: (group_of(text), text)):
+        if name in ("clk_core", "clk_cfg"):
+            continue
+        for index, check_name in enumerate(("setup", "hold")):
+            key = (group_of(name), check_name)
+            row = rows.setdefault(key, {"mode": mode, "corner": corner, "group": key[0], "check": check_name,
+                                        "bits": 0, "worst": {}, "spread": {}, "misses": []})
+            row["bits"] += 1
+            values = {kind: timed(results[kind][name][index]) if name in results[kind] else None
+                      for kind in ("signoff", "views", "handoff")}
+            for kind, value in values.items():
+                if value is not None and (kind not in row["worst"] or value < row["worst"][kind][0]):
+                    row["worst"][kind] = (value, name)
+            flat = values["signoff"]
+            for kind in ("views", "handoff"):
+                value = values[kind]
+                if (flat is None) != (value is None):
+                    row["misses"].append((kind, f"{name} {check_name} timed in only one of flat sign-off and {kind}"))
+                    continue
+                if flat is None:
+                    continue
+                difference = value - flat
+                low, high = row["spread"].get(kind, ((difference, name), (difference, name)))
+                row["spread"][kind] = (min(low, (difference, name)), max(high, (difference, name)))
+                if kind == "views" and difference > OPTIMISM_LIMIT:
+                    row["misses"].append((kind, f"{name} {check_name} optimistic by {difference * 1000:.1f} ps"))
+                elif kind == "views" and difference < -PESSIMISM_LIMIT:
+                    row["misses"].append((kind, f"{name} {check_name} pessimistic by {-difference * 1000:.1f} ps"))
+                elif kind == "handoff" and abs(difference) > HANDOFF_LIMIT:
+                    row["misses"].append((kind, f"{name} {check_name} off by {difference * 1000:+.1f} ps"))
+    return [rows[key] for key in sorted(rows)]
+
+
+def run_sessions(jobs, threads):
+    """Run (script, log) pairs in sta, two threads each, side by side."""
+    from concurrent.futures import ThreadPoolExecutor
+    width = max(1, threads // 2)
+    with ThreadPoolExecutor(max_workers=width) as pool:
+        futures = {log: pool.submit(run, ["sta", "-threads", "2", "-no_splash", "-exit", script], log)
+                   for script, log in jobs}
+    return {log: future.result() for log, future in futures.items()}
+
+
+def check_ports(views, work, ports, sets, constraints, kit, threads, table_path):
+    print("\n=== Port by port against flat sign-off timing")
+    top_netlist(ports, os.path.join(work, "tgen_top.v"))
+    jobs, labels = [], {}
+    for (mode, corner), entry in sorted(sets.items()):
+        standard, sram = LIBRARIES[corner]
+        flat = {"signoff": f"set ::clock_tree_built 1\nsource {constraints}/tgen_{mode}.sdc",
+                "handoff": "\n".join([f"source {entry['sdc']}"] + sdc_comments(entry["sdc"]) + DERATES
+                                     + ["set_propagated_clock [all_clocks]"])}
+        for kind, text in flat.items():
+            script = FLAT_TCL.format(kit=kit, standard=standard, sram=sram, views=views, corner=corner,
+                                     constraints=text) + SLACKS_TCL
+            path = os.path.join(work, f"ports_{kind}_{mode}_{corner}.tcl")
+            with open(path, "w") as handle:
+                handle.write(script)
+            jobs.append((path, path[:-4] + ".log"))
+            labels[(mode, corner, kind)] = path[:-4] + ".log"
+        if entry["late"] == entry["early"]:
+            models = f"read_liberty {entry['late']}"
+        else:
+            models = f"read_liberty -max {entry['late']}\nread_liberty -min {entry['early']}"
+        script = TOP_TCL.format(kit=kit, standard=standard, models=models, work=work, sdc=entry["sdc"],
+                                drivers="\n".join(sdc_comments(entry["sdc"])), derates="\n".join(DERATES)) + SLACKS_TCL
+        path = os.path.join(work, f"ports_views_{mode}_{corner}.tcl")
+        with open(path, "w") as handle:
+            handle.write(script)
+        jobs.append((path, path[:-4] + ".log"))
+        labels[(mode, corner, "views")] = path[:-4] + ".log"
+    logs = run_sessions(jobs, threads)
+
+    rows = []
+    for (mode, corner) in sorted(sets):
+        results = {}
+        for kind in ("signoff", "handoff", "views"):
+            log = logs[labels[(mode, corner, kind)]]
+            slacks = read_slacks(log)
+            errors = [line for line in log.splitlines() if re.match(r"Error", line)]
+            if not check(slacks is not None and not errors,
+                         f"{mode} {corner}: the {kind} session ran" + (f" ({errors[0]})" if errors else "")):
+                results = None
+                break
+            results[kind] = slacks
+        if results is None:
+            continue
+        group_rows = port_rows(results, ports, mode, corner)
+        rows += group_rows
+        for kind, limits in (("views", f"+{OPTIMISM_LIMIT * 1000:.0f}/-{PESSIMISM_LIMIT * 1000:.0f} ps of flat "
+                                        "sign-off timing"),
+                             ("handoff", f"{HANDOFF_LIMIT * 1000:.0f} ps of sign-off's port slacks in a flat session")):
+            misses = [text for row in group_rows for source, text in row["misses"] if source == kind]
+            spread = [bound[0] for row in group_rows if kind in row["spread"] for bound in row["spread"][kind]]
+            what = "views" if kind == "views" else "hand-off SDC"
+            check(not misses, f"{mode} {corner}: {what} within {limits}, bit by bit"
+                  + (f" ({min(spread) * 1000:+.1f} to {max(spread) * 1000:+.1f} ps)" if spread else "")
+                  + (f"; {len(misses)} misses: " + "; ".join(misses[:4]) if misses else ""))
+    write_table(rows, table_path)
+
+
+def write_table(rows, path):
+    """reStructuredText table of the comparison, one row per mode, corner, port group and check."""
+    def worst(row, kind):
+        if kind not in row["worst"]:
+            return "untimed"
+        value, name = row["worst"][kind]
+        return f"{value:.4f}" + (f" ({name})" if row["bits"] > 1 else "")
+
+    def spread(row, kind):
+        if kind not in row["spread"]:
+            return ""
+        (low, low_bit), (high, high_bit) = row["spread"][kind]
+        if row["bits"] == 1:
+            return f"{high * 1000:+.1f}"
+        return f"{low * 1000:+.1f} ({low_bit}) to {high * 1000:+.1f} ({high_bit})"
+
+    header = ["mode", "corner", "port group", "check", "flat sign-off, worst bit (ns)", "views, worst bit (ns)",
+              "views - flat, bit by bit (ps)", "hand-off SDC - sign-off (ps)", "result"]
+    body = []
+    for row in rows:
+        result = "miss: " + "; ".join(text for _, text in row["misses"][:2]) if row["misses"] else \
+            ("untimed in all three" if not row["worst"] else "within bounds")
+        body.append([row["mode"], row["corner"], row["group"], row["check"], worst(row, "signoff"),
+                     worst(row, "views"), spread(row, "views"), spread(row, "handoff"), result])
+    widths = [max(len(str(line[index])) for line in [header] + body) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
+    lines += ["  ".join(str(text).ljust(width) for text, width in zip(line, widths)).rstrip() for line in body]
+    lines.append(rule)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"      table of {len(rows)} rows in {path}")
 
 
 # ------------------------------------------------------------------------------
@@ -483,33 +767,16 @@ def check_spef_netlist_sdc(views, ports):
 
 
 def pair_netlist(ports, path):
-    """Two tgen instances with every port brought out and one clock source."""
-    buses = {}
-    for port, direction in ports.items():
-        match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
-        name, bit = (match.group(1), int(match.group(2))) if match else (port, None)
-        entry = buses.setdefault(name, [direction, []])
-        if bit is not None:
-            entry[1].append(bit)
-    names = ["clk", "cfg_bypass"] + [f"{instance}_{name}" for instance in INSTANCES
-                                     for name in buses if name not in ("clk_core", "clk_cfg")]
-    lines = ["module tgen_pair (" + ", ".join(names) + ");", "  input clk;", "  input cfg_bypass;"]
+    """Two tgen instances with every port brought out, clock pins too."""
+    buses = port_buses(ports)
+    names = [f"{instance}_{name}" for instance in INSTANCES for name in buses]
+    lines = ["module tgen_pair (" + ", ".join(names) + ");"]
     for instance in INSTANCES:
         for name, (direction, bits) in buses.items():
-            if name in ("clk_core", "clk_cfg"):
-                continue
             width = f"[{max(bits)}:{min(bits)}] " if bits else ""
             lines.append(f"  {direction} {width}{instance}_{name};")
-    lines += [
-        "  wire cfg_half, cfg_half_n, cfg_clock, divider_high;",
-        "  sg13g2_tiehi u_divider_tie (.L_HI(divider_high));",
-        "  sg13g2_inv_1 u_divider_inv (.A(cfg_half), .Y(cfg_half_n));",
-        "  sg13g2_dfrbpq_1 u_divider (.CLK(clk), .D(cfg_half_n), .RESET_B(divider_high), .Q(cfg_half));",
-        "  sg13g2_mux2_1 u_cfg_mux (.A0(cfg_half), .A1(clk), .S(cfg_bypass), .X(cfg_clock));",
-    ]
     for instance in INSTANCES:
-        connections = [".clk_core(clk)", ".clk_cfg(cfg_clock)"]
-        connections += [f".{name}({instance}_{name})" for name in buses if name not in ("clk_core", "clk_cfg")]
+        connections = [f".{name}({instance}_{name})" for name in buses]
         lines.append(f"  tgen u_{instance} (" + ", ".join(connections) + ");")
     lines.append("endmodule")
     with open(path, "w") as handle:
@@ -517,11 +784,13 @@ def pair_netlist(ports, path):
 
 
 # The hand-off SDC is sourced unchanged. Its port names go to both instances'
-# ports, clk_core comes from clk, and clk_cfg from the divider, or from clk
-# through the bypass where the mode gives both clocks one period.
+# ports, so each clock has a port at each instance, driven as at sign-off and
+# propagated to the macro's clock pin, where the models' arcs count from. The
+# two clock pins of an instance arrive together, as the macro's clocking
+# requires (within the 150 ps that its constraints allow between them).
 PAIR_TCL = r"""
 read_liberty {kit}
-read_liberty {views}/tgen_{corner}.lib
+{models}
 read_verilog {work}/tgen_pair.v
 link_design tgen_pair
 
@@ -529,117 +798,70 @@ rename get_ports pair_get_ports
 proc get_ports {{patterns}} {{
     set names {{}}
     foreach pattern $patterns {{
-        switch -- $pattern {{
-            clk_core {{ lappend names clk }}
-            clk_cfg  {{}}
-            default  {{ foreach instance {{{instances}}} {{ lappend names ${{instance}}_$pattern }} }}
-        }}
+        foreach instance {{{instances}}} {{ lappend names ${{instance}}_$pattern }}
     }}
     return [pair_get_ports $names]
 }}
 
-rename create_clock pair_create_clock
-proc create_clock {{args}} {{
-    set name [lindex $args [expr {{[lsearch $args -name] + 1}}]]
-    set period [lindex $args [expr {{[lsearch $args -period] + 1}}]]
-    if {{$name eq "clk_core"}} {{
-        set ::core_period $period
-        pair_create_clock -name clk_core -period $period [pair_get_ports clk]
-        return
-    }}
-    set ratio [expr {{$period / $::core_period}}]
-    if {{$ratio != 1 && $ratio != 2}} {{ error "clk_cfg at $period ns is neither clk_core nor half of it" }}
-    set_case_analysis [expr {{$ratio == 1}}] [pair_get_ports cfg_bypass]
-    create_generated_clock -name clk_cfg -source [pair_get_ports clk] -divide_by [expr {{int($ratio)}}] \
-        [get_pins u_cfg_mux/X]
-    puts "clocks clk_core $::core_period ns, clk_cfg $period ns"
-}}
-
-set handoff {views}/tgen_handoff_{mode}.sdc
+set handoff {sdc}
 source $handoff
-
-# Drivers as at sign-off, from the hand-off SDC's comments
-set handle [open $handoff]
-foreach line [split [read $handle] \n] {{
-    if {{[regexp {{^#\s+(set_driving_cell .*)$}} $line -> command]}} {{ eval $command }}
-}}
-close $handle
-
-# With ideal clocks OpenSTA puts a view's registers on the clock edge by
-# taking its minimum clock tree path off early arrivals at the pin and its
-# maximum off late ones. The pins get the difference to the mean register
-# arrival, which the budgets count from.
-{latencies}
-
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
+{drivers}
+{derates}
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */tgen]
+set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */tgen]
+set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -group_path_count 2 -format end
 report_checks -path_delay min -group_path_count 2 -format end
 report_checks -path_delay max
 report_checks -path_delay min
 check_setup -verbose -unconstrained_endpoints
-# The divider is the pair's own and stays out of the figures.
 foreach side {{max min}} {{
-    foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {{
-        set endpoint [get_full_name [get_property $path endpoint]]
-        if {{![string match u_divider/* $endpoint]}} break
-    }}
-    puts "worst $side [format %.3f [get_property $path slack]] $endpoint"
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    puts "worst $side [format %.4f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
 }}
 puts "endpoints [llength [sta::endpoints]]"
 """
 
 
-def clocks_file(path):
-    means = {}
-    for line in read(path).splitlines():
-        words = line.split()
-        if words and not words[0].startswith("#"):
-            means[words[0]] = float(words[3])
-    return means
-
-
-def check_pair(views, work, ports, loaded, kit, threads):
+def check_pair(work, ports, sets, loaded, kit, threads):
     print("\n=== Two instances linked with the views")
     pair_netlist(ports, os.path.join(work, "tgen_pair.v"))
-    expected_open = sorted(f"{instance}_{name}" for instance in INSTANCES for name, pin in
-                           loaded["slow"]["pins"].items() if pin["direction"] == "output" and not pin["arcs"])
-    for mode in MODES:
-        for corner, settings in CORNERS.items():
-            means = clocks_file(os.path.join(views, f"tgen_{corner}_clocks.txt"))
-            latencies = []
-            for clock, mean in sorted(means.items()):
-                pins = " ".join(f"u_{instance}/{clock}" for instance in INSTANCES)
-                arcs = {arc["type"]: arc["rise"] for arc in loaded[corner]["pins"][clock]["arcs"]}
-                for side, kind in (("min", "min_clock_tree_path"), ("max", "max_clock_tree_path")):
-                    latencies.append(f"set_clock_latency -{side} {arcs[kind] - mean:.4f} [get_pins {{{pins}}}]")
-            script = PAIR_TCL.format(
-                kit=os.path.join(kit, settings["kit"]), views=views, work=work, corner=corner, mode=mode,
-                instances=" ".join(INSTANCES), latencies="\n".join(latencies))
-            tcl = os.path.join(work, f"pair_{mode}_{corner}.tcl")
-            with open(tcl, "w") as handle:
-                handle.write(script)
-            log = run(["sta", "-threads", str(threads), "-no_splash", "-exit", tcl],
-                      os.path.join(work, f"pair_{mode}_{corner}.log"))
-            worst = dict((side, (float(slack), end)) for side, slack, end in
-                         re.findall(r"^worst (max|min) (\S+) (\S+)", log, re.M))
-            endpoints = re.search(r"^endpoints (\d+)", log, re.M)
-            errors = [line for line in log.splitlines() if re.match(r"(Error|Warning)", line)
-                      and "unconstrained endpoints" not in line]
-            unconstrained = sorted(set(re.findall(r"^\s+(feed\d_\S+)\s*$", log, re.M)))
-            label = f"{mode} {corner}"
-            if not check(len(worst) == 2 and endpoints and not errors,
-                         f"{label}: the pair links and the hand-off SDC reads"
-                         + (f" ({errors[0]})" if errors else "")):
-                continue
-            check(worst["max"][0] >= 0.0, f"{label}: setup slack {worst['max'][0]:.3f} ns at {worst['max'][1]}")
-            check(worst["min"][0] >= 0.0, f"{label}: hold slack {worst['min'][0]:.3f} ns at {worst['min'][1]}")
-            check(unconstrained == expected_open,
-                  f"{label}: {endpoints.group(1)} endpoints, unconstrained only the constant outputs "
-                  f"{expected_open}" + (f", found {unconstrained[:6]}" if unconstrained != expected_open else ""))
+    jobs, labels = [], {}
+    for (mode, corner), entry in sorted(sets.items()):
+        if entry["late"] == entry["early"]:
+            models = f"read_liberty {entry['late']}"
+        else:
+            models = f"read_liberty -max {entry['late']}\nread_liberty -min {entry['early']}"
+        script = PAIR_TCL.format(
+            kit=os.path.join(kit, CORNERS[corner]["kit"]), models=models, work=work, sdc=entry["sdc"],
+            instances=" ".join(INSTANCES), drivers="\n".join(sdc_comments(entry["sdc"])), derates="\n".join(DERATES))
+        tcl = os.path.join(work, f"pair_{mode}_{corner}.tcl")
+        with open(tcl, "w") as handle:
+            handle.write(script)
+        jobs.append((tcl, tcl[:-4] + ".log"))
+        labels[(mode, corner)] = tcl[:-4] + ".log"
+    logs = run_sessions(jobs, threads)
+    for (mode, corner), entry in sorted(sets.items()):
+        log = logs[labels[(mode, corner)]]
+        late = loaded[(mode, corner, "late")]
+        expected_open = sorted(f"{instance}_{name}" for instance in INSTANCES for name, pin in
+                               late["pins"].items() if pin["direction"] == "output" and not pin["arcs"])
+        worst = dict((side, (float(slack), end)) for side, slack, end in
+                     re.findall(r"^worst (max|min) (\S+) (\S+)", log, re.M))
+        endpoints = re.search(r"^endpoints (\d+)", log, re.M)
+        errors = [line for line in log.splitlines() if re.match(r"(Error|Warning)", line)
+                  and "unconstrained endpoints" not in line]
+        unconstrained = sorted(set(re.findall(r"^\s+(feed\d_\S+)\s*$", log, re.M)))
+        label = f"{mode} {corner}"
+        if not check(len(worst) == 2 and endpoints and not errors,
+                     f"{label}: the pair links and the hand-off SDC reads" + (f" ({errors[0]})" if errors else "")):
+            continue
+        check(worst["max"][0] >= 0.0, f"{label}: pair setup slack {worst['max'][0]:.4f} ns at {worst['max'][1]}")
+        check(worst["min"][0] >= 0.0, f"{label}: pair hold slack {worst['min'][0]:.4f} ns at {worst['min'][1]}")
+        check(unconstrained == expected_open,
+              f"{label}: {endpoints.group(1)} endpoints, unconstrained only the constant outputs "
+              f"{expected_open}" + (f", found {unconstrained[:6]}" if unconstrained != expected_open else ""))
 
 
 # ------------------------------------------------------------------------------
@@ -667,17 +889,21 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--floorplan", required=True, help="folder of the floorplan's Tcl and make fragments")
     parser.add_argument("--rtl", required=True, help="RTL file of the top module")
-    parser.add_argument("--work", required=True, help="folder for logs")
+    parser.add_argument("--constraints", required=True, help="folder of the sign-off mode SDC files")
+    parser.add_argument("--work", required=True, help="folder for logs and the port table")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     views = os.path.abspath(args.views)
     work = os.path.abspath(args.work)
+    constraints = os.path.abspath(args.constraints)
     kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib")
     os.makedirs(work, exist_ok=True)
 
-    needed = ["tgen.lef", "tgen.gds", "tgen.v", "tgen_slow.lib", "tgen_fast.lib", "tgen_slow.spef",
-              "tgen_fast.spef", "tgen_slow_clocks.txt", "tgen_fast_clocks.txt"] + \
-             [f"tgen_handoff_{mode}.sdc" for mode in MODES]
+    sets, old_form = view_sets(views)
+    check(not old_form, "views in the form of late and early models per mode and corner"
+          + (", but the folder holds release 1.0's one model per corner, judged below as both" if old_form else ""))
+    needed = ["tgen.lef", "tgen.gds", "tgen.v", "tgen_slow.spef", "tgen_fast.spef"]
+    needed += sorted({os.path.basename(path) for entry in sets.values() for path in entry.values()})
     missing = [name for name in needed if not os.path.isfile(os.path.join(views, name))]
     if missing:
         print(f"FAIL  views missing in {views}: {' '.join(missing)}")
@@ -687,16 +913,17 @@ def main():
     sides, square, die = floorplan(args.floorplan, ports)
     print(f"RTL top module: {len(ports)} port bits")
 
-
     # A part that cannot read its view fails, and the others still run.
     loaded = {}
     parts = [
         ("LEF", lambda: check_lef(os.path.join(views, "tgen.lef"), ports, sides, square, die)),
         ("placement", lambda: check_placement(views, work, square, args.threads)),
         ("GDS", lambda: check_gds(os.path.join(views, "tgen.gds"), square)),
-        ("Liberty", lambda: loaded.update(check_liberty(views, ports, kit))),
-        ("SPEF, netlist and SDC", lambda: check_spef_netlist_sdc(views, ports)),
-        ("two instances", lambda: check_pair(views, work, ports, loaded, kit, args.threads)),
+        ("Liberty", lambda: loaded.update(check_liberty(sets, ports, kit))),
+        ("SPEF, netlist and SDC", lambda: check_spef_netlist_sdc(views, ports, sets)),
+        ("ports", lambda: check_ports(views, work, ports, sets, constraints, kit, args.threads,
+                                      os.path.join(work, "port_comparison.rst"))),
+        ("two instances", lambda: check_pair(work, ports, sets, loaded, kit, args.threads)),
     ]
     steps = []
     for name, part in parts:
