@@ -72,8 +72,9 @@ early: place
 
 -include scripts/checks.mk
 
-# SIGNOFF_FLAGS="--release --record" applies the release bars and renews
-# runs/signoff.csv; without it the run compares against that record.
+# SIGNOFF_FLAGS=--release applies the release bars, and SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv; the command takes each in a run of its own. Without
+# either the run compares against that record.
 SIGNOFF_FLAGS ?=
 
 # The project's own checks and the hand-off views follow the command, so that

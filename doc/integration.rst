@@ -15,8 +15,10 @@ tgen synthesizes up to 64 readout tones for one resonator feedline and streams
 complex samples to a DAC interface at a clk_core rate of 133.3 MHz. The chip
 holds two instances, one per feedline. Each instance is a hard macro on IHP
 SG13G2, implemented and checked flat as one level, so its views describe the
-whole macro. These notes describe release 1.0, whose design is commit
-ac6a651, built and judged in run r16. Its main figures are listed below.
+whole macro. These notes describe release 1.1, which is the design of release
+1.0 (commit ac6a651, run r16) with new timing views and hand-off SDC: release
+1.1 is commit 2c9b307, built from a clean checkout and judged in run r17. Its
+main figures are listed below.
 
 ==========================  ====================================================
 Figure                      Value
@@ -25,7 +27,7 @@ outline                     1667.04 x 1190.70 um, fixed at RTL freeze
 signal routing              Metal1 to Metal5
 supply pins                 VDD and VSS on TopMetal1, nothing on TopMetal2
 memories                    seven RM_IHPSG13_1P_64x64_c2_bm_bist of the kit
-logic cells                 49,972 (run r16)
+logic cells                 49,972 (runs r16 and r17)
 ==========================  ====================================================
 
 2 Clocks and resets
@@ -46,26 +48,46 @@ by the views. Both pins lie at the middle of the south edge, and each drives
 its own tree.
 
 The port budgets of the specification (section 2) are external delays counted
-from the mean clock arrival at the macro's registers. The chip's interface
-timing therefore takes the mean register insertion delay of section 2.2 as
-the macro's clock latency.
+from the mean clock arrival at the macro's registers. Sign-off counts them
+from the register whose arrival lies nearest that mean: an input's latest
+data from that register's late arrival and its earliest from its early one,
+an output's setup from the late arrival and its hold from the early one. The
+hand-off SDC of each mode and corner (section 8) moves those arrivals into
+the delays, so that its budgets count from the clock edge at the macro's
+clock pin and mean what sign-off's mean.
 
 2.2 Insertion delays
 --------------------
 
-The insertion delays below are those of the hand-off timing views
-(tgen_slow_clocks.txt and tgen_fast_clocks.txt) of release 1.0, run r16.
-They are the clock arrivals at the macro's registers without derates, with
-the SRAMs and clock gates left out.
+The insertion delays below are those of the hand-off clock files
+(tgen_MODE_CORNER_clocks.txt) of release 1.1, run r17, in the functional
+mode; the shift mode's are the same to the picosecond. They are the clock
+arrivals at the macro's registers with sign-off's derates (early 0.95, late
+1.05 on cells and nets), the SRAMs and clock gates left out, counted from the
+clock edge at the pin driven as at sign-off (sg13g2_buf_8). Release 1.0 gave
+them without derates and without the driver.
 
-========  ==========  ======  ======  ==========  ==========  ==========
-Clock     Sinks       Count   Corner  Min (ns)    Mean (ns)   Max (ns)
-========  ==========  ======  ======  ==========  ==========  ==========
-clk_core  registers   3,293   slow    1.405       1.771       2.110
-clk_cfg   registers   123     slow    1.889       1.896       1.905
-clk_core  registers   3,293   fast    0.634       0.789       0.929
-clk_cfg   registers   123     fast    0.823       0.828       0.837
-========  ==========  ======  ======  ==========  ==========  ==========
+========  ======  ======  =======================  =======================
+Clock     Count   Corner  Early min, mean, max     Late min, mean, max
+                          (ns)                     (ns)
+========  ======  ======  =======================  =======================
+clk_core  3,293   slow    1.424, 1.772, 2.094      1.574, 1.958, 2.315
+clk_cfg   123     slow    1.817, 1.823, 1.832      2.008, 2.015, 2.025
+clk_core  3,293   fast    0.627, 0.775, 0.908      0.694, 0.856, 1.004
+clk_cfg   123     fast    0.789, 0.794, 0.802      0.872, 0.877, 0.887
+========  ======  ======  =======================  =======================
+
+The budgets count from the register nearest the mean, whose early and late
+arrivals are listed below (reference lines of the same files).
+
+========  ======  ===========  ===========  ===========  ====================================
+Clock     Corner  Mean (ns)    Early (ns)   Late (ns)    Register
+========  ======  ===========  ===========  ===========  ====================================
+clk_core  slow    1.864        1.771        1.958        u_ola/scale_row_carry_re[4]
+clk_cfg   slow    1.920        1.824        2.016        u_regs/enable_mask[63]
+clk_core  fast    0.815        0.775        0.856        u_tone/bin_q[1]
+clk_cfg   fast    0.836        0.794        0.878        u_regs/enable_mask[34]
+========  ======  ===========  ===========  ===========  ====================================
 
 With derates, as sign-off times the macro, the mean register insertion delay
 of clk_cfg exceeds that of clk_core by 0.054 ns at the slow corner and
@@ -298,43 +320,141 @@ Sign-off checks the kit's SRAM as a black box in DRC and LVS. tgen.gds
 carries the kit's layout of RM_IHPSG13_1P_64x64_c2_bm_bist under that cell
 name, merged from the kit's GDS, so the chip must treat the same cell as a
 black box and take any other copy of it from the same kit. Run r16 found no
-DRC violation and a clean LVS with the SRAMs as black boxes. Its DRC did not
-check density, so the chip's fill and density check must cover the macro.
+DRC violation and a clean LVS with the SRAMs as black boxes. Run r17, which
+rebuilt the same layout, found none either, and the DRC of its make run also
+ran the kit's extra rules. Neither checked density, so the chip's fill and
+density check must cover the macro.
 
 8 Hand-off views
 ================
 
-Release 1.0 is signed off: the sign-off command's release run of run r16
-ended SIGNOFF PASS with 29 checks passed (runs/r16_release.rst).
+8.1 Release
+-----------
+
+Release 1.0 (design commit ac6a651, run r16) was signed off with timing views
+written by OpenSTA's model writer, which ignores derates and gives one
+clock-to-output table per output for both setup and hold; against flat
+timing at the slow corner its output hold was about 1.1 ns optimistic and its
+input setup 0.29 ns. Release 1.1 keeps the design, netlist and layout of 1.0
+and replaces the timing views and the hand-off SDC. Its make signoff from a
+clean checkout of commit 2c9b307 and its release run are recorded in
+runs/r17_release.rst.
+
+8.2 Files
+---------
 
 ``make views`` builds the hand-off views into build/views/ from the final
 database, and ``make check-views`` checks them. ``make signoff`` runs both.
-The views are listed below.
+MODE is func or shift and CORNER slow or fast, so each timing file comes four
+times.
 
-===========================  =================================================
-File                         Contents
-===========================  =================================================
-tgen.gds                     layout, with the kit's SRAM layout merged
-tgen.lef                     abstract: pins, TopMetal1 supply straps, and
-                             Metal1 to Metal5 blocked as an L that leaves the
-                             keep-out free
-tgen_slow.lib                Liberty timing view, slow corner (1.08 V, 125 C)
-tgen_fast.lib                Liberty timing view, fast corner (1.32 V, -40 C)
-tgen_slow_clocks.txt         mean register clock arrival of the slow view
-tgen_fast_clocks.txt         mean register clock arrival of the fast view
-tgen.v                       gate-level netlist
-tgen_slow.spef               parasitics, slow corner (max RC)
-tgen_fast.spef               parasitics, fast corner (min RC)
-tgen_handoff_func.sdc        clocks and port budgets, functional mode
-tgen_handoff_shift.sdc       clocks and port budgets, scan shift
-===========================  =================================================
+==================================  ===============================================
+File                                Contents
+==================================  ===============================================
+tgen.gds                            layout, with the kit's SRAM layout merged
+tgen.lef                            abstract: pins, TopMetal1 supply straps, and
+                                    Metal1 to Metal5 blocked as an L that leaves
+                                    the keep-out free
+tgen_MODE_CORNER_late.lib           Liberty model with the late arcs: maximum
+                                    clock-to-output, setup and hold constraints
+tgen_MODE_CORNER_early.lib          Liberty model with the early arcs: minimum
+                                    clock-to-output, the same constraints
+tgen_MODE_CORNER_clocks.txt         register insertion delays, early and late,
+                                    and the register the budgets count from
+tgen_handoff_MODE_CORNER.sdc        clocks, case analysis, loads, port budgets
+                                    and exceptions of the mode, plain SDC
+tgen.v                              gate-level netlist
+tgen_slow.spef, tgen_fast.spef      parasitics, max RC and min RC
+==================================  ===============================================
 
-Each Liberty view is written in a session with its own corner alone, from
-the mode's constraints without driving cells, so the fast view keeps its own
-clock-to-output. The writer ignores derates and gives one clock-to-output
-table per output, which also serves hold. Against flat timing at the slow
-corner, output hold from the view is therefore about 1.1 ns optimistic
-(tone_ready) and input setup about 0.29 ns optimistic (dac_ready). The chip
-must keep that margin at the macro's ports or time the macro flat. The
-hand-off SDC is plain SDC, generated from the mode constraints with each
-budget counted from the clock itself.
+8.3 How the models are made
+---------------------------
+
+The project writes the models itself (flow/views_liberty.tcl), one session a
+mode, corner and load, from flat timing of the final netlist with the
+corner's SPEF, the mode's case analysis and exceptions, sign-off's drivers
+and sign-off's derates, with clocks propagated:
+
+* Setup and hold constraints, one per input, edge and related clock, from the
+  worst flat max and min path of that input to a register, clock gate or
+  SRAM of the clock, asynchronous checks included. A set_max_delay of the
+  constraints (the resets in func) is written against its value.
+* Clock-to-output of each output, late and early, at seven loads from 1 fF to
+  300 fF; the sign-off load of 25 fF is a table point. Each load is timed in
+  a session of its own.
+* Combinational arcs where an input reaches an output: in shift, the resets
+  pass the registers' reset bypass to the outputs.
+* min_clock_tree_path and max_clock_tree_path on each clock pin: the earliest
+  and latest register insertion with derates.
+
+Every arc counts from the pin as a chip's STA times it: the delay of
+sign-off's driving cell into the pin capacitance as one lumped load
+(flow/views_drive.tcl) is taken off, so a chip that drives the pins as
+sign-off does gets sign-off's slacks. The pin capacitance of an input is the
+whole capacitance of its port net, wire included. The constraints are
+scalars, taken at the input transition that sign-off's driver gives; a
+chip's driver with another transition, or a load off the table points, is
+covered only as far as the tables and that transition carry it.
+
+8.4 How a chip's STA loads them
+-------------------------------
+
+For each mode and corner the chip's STA loads the two models as the corner's
+maximum and minimum library and applies no derate of its own to the macro's
+arcs, which hold sign-off's derates already. In OpenSTA:
+
+::
+
+   read_liberty -max tgen_func_slow_late.lib
+   read_liberty -min tgen_func_slow_early.lib
+   # after the chip's own derates
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */tgen]
+   set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */tgen]
+   set_propagated_clock [all_clocks]
+
+Setup is timed with the late model and hold with the early one; other chip
+STA tools load the pair as the max and min libraries of one corner. The
+clocks are propagated to the macro's pins, where the arcs count from. With
+ideal clocks OpenSTA takes the model's clock tree path off each arc (its
+report calls it macro clock tree delay), which these arcs do not expect, so
+the macro is timed with propagated clocks. The two clock pins of an instance
+must arrive within the 150 ps of section 2.1.
+
+The hand-off SDC of a mode and corner holds the port budgets as sign-off
+counts them, from the register nearest the mean clock arrival (section 2.2),
+with that register's arrival moved into each delay and the conversion listed
+at its end. Drivers and derates stay comments; they are sign-off's, and the
+chip sets its own.
+
+8.5 The view check
+------------------
+
+``make check-views`` compares the views with flat timing port by port, bit by
+bit, in each mode and corner. Three sessions time the ports: the flat macro
+with the sign-off constraints (as sign-off), the flat macro with the hand-off
+SDC in place of them, and a top that holds the macro from its late and early
+models under the hand-off SDC, with sign-off's drivers and derates. Each
+port's worst setup and hold slack from the views must lie within 5 ps above
+and 100 ps below flat sign-off timing, and the hand-off SDC's within 5 ps
+either way. The check writes the table build/views/checks/port_comparison.rst,
+one row per mode, corner, port group and check; runs/r17_port_comparison.rst
+is the table of run r17.
+
+In run r17 every port of every mode and corner is within 1 ps of flat
+sign-off timing through the views, and within 0.1 ps through the hand-off
+SDC. The same check fails on the release 1.0 views, optimistic by up to
+1.86 ns at hold on data ports and 11.7 ns at setup on rst_core_n in shift mode
+(runs/r17_release.rst).
+
+The check also links two instances from the views under the hand-off SDC,
+each clock pin driven as at sign-off. The worst slacks of that pair in run
+r17 are listed below.
+
+=====  ======  ==================================  ==================================
+Mode   Corner  Worst setup (ns)                    Worst hold (ns)
+=====  ======  ==================================  ==================================
+func   slow    +0.285 at dac_ready                 +0.195 at s_axi_bready
+func   fast    +2.267 at dac_ready                 +0.0225 at scan_in[4]
+shift  slow    +20.010 at tone_ready               +0.195 at s_axi_bready
+shift  fast    +21.739 at tone_ready               +0.0225 at scan_in[4]
+=====  ======  ==================================  ==================================

@@ -20,7 +20,9 @@ samples to the DAC interface at one sample a cycle in bursts of 128.
 
 The block is one hardened macro, ``tgen``, implemented flat as one level. The
 chip has two instances, one per feedline. This specification describes
-release 1.0, whose design is commit ac6a651, built and judged in run r16.
+release 1.1, commit 2c9b307, built and judged in run r17. Its design is that
+of release 1.0 (commit ac6a651, run r16); release 1.1 replaces the hand-off
+timing views and SDC.
 
 1.1 Clocks and modes
 --------------------

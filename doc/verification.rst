@@ -389,10 +389,13 @@ make clock-report     insertion delay, skew and SRAM clock lead of the final    
                       allowance, and no SRAM clock may arrive after its
                       capture registers
 make check-views      the hand-off views: LEF and Liberty pins and sides equal    a view without frame_trigger, a fast view
-                      the RTL's ports and the floorplan's sides, the fast view's  written with both corners loaded, and a LEF
-                      clock-to-output lies below the slow one's, and two          without the outline that frees the keep-out
-                      instances linked in OpenSTA meet the port budgets at both
-                      corners
+                      the RTL's ports and the floorplan's sides, the fast view's  written with both corners loaded, a LEF
+                      clock-to-output lies below the slow one's, every port's     without the outline that frees the keep-out,
+                      setup and hold slack through the views lies within 5 ps     and the views of release 1.0 (run r17:
+                      above and 100 ps below flat sign-off timing and through     up to 1.86 ns optimistic at hold, and the
+                      the hand-off SDC within 5 ps of it, bit by bit in each      hand-off SDC up to 2.0 ns off)
+                      mode and corner, and two instances linked in OpenSTA
+                      meet the port budgets at both corners
 ====================  ==========================================================  ===========================================
 
 On the routed database of run r11 all three pass: eight chains of 426 and 427

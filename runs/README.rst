@@ -46,6 +46,7 @@ r14    262076b    det. route  -0.692    -11.408    +0.010    0         0      16
 r14    8849a76    sign-off    +0.035    .          -0.025    0         0      1667.04 x 1190.70    806,296
 r15    962b928    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,473
 r16    ac6a651    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
+r17    2c9b307    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -87,6 +88,10 @@ The records are:
   record is open, and the clock report finds clk_cfg 0.244 ns late.
 * r16_release.rst: the release run of tgen 1.0, with the clk_cfg chain sized
   again after routing, the recorded figures and the release bars.
+* r17_release.rst: timing views written from flat late and early timing and
+  a hand-off SDC counted as sign-off counts, checked port by port
+  (r17_port_comparison.rst); the check failing on the 1.0 views; make
+  signoff from a clean checkout and the release run of tgen 1.1.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

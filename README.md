@@ -11,10 +11,53 @@ per resonator feedline (doc/integration.rst).
 
 ![tgen placed and routed, coloured by unit, run r16](runs/tgen_units.png)
 
-The picture shows the routed database of run r16 coloured by unit, with the
+The picture shows the routed database of run r16 (whose layout run r17
+rebuilt unchanged) coloured by unit, with the
 six SRAM strips standing upright along the north edge, the tail memory along
 the south edge and the monitor keep-out hatched at the north-east corner.
 runs/tgen_final.png is the same layout drawn from its GDS.
+
+## Release 1.1
+
+Release 1.1 of tgen is commit 2c9b307, built from a clean checkout and judged
+in run r17 (runs/r17_release.rst). It keeps the design, netlist and layout of
+release 1.0 and replaces the hand-off timing views and SDC, which now agree
+with flat sign-off timing port by port. `make signoff` from a clean checkout
+of 2c9b307 took 85.5 minutes on 8 threads and ended as below, with every
+one of the project's own checks and the view check passing; the release run
+`signoff run signoff/tgen.toml -j 8 --release` that followed in the same
+checkout (no figure had moved, so no record run) ended the same way in 10
+minutes.
+
+    SIGNOFF PASS tgen: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+lock passed, since the checkout had the locked files beside it. The release
+run's drc ran without the kit's extra rules and without density, as the
+command does for a release of over 10,000 cells; the make run's drc ran
+the extra rules and passed, still without density. Every figure equals
+release 1.0's.
+
+What 1.1 changed:
+
+* Timing views: a late and an early Liberty model for each mode and corner,
+  written by the project from flat timing of the final netlist with
+  sign-off's derates (flow/views_liberty.tcl), in place of OpenSTA's model
+  writer, which ignored derates and served hold with the setup
+  clock-to-output. A chip loads the late model for setup and the early one
+  for hold (doc/integration.rst, section 8).
+* Hand-off SDC: one for each mode and corner, plain SDC, with each budget
+  counted from the register clock arrival that sign-off counts it from
+  (flow/views_sdc.tcl).
+* View check: every port, bit by bit, in each mode and corner, against flat
+  sign-off timing, through the views and through the hand-off SDC
+  (runs/r17_port_comparison.rst). In r17 the views read within 1 ps of flat
+  sign-off timing at every port, and the hand-off SDC within 0.1 ps; the 1.0
+  views fail the same check, optimistic by up to 1.86 ns at hold on data
+  ports and 11.7 ns at setup on rst_core_n (shift mode).
+
+doc/plan.rst and doc/integration.rst state the same release. Commits after
+2c9b307 add records, documents and a Makefile comment only. The targets below come from run
+r17.
 
 ## Release 1.0
 
@@ -28,11 +71,13 @@ the view check passed.
 
 lock is not applicable in a clone without the locked files beside it. The
 drc check ran without the kit's extra rules and without density, as the
-command does for a release of over 10,000 cells. doc/plan.rst and
-doc/integration.rst state the same release. Commits after ac6a651 add
-records and documents only. The targets below come from the release run.
+command does for a release of over 10,000 cells. Its timing views were
+optimistic against flat timing (about 1.1 ns of output hold at the slow
+corner), which release 1.1 corrects.
 
-| Target | Specification | Measured in r16 | Source |
+## Targets
+
+| Target | Specification | Measured in r17 (as in r16) | Source |
 |---|---|---|---|
 | clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | +0.084 ns | signoff slack |
 | Hold, both modes, every corner | >= 0 | +0.0225 ns (fast corner) | signoff slack |
@@ -54,10 +99,10 @@ records and documents only. The targets below come from the release run.
 | Power, workload | reported | 55.2 mW | signoff power |
 | Electrical limits | none over | none over | signoff electrical |
 | RTL against the final netlist | proved or matched | matched; 36 of 12,282 points rest on random cycles | signoff rtl |
-| Hand-off views | built and checked | all passed, two instances meet the port budgets | view check |
+| Hand-off views | within 5 ps of flat sign-off timing at every port, bit by bit | within +0.1/-0.9 ps at every port of both modes and corners; hand-off SDC within 0.1 ps; two instances meet the port budgets | view check, runs/r17_port_comparison.rst |
 | Recorded figures | within 2% of runs/signoff.csv | 16 of 16 items within 2% | signoff record |
 
-The design holds about 50,000 logic cells (49,972 in r16), against the
+The design holds about 50,000 logic cells (49,972 in r16 and r17), against the
 32,000 that the plan first estimated: three Booth multiplies in each of two
 butterfly lanes and the window and scale multiplies dominate. The locked
 limits now plan about 50,000, with a ceiling of 96,000.
@@ -70,14 +115,20 @@ netlist with the RTL, the recorded figures (runs/signoff.csv), the flow's
 timing against sign-off (within 3 ps, runs/r13_correlation.rst), the
 post-route repair as a flow stage, the placement of cells beside the rotated
 SRAMs, shared tie cells, the insertion delays of the two clocks within the
-pin allowance, the hand-off views with their check, and the AXI collision and
-configuration-reset bench cases.
+pin allowance, the hand-off views with their check, the AXI collision and
+configuration-reset bench cases, and (release 1.1) timing views and a
+hand-off SDC that agree with flat sign-off timing at every port.
 
 Open, and listed where they are measured:
 
-* The Liberty views ignore derates, so against flat timing at the slow corner
-  output hold is about 1.1 ns optimistic (tone_ready) and input setup about
-  0.29 ns (dac_ready); doc/integration.rst states the margin the chip keeps.
+* The view check times the ports with sign-off's drivers and its 25 fF
+  output load. The models' constraints are scalars taken at the input
+  transition of sign-off's driver, and the clock-to-output tables hold seven
+  loads, so a chip's driver or load away from those is covered only as far as
+  the tables carry it (doc/integration.rst, section 8.3).
+* The models count from a clock pin driven into its lumped pin capacitance.
+  clk_core's port net holds 93 fF of wire and pins, so a chip's clock driver
+  sees that much load at the pin.
 * The sine window's hop-rate ripple of 2.97 dB (review finding R3) is a
   property of the specified window that the chip sees.
 * The macro's TopMetal1 supply straps cross the monitor keep-out, which is
@@ -90,19 +141,21 @@ Open, and listed where they are measured:
 ## Hand-off views
 
 `make views` builds the views below into build/views/ from the final
-database in about a minute, and `make check-views` checks them; `make
-signoff` runs both. None is committed. doc/integration.rst says how the chip
-places, connects, times and tests the macro with them.
+database in about two minutes on 8 threads (run r17), and `make check-views` checks
+them; `make signoff` runs both. None is committed. doc/integration.rst says
+how the chip places, connects, times and tests the macro with them. MODE is
+func or shift, CORNER slow (1.08 V, 125 C) or fast (1.32 V, -40 C).
 
 | View | File | Contents |
 |---|---|---|
 | GDS | tgen.gds | layout, with the kit's SRAM layout merged |
 | LEF | tgen.lef | pins on the floorplan's sides, TopMetal1 supply pins, Metal1 to Metal5 blocked except the keep-out |
-| Liberty, slow | tgen_slow.lib | 1.08 V, 125 C, written with that corner alone |
-| Liberty, fast | tgen_fast.lib | 1.32 V, -40 C, written with that corner alone |
+| Liberty, late | tgen_MODE_CORNER_late.lib | the maximum library of the corner: late clock-to-output, setup and hold constraints, with sign-off's derates |
+| Liberty, early | tgen_MODE_CORNER_early.lib | the minimum library of the corner: early clock-to-output, the same constraints |
+| Clock insertion | tgen_MODE_CORNER_clocks.txt | register insertion delays, early and late, and the register the budgets count from |
+| SDC | tgen_handoff_MODE_CORNER.sdc | clocks and port budgets of the mode, counted as sign-off counts them, plain SDC |
 | Netlist | tgen.v | final gate-level Verilog |
 | SPEF | tgen_slow.spef, tgen_fast.spef | max RC at the slow corner, min RC at the fast one |
-| SDC | tgen_handoff_func.sdc, tgen_handoff_shift.sdc | clocks and port budgets of each mode, plain SDC |
 
 ## Documents
 
@@ -130,7 +183,7 @@ signed off. `make deps` installs pytest from PyPI.
 | `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
-| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in about 2 hours on 8 threads; `SIGNOFF_FLAGS="--release --record"` applies the release bars and renews runs/signoff.csv |
+| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in 85.5 minutes on 8 threads from a clean checkout (run r17); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own (the command refuses both in one run) |
 | `make views`, `make check-views` | the hand-off views and their check, from the final database |
 | `make scan-shift`, `make xcheck`, `make check-floorplan`, `make check-ties`, `make clock-report` | the project's own checks of the layout |
 | `make unit-picture` | the placement coloured by unit, of any database |
