@@ -420,6 +420,19 @@ report calls it macro clock tree delay), which these arcs do not expect, so
 the macro is timed with propagated clocks. The two clock pins of an instance
 must arrive within the 150 ps of section 2.1.
 
+In func, sign-off bounds the reset inputs by ``set_max_delay 7.5
+-ignore_clock_latency`` from the pins to the registers instead of a clock
+check, and the setup arcs of rst_core_n and rst_cfg_n in the func models are
+written for that bound at the pin. The chip's STA therefore constrains the
+paths to the two pins of each instance the same way, for example
+``set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_tgen/rst_core_n
+u_tgen/rst_cfg_n}]``. Timed against the clock instead, the period and the
+setup uncertainty of the clock apply: in the view check's top of run r17
+(func, slow) with the hand-off SDC's set_max_delay left out, rst_cfg_n read
+7.06 ns optimistic (15 ns of clk_cfg against 7.5) and rst_core_n 0.17 ns
+pessimistic. The view check's top applies the hand-off SDC's bound to the
+pins, since it holds no register of its own.
+
 The hand-off SDC of a mode and corner holds the port budgets as sign-off
 counts them, from the register nearest the mean clock arrival (section 2.2),
 with that register's arrival moved into each delay and the conversion listed

@@ -170,5 +170,10 @@ arcs count from a pin driven into its lumped capacitance, so a chip's driver
 of another strength, or a load between table points, was not compared with
 flat timing. The check compares the hand-off SDC with sign-off in flat
 sessions of the macro; how a chip's own SDC takes the budgets over is the
-chip's. The chip's monitor in the keep-out and a chip-level grid were not
+chip's. In func the reset pins are judged with the hand-off SDC's
+set_max_delay applied at the macro's pins, which OpenSTA does in the check's
+top because the top holds no register of its own. Timed against the clock
+instead (the top of func, slow, with that set_max_delay left out, run once by
+hand), rst_cfg_n read 11.400 ns against flat 4.344 ns, 7.06 ns optimistic,
+and rst_core_n 4.229 ns against 4.400 ns (doc/integration.rst, section 8.4). The chip's monitor in the keep-out and a chip-level grid were not
 built.

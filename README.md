@@ -126,6 +126,10 @@ Open, and listed where they are measured:
   transition of sign-off's driver, and the clock-to-output tables hold seven
   loads, so a chip's driver or load away from those is covered only as far as
   the tables carry it (doc/integration.rst, section 8.3).
+* In func the resets' setup arcs are written for sign-off's set_max_delay of
+  7.5 ns at the pin; a chip's STA that times those pins against the clock
+  instead reads rst_cfg_n 7.06 ns optimistic (doc/integration.rst, section
+  8.4).
 * The models count from a clock pin driven into its lumped pin capacitance.
   clk_core's port net holds 93 fF of wire and pins, so a chip's clock driver
   sees that much load at the pin.
