@@ -396,6 +396,12 @@ scalars, taken at the input transition that sign-off's driver gives; a
 chip's driver with another transition, or a load off the table points, is
 covered only as far as the tables and that transition carry it.
 
+Each session loads the libraries and the SPEF of its own corner and no
+other, so that the fast models hold the fast corner's delays and no slow
+delay can hide a hold miss at the chip. In run r17, tone_ready's
+clock-to-output at 25 fF reads 4.487 ns in tgen_func_slow_late.lib, 1.817 ns
+in tgen_func_fast_late.lib and 1.301 ns in tgen_func_fast_early.lib.
+
 8.4 How a chip's STA loads them
 -------------------------------
 
