@@ -126,8 +126,16 @@ clk_cfg cycle. The slave raises s_axi_awready and s_axi_wready together, one
 clk_cfg cycle after it sees both valids, so a master must present both before
 either is accepted, and a write is never half accepted. An address presented
 without its data, or data without its address, waits with its valid high.
-s_axi_arprot and s_axi_awprot are not provided. The outcomes where requests
-meet are listed below.
+s_axi_arprot and s_axi_awprot are not provided.
+
+A response waits for its ready. s_axi_bvalid and s_axi_bresp, and
+s_axi_rvalid with s_axi_rresp and s_axi_rdata, hold their values until a
+clk_cfg cycle with s_axi_bready or s_axi_rready high (specification, section
+6.2). While a B response waits s_axi_awready and s_axi_wready stay low, and
+while an R response waits s_axi_arready stays low. A master may therefore
+present its next request while a response waits. With the response taken in
+cycle t, the request is accepted in cycle t + 2 at the earliest. The outcomes
+where requests meet are listed below.
 
 ==================================================  ============================================================
 Case                                                Outcome
@@ -180,6 +188,16 @@ clk_cfg cycle k + 1, with the pin low in cycle k    write has taken effect at ed
                                                     clear still clears the counter
 configuration reset of a transfer accepted in       the response comes in cycle k + 2 as usual
 cycle k + 1, with the pin low from cycle k + 1
+configuration reset while a B or R response waits   with the pin low in cycle k, s_axi_bvalid and s_axi_rvalid
+for its ready                                       are low from cycle k + 2 and the response is lost. It is
+                                                    not shown again after the reset. A write has taken effect
+                                                    and then returns to the reset value with the others, and a
+                                                    read presented as the pin rises returns the reset value
+core reset while an R response waits for its        the slave is not reset. s_axi_rvalid stays high with
+ready                                               s_axi_rresp and s_axi_rdata unchanged until s_axi_rready,
+                                                    so a counter read returns the count captured when it was
+                                                    accepted. A read of a counter presented as the pin rises
+                                                    responds SLVERR, since the core is not up
 configuration reset and the output                  mask and scale return to their reset values, frames starting
                                                     afterwards place no tone, the first silenced DAC sample is
                                                     sample 0 of the second frame whose boundary samples the reset

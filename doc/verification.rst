@@ -55,22 +55,31 @@ Driver          Behaviour
 Tone updates    One queue in event order. The oldest update is presented from
                 its event cycle until the cycle with tone_ready high. While
                 tone_valid is low the data pins carry a pseudo-random pattern.
-AXI write       One write at a time. awvalid and wvalid rise after their own
-                delays of 0 to 15 clk_cfg cycles from the start of the write
-                and each falls after its own handshake. bready is always high.
-AXI read        One read at a time. rready is always high.
+AXI write       One write presented at a time. awvalid and wvalid rise after
+                their own delays of 0 to 15 clk_cfg cycles from the start of
+                the write and each falls after its own handshake. bready
+                follows the RESP events.
+AXI read        One read presented at a time. rready follows the RESP events.
 DAC side        dac_ready follows the READY events, or with flag bit 1 the
                 24 MS/s buffer of section 1.4.
 ==============  =============================================================
 
 AXI transactions are numbered in event order. A transaction starts in the
-first clk_cfg cycle at or after its event cycle in which its channel is free
-and every earlier transaction is done. A transaction marked overlap waits
-only for its own channel, so a write and a read can be presented in the same
-cycle. Without overlap marks the bench issues one transaction at a time, as
-in every case but axi_collision and reset_cfg_axi. A valid that is not yet
-accepted stays high through a configuration reset. Idle address and data pins
-carry a pseudo-random pattern.
+first clk_cfg cycle at or after its event cycle in which its channel presents
+nothing else and every earlier transaction is accepted. A transaction marked
+overlap waits only for its own channel, so a write and a read can be
+presented in the same cycle. A transaction can therefore be presented while
+the response of the one before waits for its ready, and the slave must hold
+it off. Every case sets flag bit 2, which selects this rule. Without it a
+transaction waits until every earlier one is done and its channel has no
+response waiting, as in release 1.1. A valid that is not yet accepted stays
+high through a configuration reset. Idle address and data pins carry a
+pseudo-random pattern.
+
+In every case bready and rready are each low in a random 30% of the clk_cfg
+cycles from the release of the resets to END, drawn independently and placed
+as RESP events. The scenarios that need a response taken at once, or one held
+through a reset, force the level over a stretch of cycles.
 
 1.3 Checks
 ----------
@@ -93,11 +102,23 @@ AXI responses          bvalid or rvalid of each transaction first rises in the
                        response arrives on a channel without an accepted
                        transaction waiting for it, and clk_cfg outputs do not
                        change inside a clk_cfg cycle.
-Lost responses         A transaction that is accepted and unanswered when the
-                       bench sees the slave in reset (rst_cfg_n low two
-                       clk_cfg cycles earlier) is abandoned. This passes only
-                       if its expected cycle is NO_RESPONSE, and a response to
-                       a transaction expected as NO_RESPONSE fails.
+Waiting responses      At every clk_cfg edge, a response shown with its ready
+                       low in the cycle before is still shown, bvalid with the
+                       same bresp and rvalid with the same rresp and rdata,
+                       unless the slave has entered reset.
+One at a time          No AW or W handshake while an accepted write has not had
+                       its B response taken, and no AR handshake while an
+                       accepted read has not had its R response taken.
+Response count         At END the accepted writes and reads equal the B and R
+                       responses taken plus those lost and withdrawn in
+                       resets.
+Lost responses         A transaction that is accepted and not yet answered when
+                       the bench sees the slave in reset (rst_cfg_n low two
+                       clk_cfg cycles earlier) is abandoned. If no response was
+                       shown, this passes only if its expected cycle is
+                       NO_RESPONSE. If one was shown, it passes only if axi.hex
+                       marks it as withdrawn, and a withdrawn response that is
+                       taken fails.
 Reset windows          tone_ready and dac_valid are low from two cycles after
                        rst_core_n is low until 64 cycles after the logic leaves
                        reset. The AXI ready and valid outputs are low from two
@@ -143,25 +164,29 @@ File          Word width   Contents
 ============  ===========  ====================================================
 counts.hex    32           number of events, DAC samples, tone updates and AXI
                            transactions, then the flags (bit 0 frame_cycles,
-                           bit 1 DAC-side buffer)
+                           bit 1 DAC-side buffer, bit 2 AXI start rule)
 stim.hex      96           events in cycle order: cycle [95:64], kind [63:60],
                            payload [59:0]
 dac.hex       32           expected samples {dac_i, dac_q} in order
 tone.hex      32           expected handshake cycle of each tone update
 axi.hex       72           per transaction: first response cycle [71:40],
-                           check rdata [36], response [33:32], rdata [31:0]
+                           withdrawn [37], check rdata [36], response [33:32],
+                           rdata [31:0]
 ============  ===========  ====================================================
 
-A transaction whose response is lost in a configuration reset carries
-0xFFFFFFFF (NO_RESPONSE) as its response cycle. The bench abandons it in the
-first clk_cfg cycle that the slave spends in reset while the response is
-outstanding, and the reference model predicts the same transactions by the
-same rule. The case reset_cfg_axi holds five of them.
+A transaction whose response is lost in a configuration reset before it was
+shown carries 0xFFFFFFFF (NO_RESPONSE) as its response cycle. One whose
+response was shown and then lost while it waited for its ready carries the
+cycle in which it was first shown, with the withdrawn bit set. The bench
+abandons either in the first clk_cfg cycle that the slave spends in reset
+while the response is not taken, and the reference model predicts the same
+transactions by the same rule. The case reset_cfg_axi holds five lost and two
+withdrawn responses.
 
 2.2 Events
 ----------
 
-The event kinds are listed below. AXI events fall on even cycles.
+The event kinds are listed below. AXI and RESP events fall on even cycles.
 
 ====  ========  ==============================================================
 Kind  Name      Payload and effect
@@ -176,6 +201,8 @@ Kind  Name      Payload and effect
                 queue, with the wvalid delay in [55:52] and the awvalid delay
                 in [51:48]
 7     AXIRD     addr[7:0] enters the AXI queue
+8     RESP      bready takes payload[0] and rready payload[1] from this cycle
+                on
 ====  ========  ==============================================================
 
 Bit 59 of an AXI payload marks the transaction as overlap (section 1.2).
@@ -187,8 +214,9 @@ Every case starts with both reset pins low, releases them in cycle 8, writes
 the enable mask and is up in cycle 74. Scenario cycles that depend on a
 boundary are taken from a first pass of the reference model and placed
 relative to it. The generator checks that every burst leaves at least 20
-cycles before END, so a cut burst can only come from a core reset. The cases
-are listed below. Findings are those of the tgen design review, section 1,
+cycles before END, so a cut burst can only come from a core reset. Every case
+stalls bready and rready as section 1.2 describes. The cases are listed
+below. Findings are those of the tgen design review, section 1,
 and sections are those of the Rolleston-TGEN specification.
 
 =============  ==================================================================  ==============
@@ -197,8 +225,12 @@ Case           Scenario and checks                                              
 workload       All 64 tones at random phase, frequency and chirp, amplitudes up    DR4, DR8, DR9,
                to 4000, OUTPUT_SCALE 0x0100, a trigger every 300 cycles (about     3, 4.2, 5
                one in two counted as an underrun), dac_ready high, one update
-               every 137 cycles, 12 frames. Measures frame_cycles (680) and
-               gives the activity for power.
+               every 137 cycles, 12 frames. Two streams of 32 register
+               transfers (reads of every offset, rewrites of the held values
+               under random strobes, unmapped offsets, a quarter marked
+               overlap) run under the response stalls, and at least ten
+               requests on each channel must wait behind a response. Measures
+               frame_cycles (680) and gives the activity for power.
 stalls         As workload with dac_ready low in 30% of the cycles and four gaps   DR5, 4.1, 4.3,
                of 37 cycles, updates singly and in bursts of six throughout,       4.5
                upper amplitude bits set to noise, 8 frames. Tone 63's
@@ -238,7 +270,10 @@ reset_core     Core reset at f = 300 of an IFFT and in the middle of a burst,   
                trigger ignored), configuration registers kept, output exact
                after the clearing. The second reset falls one cycle before the
                clk_cfg edge that captures a counter read, which still sees the
-               core up.
+               core up and returns a count of two. rready stays low until the
+               pin rises, so this R response waits through the whole reset and
+               must be taken unchanged in the first cycle after it, when a
+               read of SATURATION_COUNT (SLVERR) is presented.
 reset_cfg      Configuration reset during a write to TONE_ENABLE_LO, after a       DR11, DR12,
                read, in the odd core cycle two before a boundary (that frame       R2, 6.2, 7
                still places tones, the next burst is the tail alone, the one
@@ -275,7 +310,9 @@ axi_collision  Second case of the counters run. A write and a read of one       
                read back afterwards, and six frames with tones 6 and 7
                saturating show the mask and scale at the DAC. The generator
                checks that every pair responds in one cycle and that the
-               collided reads return the old values.
+               collided reads return the old values. Both readies are held
+               high around each pair, since a response left waiting on one
+               channel would split it.
 reset_cfg_axi  Second case of the reset_cfg run. Configuration resets with the     7, 6.2
                slave holding a write whose address is presented without its
                data (the data follows the reset) and one whose data is
@@ -286,9 +323,13 @@ reset_cfg_axi  Second case of the reset_cfg run. Configuration resets with the  
                and one cycle later (answered before it). A clear of
                UNDERRUN_COUNT and an OUTPUT_SCALE write that lose their
                responses. Registers are read back after every reset and frames
-               run throughout. The generator checks that exactly the five
-               intended responses are lost, that the held writes merge into
-               the reset values and that the lost clear took effect.
+               run throughout. A B response, then an R response, waits with
+               its ready low through a configuration reset, and a read
+               presented as the pin rises in cycle d must be answered in
+               cycle d + 4 with the reset value. The generator checks that
+               exactly the five intended responses are lost and the two
+               waiting ones withdrawn, that the held writes merge into the
+               reset values and that the lost clear took effect.
 =============  ==================================================================  ==============
 
 DR6, the skew allowance between the clock pins, cannot be seen in a

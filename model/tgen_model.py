@@ -12,7 +12,7 @@ import os
 # Constants
 # ------------------------------------------------------------------------------
 
-END, TONE, TRIGGER, READY, RSTCORE, RSTCFG, AXIWR, AXIRD = range(8)
+END, TONE, TRIGGER, READY, RSTCORE, RSTCFG, AXIWR, AXIRD, RESPREADY = range(9)
 
 TONE_ENABLE_LO   = 0x00
 TONE_ENABLE_HI   = 0x04
@@ -30,8 +30,9 @@ AXI_OVERLAP     = 1 << 59
 AXI_DATA_DELAY  = 52
 AXI_ADDR_DELAY  = 48
 
-FLAG_FIGURE = 1
-FLAG_DAC24  = 2
+FLAG_FIGURE   = 1
+FLAG_DAC24    = 2
+FLAG_PIPELINE = 4
 
 FIELD_PHASE     = 0
 FIELD_FREQUENCY = 1
@@ -303,6 +304,9 @@ class Stimulus:
     def axi_read(self, cycle, address, overlap=False):
         return self.add(cycle, AXIRD, axi_flags(overlap) | (address & 0xFF))
 
+    def response_ready(self, cycle, bready, rready):
+        return self.add(cycle, RESPREADY, (1 if bready else 0) | (2 if rready else 0))
+
     def end(self, cycle):
         return self.add(cycle, END)
 
@@ -346,6 +350,9 @@ class Result:
     dac_buffer_faults: list
     fifo_overflows: int
     dropped_axi: list
+    withdrawn_axi: list
+    taken_axi: list
+    held_back_axi: dict
     cycles: int
 
 
@@ -620,8 +627,7 @@ class TgenModel:
             self._reset_cfg()
             return
 
-        # bready and rready are held high by the bench
-        awvalid, wvalid, arvalid, awaddr, wstrb, wdata, araddr = inputs
+        awvalid, wvalid, arvalid, awaddr, wstrb, wdata, araddr, bready, rready = inputs
         aw_accept = self.awready and awvalid and wvalid
         ar_accept = self.arready and arvalid
         next_awready = awvalid and wvalid and not self.bvalid and not self.awready
@@ -636,8 +642,8 @@ class TgenModel:
             self.rresp, self.rdata, self.rcheck = self._register_read(araddr & 0xFC, *snapshot)
         if aw_accept and not self.options.write_before_read:
             self.bresp = self._register_write(awaddr & 0xFC, wstrb, wdata, snapshot[0])
-        self.rvalid = ar_accept
-        self.bvalid = aw_accept
+        self.rvalid = ar_accept or (self.rvalid and not rready)
+        self.bvalid = aw_accept or (self.bvalid and not bready)
 
         self.awready = next_awready
         self.arready = next_arready
@@ -826,7 +832,7 @@ class Bench:
         self.tone = []
         self.axi = []
         for cycle, kind, payload in events:
-            if kind in (AXIWR, AXIRD) and cycle % 2:
+            if kind in (AXIWR, AXIRD, RESPREADY) and cycle % 2:
                 raise CaseError('AXI event at odd cycle %d' % cycle)
             if kind == TONE:
                 self.by_cycle[cycle].append((kind, payload, len(self.tone)))
@@ -840,16 +846,24 @@ class Bench:
         self.driver = collections.deque()
         self.requests = []
         self.done = [False] * len(self.axi)
+        self.accepted = [False] * len(self.axi)
+        self.taken = [None] * len(self.axi)
         self.head = 0
+        self.accepted_head = 0
+        self.pipeline = bool(flags & FLAG_PIPELINE)
         self.following = {AXIWR: 0, AXIRD: 0}
         self.channels = {AXIWR: None, AXIRD: None}
+        self.waiting = {AXIWR: None, AXIRD: None}
+        self.response_ready = {AXIWR: True, AXIRD: True}
         self.ready_level = True
         self.core_pin = 0
         self.cfg_pin = 0
         self.cfg_history = [0, 0]
         self.trigger = False
-        self.axi_inputs = (False, False, False, 0, 0, 0, 0)
+        self.axi_inputs = (False, False, False, 0, 0, 0, 0, True, True)
         self.dropped = []
+        self.withdrawn = []
+        self.held_back = {AXIWR: 0, AXIRD: 0}
 
         self.fill = 0
         self.received = 0
@@ -872,6 +886,8 @@ class Bench:
                 self.cfg_pin = payload & 1
             elif kind in (AXIWR, AXIRD):
                 self.requests.append((kind, payload))
+            elif kind == RESPREADY:
+                self.response_ready = {AXIWR: bool(payload & 1), AXIRD: bool(payload & 2)}
 
     def tone_handshake(self, c, tone_ready):
         if self.driver and tone_ready:
@@ -916,28 +932,41 @@ class Bench:
     def axi_master(self, c, outputs, responses):
         """One clk_cfg cycle of the write and read channel drivers.
 
-        A transfer starts once its channel is free and, unless it is marked
-        overlap, once every earlier transfer is done. The slave's reset is
-        taken from the pin two clk_cfg cycles back, as the bench does.
+        A transfer starts once its channel presents nothing else and, unless
+        it is marked overlap, once every earlier transfer is done, or with
+        FLAG_PIPELINE once every earlier transfer is accepted. Without
+        FLAG_PIPELINE a channel also waits for its own response to be taken.
+        The slave's reset is taken from the pin two clk_cfg cycles back, as
+        the bench does.
         """
         awready, arready, bvalid, rvalid = outputs
         k = c // 2
 
-        # responses that fall inside a configuration reset
+        # responses lost in a configuration reset, shown or not
         if not self.cfg_history[1]:
-            for kind, transfer in self.channels.items():
-                if transfer is not None and transfer.accepted():
+            for kind, transfer in self.waiting.items():
+                if transfer is None:
+                    continue
+                if self.axi[transfer.number] is None:
                     self.axi[transfer.number] = (NO_RESPONSE, 0, 0, 0)
                     self.dropped.append(transfer.number)
-                    self.done[transfer.number] = True
-                    self.channels[kind] = None
+                else:
+                    self.withdrawn.append(transfer.number)
+                self.done[transfer.number] = True
+                self.waiting[kind] = None
         while self.head < len(self.requests) and self.done[self.head]:
             self.head += 1
+        while (self.accepted_head < len(self.requests)
+               and (self.accepted[self.accepted_head] or self.done[self.accepted_head])):
+            self.accepted_head += 1
 
         # start
+        first = self.accepted_head if self.pipeline else self.head
         for kind in (AXIWR, AXIRD):
-            number = self._next_request(kind) if self.channels[kind] is None else None
-            if number is not None and (self.requests[number][1] & AXI_OVERLAP or number == self.head):
+            if self.channels[kind] is not None or not (self.pipeline or self.waiting[kind] is None):
+                continue
+            number = self._next_request(kind)
+            if number is not None and (self.requests[number][1] & AXI_OVERLAP or number == first):
                 self.channels[kind] = _Transfer(number, k, kind == AXIRD)
                 self.following[kind] = number + 1
 
@@ -954,20 +983,38 @@ class Bench:
         read = self.channels[AXIRD]
         if read is not None and not read.address_done:
             arvalid, araddr = True, self.requests[read.number][1] & 0xFF
-        self.axi_inputs = (awvalid, wvalid, arvalid, awaddr, wstrb, wdata, araddr)
+        self.axi_inputs = (awvalid, wvalid, arvalid, awaddr, wstrb, wdata, araddr,
+                           self.response_ready[AXIWR], self.response_ready[AXIRD])
+        for kind, presented in ((AXIWR, awvalid or wvalid), (AXIRD, arvalid)):
+            if presented and self.waiting[kind] is not None:
+                self.held_back[kind] += 1
 
         # responses, then handshakes, of this clk_cfg cycle
         for kind, valid in ((AXIWR, bvalid), (AXIRD, rvalid)):
-            transfer = self.channels[kind]
-            if transfer is not None and transfer.accepted() and valid:
+            transfer = self.waiting[kind]
+            if transfer is None or not valid:
+                continue
+            if self.axi[transfer.number] is None:
                 self.axi[transfer.number] = (c,) + responses[kind]
+            if self.response_ready[kind]:
+                self.taken[transfer.number] = c
                 self.done[transfer.number] = True
-                self.channels[kind] = None
+                self.waiting[kind] = None
         if write is not None:
             write.address_done = write.address_done or (awvalid and awready)
             write.data_done = write.data_done or (wvalid and awready)
         if read is not None:
             read.address_done = read.address_done or (arvalid and arready)
+        for kind in (AXIWR, AXIRD):
+            transfer = self.channels[kind]
+            if transfer is None or not transfer.accepted():
+                continue
+            if self.waiting[kind] is not None:
+                raise ModelError('cycle %d: transfer %d accepted while transfer %d waits for its response'
+                                 % (c, transfer.number, self.waiting[kind].number))
+            self.accepted[transfer.number] = True
+            self.waiting[kind] = transfer
+            self.channels[kind] = None
 
 
 class _Transfer:
@@ -1039,7 +1086,8 @@ def simulate(events, flags=0, options=None):
                   underruns=model.underruns, saturations=model.saturations,
                   frame_cycles=_frame_cycles(dac_cycles, ready_trace),
                   dac_buffer_faults=bench.faults, fifo_overflows=model.fifo_overflows,
-                  dropped_axi=bench.dropped, cycles=end + 1)
+                  dropped_axi=bench.dropped, withdrawn_axi=bench.withdrawn,
+                  taken_axi=bench.taken, held_back_axi=bench.held_back, cycles=end + 1)
 
 
 def _frame_cycles(dac_cycles, ready_trace):
@@ -1082,8 +1130,9 @@ def write_case(directory, events, flags=0, options=None):
     stim = [((cycle & MASK32) << 64) | ((kind & 0xF) << 60) | (payload & ((1 << 60) - 1))
             for cycle, kind, payload in events]
     dac = [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in result.dac]
-    axi = [(cycle << 40) | (check << 36) | (resp << 32) | rdata
-           for cycle, check, resp, rdata in result.axi]
+    withdrawn = set(result.withdrawn_axi)
+    axi = [(cycle << 40) | ((number in withdrawn) << 37) | (check << 36) | (resp << 32) | rdata
+           for number, (cycle, check, resp, rdata) in enumerate(result.axi)]
 
     _write_hex(os.path.join(directory, 'counts.hex'), counts, 8)
     _write_hex(os.path.join(directory, 'stim.hex'), stim, 24)

@@ -77,3 +77,34 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.75]
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Register-block bugs that only a master holding bready or rready low can see.
+# The release 1.1 testbench passes each of them (runs/r18_axi_backpressure.rst).
+
+[[fault]]
+patch = "tests/faults/regs_bvalid_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_bresp_follow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_rdata_reload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_rdata_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_write_while_b.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_read_while_r.patch"
+fails = "bench"

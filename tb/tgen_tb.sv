@@ -34,6 +34,7 @@ module tgen_tb;
   localparam logic [3:0] KIND_RSTCFG  = 4'd5;
   localparam logic [3:0] KIND_AXIWR   = 4'd6;
   localparam logic [3:0] KIND_AXIRD   = 4'd7;
+  localparam logic [3:0] KIND_RESP    = 4'd8;
 
   localparam logic [31:0] NO_RESPONSE = 32'hffff_ffff;
 
@@ -171,25 +172,52 @@ module tgen_tb;
   logic [3:0]  axi_strb     [0:AXI_DEPTH-1];
   logic [31:0] axi_data     [0:AXI_DEPTH-1];
   bit          axi_done     [0:AXI_DEPTH-1];
+  bit          axi_accepted [0:AXI_DEPTH-1];
   int          axi_tail;
   int          axi_head;
+  int          axi_accepted_head;
   int          axi_finished;
   logic [4:0]  axi_even;
   logic [35:0] axi_even_data;
+  bit          bready_level;
+  bit          rready_level;
 
+  // Request being presented
   bit          wr_busy;
   int          wr_number;
   int          wr_next;
   int          wr_start;
   bit          aw_done;
   bit          w_done;
-  bit          b_seen;
 
   bit          rd_busy;
   int          rd_number;
   int          rd_next;
   bit          ar_done;
+
+  // Accepted transfer waiting for its response to be taken
+  bit          b_busy;
+  int          b_number;
+  bit          b_seen;
+  bit          b_held;
+  logic [1:0]  b_held_resp;
+
+  bit          r_busy;
+  int          r_number;
   bit          r_seen;
+  bit          r_held;
+  logic [33:0] r_held_data;
+
+  // Response tallies
+  int          writes_accepted;
+  int          reads_accepted;
+  int          b_taken;
+  int          r_taken;
+  int          responses_lost;
+  int          responses_withdrawn;
+  int          responses_waited;
+  int          writes_held_back;
+  int          reads_held_back;
 
   int          dac_seen;
   bit          dac_held;
@@ -223,6 +251,9 @@ module tgen_tb;
     $display("tgen_tb: test %s, case %s, %0d cycles, DAC %0d/%0d, tone %0d/%0d, AXI %0d/%0d, mismatches %0d",
              test_name, case_name, cycle, dac_seen, dac_count, tone_head, tone_count, axi_finished,
              axi_count, errors - case_errors);
+    $display("tgen_tb: case %s, AXI writes %0d accepted %0d taken, reads %0d accepted %0d taken, %0d lost, %0d withdrawn, %0d waited, requests held back %0d/%0d",
+             case_name, writes_accepted, b_taken, reads_accepted, r_taken, responses_lost,
+             responses_withdrawn, responses_waited, writes_held_back, reads_held_back);
   endtask
 
   task automatic finish_run();
@@ -340,8 +371,12 @@ module tgen_tb;
         return;
       end
       previous = stim[i][95:64];
-      if (kind > KIND_AXIRD) begin
+      if (kind > KIND_RESP) begin
         $display("tgen_tb: stim.hex record %0d has unknown kind %0d", i, kind);
+        return;
+      end
+      if ((kind == KIND_AXIWR || kind == KIND_AXIRD || kind == KIND_RESP) && stim[i][64]) begin
+        $display("tgen_tb: stim.hex record %0d is an AXI record in odd cycle %0d", i, stim[i][95:64]);
         return;
       end
       if (kind == KIND_TONE)
@@ -398,7 +433,12 @@ module tgen_tb;
           axi_strb[axi_tail]     = payload[35:32];
           axi_data[axi_tail]     = payload[31:0];
           axi_done[axi_tail]     = 1'b0;
+          axi_accepted[axi_tail] = 1'b0;
           axi_tail++;
+        end
+        KIND_RESP: begin
+          bready_level = payload[0];
+          rready_level = payload[1];
         end
         default: ;
       endcase
@@ -417,14 +457,23 @@ module tgen_tb;
     end
   endtask
 
-  // The master follows the pins, not the slave: a transaction whose response
-  // would fall inside a configuration reset is abandoned, and its axi.hex
-  // entry must carry NO_RESPONSE as the cycle. A valid not yet accepted is
-  // held through the reset.
-  task automatic abandon(input int number);
-    if (axi_exp[number][71:40] != NO_RESPONSE)
-      report($sformatf("AXI transaction %0d: response expected in cycle %0d, lost in configuration reset",
-                       number, axi_exp[number][71:40]));
+  // The master follows the pins, not the slave: an accepted transaction whose
+  // response is not taken when the slave enters a configuration reset is
+  // abandoned. Its axi.hex entry must carry NO_RESPONSE as the cycle if no
+  // response was shown, or the withdrawn bit if one was. A valid not yet
+  // accepted is held through the reset.
+  task automatic abandon(input int number, input bit shown);
+    if (shown) begin
+      responses_withdrawn++;
+      if (!axi_exp[number][37])
+        report($sformatf("AXI transaction %0d: response shown in cycle %0d and withdrawn by configuration reset before its ready",
+                         number, axi_exp[number][71:40]));
+    end else begin
+      responses_lost++;
+      if (axi_exp[number][71:40] != NO_RESPONSE)
+        report($sformatf("AXI transaction %0d: response expected in cycle %0d, lost in configuration reset",
+                         number, axi_exp[number][71:40]));
+    end
     axi_done[number] = 1'b1;
     axi_finished++;
   endtask
@@ -440,40 +489,45 @@ module tgen_tb;
 
   task automatic drive_axi();
     int number;
+    int first;
     int step;
 
-    if (wr_busy && aw_done && w_done && !cfg_pin_d2) begin
-      abandon(wr_number);
-      wr_busy = 1'b0;
+    if (b_busy && !cfg_pin_d2) begin
+      abandon(b_number, b_seen);
+      b_busy = 1'b0;
     end
-    if (rd_busy && ar_done && !cfg_pin_d2) begin
-      abandon(rd_number);
-      rd_busy = 1'b0;
+    if (r_busy && !cfg_pin_d2) begin
+      abandon(r_number, r_seen);
+      r_busy = 1'b0;
     end
     while (axi_head < axi_tail && axi_done[axi_head])
       axi_head++;
+    while (axi_accepted_head < axi_tail &&
+           (axi_accepted[axi_accepted_head] || axi_done[axi_accepted_head]))
+      axi_accepted_head++;
 
-    // Start, after every earlier transaction unless marked overlap
-    if (!wr_busy) begin
+    // Start after every earlier transaction, unless marked overlap. With
+    // flag bit 2 a transaction starts once the earlier ones are accepted, so
+    // it can be presented while a response waits for its ready.
+    first = flags[2] ? axi_accepted_head : axi_head;
+    if (!wr_busy && (flags[2] || !b_busy)) begin
       number = next_of(1'b1, wr_next);
-      if (number < axi_tail && (axi_overlap[number] || number == axi_head)) begin
+      if (number < axi_tail && (axi_overlap[number] || number == first)) begin
         wr_busy   = 1'b1;
         wr_number = number;
         wr_next   = number + 1;
         wr_start  = cycle >>> 1;
         aw_done   = 1'b0;
         w_done    = 1'b0;
-        b_seen    = 1'b0;
       end
     end
-    if (!rd_busy) begin
+    if (!rd_busy && (flags[2] || !r_busy)) begin
       number = next_of(1'b0, rd_next);
-      if (number < axi_tail && (axi_overlap[number] || number == axi_head)) begin
+      if (number < axi_tail && (axi_overlap[number] || number == first)) begin
         rd_busy   = 1'b1;
         rd_number = number;
         rd_next   = number + 1;
         ar_done   = 1'b0;
-        r_seen    = 1'b0;
       end
     end
 
@@ -485,6 +539,13 @@ module tgen_tb;
     s_axi_wdata   = s_axi_wvalid ? axi_data[wr_number] : ~junk;
     s_axi_wstrb   = s_axi_wvalid ? axi_strb[wr_number] : junk[11:8];
     s_axi_araddr  = s_axi_arvalid ? axi_addr[rd_number] : junk[31:24];
+    s_axi_bready  = bready_level;
+    s_axi_rready  = rready_level;
+
+    if ((s_axi_awvalid || s_axi_wvalid) && b_busy)
+      writes_held_back++;
+    if (s_axi_arvalid && r_busy)
+      reads_held_back++;
   endtask
 
   task automatic drive_cycle();
@@ -612,28 +673,28 @@ module tgen_tb;
     logic [71:0] expected;
 
     if (s_axi_bvalid === 1'b1) begin
-      if (!wr_busy || !aw_done || !w_done)
+      if (!b_busy)
         report("s_axi_bvalid with no write outstanding");
       else if (!b_seen) begin
         b_seen   = 1'b1;
-        expected = axi_exp[wr_number];
+        expected = axi_exp[b_number];
         if (cycle != expected[71:40] || s_axi_bresp !== expected[33:32])
           report($sformatf("AXI transaction %0d (write %h): expected BVALID in cycle %0d resp %0d, got cycle %0d resp %0d",
-                           wr_number, axi_addr[wr_number], $signed(expected[71:40]), expected[33:32],
+                           b_number, axi_addr[b_number], $signed(expected[71:40]), expected[33:32],
                            cycle, s_axi_bresp));
       end
     end
 
     if (s_axi_rvalid === 1'b1) begin
-      if (!rd_busy || !ar_done)
+      if (!r_busy)
         report("s_axi_rvalid with no read outstanding");
       else if (!r_seen) begin
         r_seen   = 1'b1;
-        expected = axi_exp[rd_number];
+        expected = axi_exp[r_number];
         if (cycle != expected[71:40] || s_axi_rresp !== expected[33:32] ||
             (expected[36] && s_axi_rdata !== expected[31:0]))
           report($sformatf("AXI transaction %0d (read %h): expected RVALID in cycle %0d resp %0d data %h, got cycle %0d resp %0d data %h",
-                           rd_number, axi_addr[rd_number], $signed(expected[71:40]), expected[33:32],
+                           r_number, axi_addr[r_number], $signed(expected[71:40]), expected[33:32],
                            expected[31:0], cycle, s_axi_rresp, s_axi_rdata));
       end
     end
@@ -642,28 +703,82 @@ module tgen_tb;
     if (!cycle[0]) begin
       axi_even      = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
       axi_even_data = {s_axi_bresp, s_axi_rresp, s_axi_rdata};
-    end else begin
-      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== axi_even ||
-          (s_axi_bvalid === 1'b1 && s_axi_bresp !== axi_even_data[35:34]) ||
-          (s_axi_rvalid === 1'b1 && {s_axi_rresp, s_axi_rdata} !== axi_even_data[33:0]))
-        report("AXI output changed between the two core cycles of a clk_cfg cycle");
+      return;
+    end
+    if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== axi_even ||
+        (s_axi_bvalid === 1'b1 && s_axi_bresp !== axi_even_data[35:34]) ||
+        (s_axi_rvalid === 1'b1 && {s_axi_rresp, s_axi_rdata} !== axi_even_data[33:0]))
+      report("AXI output changed between the two core cycles of a clk_cfg cycle");
 
-      if (wr_busy && b_seen) begin
-        wr_busy = 1'b0;
-        axi_done[wr_number] = 1'b1;
-        axi_finished++;
-      end
-      if (rd_busy && r_seen) begin
-        rd_busy = 1'b0;
-        axi_done[rd_number] = 1'b1;
-        axi_finished++;
-      end
-      if (s_axi_awvalid && s_axi_awready === 1'b1)
-        aw_done = 1'b1;
-      if (s_axi_wvalid && s_axi_wready === 1'b1)
-        w_done = 1'b1;
-      if (s_axi_arvalid && s_axi_arready === 1'b1)
-        ar_done = 1'b1;
+    // A response left waiting at the last clk_cfg edge is still shown,
+    // unchanged, unless the slave has entered reset since
+    if (cfg_pin_d2 && b_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held_resp))
+      report($sformatf("B response of AXI transaction %0d not held while s_axi_bready was low: bvalid %b bresp %0d, shown with bresp %0d",
+                       b_number, s_axi_bvalid, s_axi_bresp, b_held_resp));
+    if (cfg_pin_d2 && r_held &&
+        (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_held_data))
+      report($sformatf("R response of AXI transaction %0d not held while s_axi_rready was low: rvalid %b rresp %0d rdata %h, shown with rresp %0d rdata %h",
+                       r_number, s_axi_rvalid, s_axi_rresp, s_axi_rdata, r_held_data[33:32],
+                       r_held_data[31:0]));
+
+    // One write and one read at a time
+    if (b_busy && ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1)))
+      report($sformatf("write of AXI transaction %0d accepted while the B response of transaction %0d waits",
+                       wr_number, b_number));
+    if (r_busy && s_axi_arvalid && s_axi_arready === 1'b1)
+      report($sformatf("read of AXI transaction %0d accepted while the R response of transaction %0d waits",
+                       rd_number, r_number));
+
+    // Responses taken in this cycle
+    if (b_busy && s_axi_bvalid === 1'b1 && s_axi_bready) begin
+      if (axi_exp[b_number][37])
+        report($sformatf("AXI transaction %0d: B response taken, expected to be withdrawn by configuration reset",
+                         b_number));
+      if (cycle > axi_exp[b_number][71:40] + 1)
+        responses_waited++;
+      b_taken++;
+      b_busy = 1'b0;
+      axi_done[b_number] = 1'b1;
+      axi_finished++;
+    end
+    if (r_busy && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+      if (axi_exp[r_number][37])
+        report($sformatf("AXI transaction %0d: R response taken, expected to be withdrawn by configuration reset",
+                         r_number));
+      if (cycle > axi_exp[r_number][71:40] + 1)
+        responses_waited++;
+      r_taken++;
+      r_busy = 1'b0;
+      axi_done[r_number] = 1'b1;
+      axi_finished++;
+    end
+    b_held      = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    b_held_resp = s_axi_bresp;
+    r_held      = s_axi_rvalid === 1'b1 && !s_axi_rready;
+    r_held_data = {s_axi_rresp, s_axi_rdata};
+
+    // Requests accepted in this cycle
+    if (wr_busy && s_axi_awvalid && s_axi_awready === 1'b1)
+      aw_done = 1'b1;
+    if (wr_busy && s_axi_wvalid && s_axi_wready === 1'b1)
+      w_done = 1'b1;
+    if (rd_busy && s_axi_arvalid && s_axi_arready === 1'b1)
+      ar_done = 1'b1;
+    if (wr_busy && aw_done && w_done) begin
+      writes_accepted++;
+      axi_accepted[wr_number] = 1'b1;
+      wr_busy  = 1'b0;
+      b_busy   = 1'b1;
+      b_number = wr_number;
+      b_seen   = 1'b0;
+    end
+    if (rd_busy && ar_done) begin
+      reads_accepted++;
+      axi_accepted[rd_number] = 1'b1;
+      rd_busy  = 1'b0;
+      r_busy   = 1'b1;
+      r_number = rd_number;
+      r_seen   = 1'b0;
     end
   endtask
 
@@ -706,6 +821,10 @@ module tgen_tb;
     if (axi_head < axi_count)
       report($sformatf("AXI transaction %0d expected in cycle %0d, missing (%0d of %0d done)",
                        axi_head, $signed(axi_exp[axi_head][71:40]), axi_finished, axi_count));
+    if (writes_accepted + reads_accepted != b_taken + r_taken + responses_lost + responses_withdrawn)
+      report($sformatf("AXI %0d writes and %0d reads accepted, %0d B and %0d R responses taken, %0d lost, %0d withdrawn",
+                       writes_accepted, reads_accepted, b_taken, r_taken, responses_lost,
+                       responses_withdrawn));
 
     if (flags[0]) begin
       if (frame_cycles < 0) begin
@@ -764,21 +883,41 @@ module tgen_tb;
     tone_head       = 0;
     axi_tail        = 0;
     axi_head        = 0;
+    axi_accepted_head = 0;
     axi_finished    = 0;
     axi_even        = '0;
     axi_even_data   = '0;
+    bready_level    = 1'b1;
+    rready_level    = 1'b1;
     wr_busy         = 1'b0;
     wr_number       = 0;
     wr_next         = 0;
     wr_start        = 0;
     aw_done         = 1'b0;
     w_done          = 1'b0;
-    b_seen          = 1'b0;
     rd_busy         = 1'b0;
     rd_number       = 0;
     rd_next         = 0;
     ar_done         = 1'b0;
+    b_busy          = 1'b0;
+    b_number        = 0;
+    b_seen          = 1'b0;
+    b_held          = 1'b0;
+    b_held_resp     = '0;
+    r_busy          = 1'b0;
+    r_number        = 0;
     r_seen          = 1'b0;
+    r_held          = 1'b0;
+    r_held_data     = '0;
+    writes_accepted = 0;
+    reads_accepted  = 0;
+    b_taken         = 0;
+    r_taken         = 0;
+    responses_lost  = 0;
+    responses_withdrawn = 0;
+    responses_waited = 0;
+    writes_held_back = 0;
+    reads_held_back = 0;
     dac_seen        = 0;
     dac_held        = 1'b0;
     dac_last        = '0;

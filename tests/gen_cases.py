@@ -22,7 +22,7 @@ import tgen_model  # noqa: E402
 # Codes and timing
 # ============================================================================
 
-END, TONE, TRIGGER, READY, RSTCORE, RSTCFG, AXIWR, AXIRD = range(8)
+END, TONE, TRIGGER, READY, RSTCORE, RSTCFG, AXIWR, AXIRD, RESPREADY = range(9)
 PHASE, FREQUENCY, AMPLITUDE, CHIRP = range(4)
 
 TONE_ENABLE_LO   = 0x00
@@ -33,6 +33,9 @@ SATURATION_COUNT = 0x10
 
 FLAG_FRAME_CYCLES = 1
 FLAG_DAC_24MSPS   = 2
+FLAG_PIPELINE     = 4
+
+RESPONSE_STALL    = 0.3   # share of clk_cfg cycles with bready or rready low
 
 FRAME      = 680     # boundary to boundary with a trigger pending
 OUT_START  = 693     # output phase starts at f = 693
@@ -64,8 +67,10 @@ def even(cycle):
 # ============================================================================
 
 class Case:
-    def __init__(self):
+    def __init__(self, name):
         self.records = []
+        self.name = name
+        self.held = []
 
     def add(self, cycle, kind, payload=0):
         self.records.append((cycle, kind, payload))
@@ -110,8 +115,31 @@ class Case:
     def end(self, cycle):
         self.add(cycle, END)
 
+    # bready and rready forced over core cycles [first, last); None leaves one random
+    def hold_ready(self, first, last, bready=None, rready=None):
+        self.held.append((first, last, bready, rready))
+
+    # Each of bready and rready is low in a random 30% of the clk_cfg cycles
+    # from the release to the last record. The draws depend on the case's
+    # name only, so the other records keep their own random sequences.
+    def response_stalls(self):
+        rng = random.Random("response stalls " + self.name)
+        last = max(record[0] for record in self.records)
+        level = (True, True)
+        stalls = []
+        for cycle in range(RELEASE, last, 2):
+            levels = [rng.random() >= RESPONSE_STALL, rng.random() >= RESPONSE_STALL]
+            for first, stop, bready, rready in self.held:
+                if first <= cycle < stop:
+                    levels = [levels[0] if bready is None else bready,
+                              levels[1] if rready is None else rready]
+            if tuple(levels) != level:
+                level = tuple(levels)
+                stalls.append((cycle, RESPREADY, int(levels[0]) | int(levels[1]) << 1))
+        return stalls
+
     def events(self):
-        return sorted(self.records, key=lambda record: record[0])
+        return sorted(self.records + self.response_stalls(), key=lambda record: record[0])
 
 
 def prologue(case, enable, scale=None):
@@ -123,6 +151,24 @@ def prologue(case, enable, scale=None):
     case.write(RELEASE, TONE_ENABLE_HI, enable >> 32)
     if scale is not None:
         case.write(RELEASE, OUTPUT_SCALE, scale)
+
+
+# Reads of every offset, rewrites of the values held under random strobes,
+# and accesses to unmapped offsets, so the mask and scale stay as they are
+def register_traffic(case, rng, cycle, count, enable, scale):
+    held = {TONE_ENABLE_LO: enable & 0xFFFFFFFF, TONE_ENABLE_HI: enable >> 32, OUTPUT_SCALE: scale}
+    for _ in range(count):
+        overlap = rng.random() < 0.25
+        if rng.random() < 0.5:
+            address = rng.choice(list(held) + [UNDERRUN_COUNT, SATURATION_COUNT, 0x14, 0xFC])
+            case.read(cycle, address, overlap=overlap)
+        else:
+            address = rng.choice(list(held) + [0x14, 0x80])
+            value = held.get(address, rng.getrandbits(32))
+            if address == OUTPUT_SCALE:
+                value |= rng.getrandbits(16) << 16
+            case.write(cycle, address, value, strobe=rng.getrandbits(4), overlap=overlap,
+                       address_delay=rng.choice((0, 0, 1, 3)), data_delay=rng.choice((0, 0, 2)))
 
 
 def random_tone(rng, amplitude, chirp_bins):
@@ -137,7 +183,7 @@ def simulate(case, flags):
     events = case.events()
     if all(kind != END for _, kind, _ in events):
         events.append((events[-1][0] + FRAME + OUT_END, END, 0))
-    return tgen_model.simulate(events, flags)
+    return tgen_model.simulate(events, flags | FLAG_PIPELINE)
 
 
 def boundaries(case, flags=0):
@@ -155,7 +201,7 @@ def check(condition, text):
 
 def workload():
     rng = random.Random(1)
-    case = Case()
+    case = Case("workload")
     prologue(case, ALL_TONES, scale=0x0100)
 
     # 64 tones at random frequencies, small enough that nothing saturates
@@ -176,15 +222,23 @@ def workload():
         else:
             case.tone(cycle, index, FREQUENCY, rng.getrandbits(32))
 
+    # Register traffic under response stalls while frames run
+    traffic = random.Random("workload register traffic")
+    register_traffic(case, traffic, start + 1500, 32, ALL_TONES, 0x0100)
+    register_traffic(case, traffic, start + 5000, 32, ALL_TONES, 0x0100)
+
     last = start + 1 + 11 * FRAME
     case.read(last + OUT_END + 40, UNDERRUN_COUNT)
     case.read(last + OUT_END + 40, SATURATION_COUNT)
     case.read(last + OUT_END + 40, TONE_ENABLE_HI)
     case.end(last + OUT_END + 80)
 
-    found = boundaries(case, FLAG_FRAME_CYCLES)
+    result = simulate(case, FLAG_FRAME_CYCLES)
+    found = result.boundaries
     check(len(found) == 12, "workload has %d frames" % len(found))
     check(all(b - a == FRAME for a, b in zip(found, found[1:])), "workload frames not 680 apart")
+    check(min(result.held_back_axi.values()) >= 10, "workload: few requests held back %s"
+          % result.held_back_axi)
     return case, FLAG_FRAME_CYCLES
 
 
@@ -194,7 +248,7 @@ def workload():
 
 def stalls():
     rng = random.Random(2)
-    case = Case()
+    case = Case("stalls")
     prologue(case, ALL_TONES)
 
     # The upper half of the amplitude word is not used, so it carries noise
@@ -271,7 +325,7 @@ BOUNDARY_TONES = (0, 1, 2, 3, 4, 5, 6, 7, 60, 61, 62, 63)
 
 def boundary_base():
     rng = random.Random(3)
-    case = Case()
+    case = Case("boundary")
     prologue(case, sum(1 << index for index in BOUNDARY_TONES))
     for index in BOUNDARY_TONES:
         case.program(UP - 20, index, **random_tone(rng, 6000, 0.01))
@@ -358,7 +412,7 @@ def boundary():
 
 def chirp():
     rng = random.Random(4)
-    case = Case()
+    case = Case("chirp")
     prologue(case, 0x1FF)
 
     # Tone 0 is steady, the others cross bin edges at various rates and
@@ -386,7 +440,7 @@ def chirp():
 # ============================================================================
 
 def placer():
-    case = Case()
+    case = Case("placer")
 
     # Tone to bin plan at exact bin centres, phase 0 so the coefficient is
     # real and the saturation order is visible; tones 10 and 15 are disabled
@@ -437,7 +491,7 @@ def placer():
 
 def fullscale():
     rng = random.Random(6)
-    case = Case()
+    case = Case("fullscale")
     prologue(case, ALL_TONES)
 
     # Bins 32, 160, 96 and 224 sit at positions 4 to 7 and reach the corner
@@ -488,7 +542,7 @@ def fullscale():
 # ============================================================================
 
 def counters():
-    case = Case()
+    case = Case("counters")
     prologue(case, 0x3)
 
     # Tones 0 and 1 share bin 50 at full scale, so every frame saturates
@@ -579,7 +633,7 @@ def counters():
 
 def dac24():
     rng = random.Random(8)
-    case = Case()
+    case = Case("dac24")
     prologue(case, 0xFFFF)
     for index in range(16):
         case.program(UP - 20, index, **random_tone(rng, 4000, 0.01))
@@ -604,7 +658,7 @@ def dac24():
 
 def reset_core():
     rng = random.Random(9)
-    case = Case()
+    case = Case("reset_core")
     prologue(case, 0xFFFF, scale=0x0180)
     tones = [random_tone(rng, 4000, 0.01) for _ in range(16)]
     for index, tone in enumerate(tones):
@@ -642,19 +696,29 @@ def reset_core():
     case.trigger(restart)
     case.trigger(restart + 300)
 
+    # Two triggers dropped behind the pending one, so the counter read below
+    # returns a count other than zero
+    case.trigger(restart + 310)
+    case.trigger(restart + 320)
+
     # Reset in the middle of frame 1's output burst after the restart. The
     # pin falls in the core cycle before the clk_cfg edge that captures a
     # counter read, which must still see the core up (reset is synchronous).
+    # rready stays low until the pin rises, so the counter's R response
+    # waits through the whole reset.
     read = even(restart + 1 + FRAME + OUT_START + 58)
     hit = read + 3
     case.tone(hit - 3, 2, PHASE, degrees(30))
-    case.read(read, UNDERRUN_COUNT)
+    counter = case.read(read, UNDERRUN_COUNT)
     case.reset_core(hit, 0)
     release = even(hit + 30)
+    case.hold_ready(read - 20, read, True, True)
+    case.hold_ready(read, release, rready=False)
+    case.hold_ready(release, release + 2, rready=True)
     case.reset_core(release, 1)
     case.tone(release, 7, FREQUENCY, bin_frequency(90.0))
     case.trigger(release)
-    case.read(release, SATURATION_COUNT)
+    first_access = case.read(release, SATURATION_COUNT)
     case.read(release + 80, UNDERRUN_COUNT)
 
     up = release + 66
@@ -666,8 +730,16 @@ def reset_core():
     case.read(restart + OUT_END + 60, OUTPUT_SCALE)
     case.end(restart + OUT_END + 100)
 
-    found = boundaries(case)
+    result = simulate(case, 0)
+    found = result.boundaries
     check(len(found) == 5, "reset_core has %d frames: %s" % (len(found), found))
+    number = case.number(counter)
+    check(result.axi[number][0] < hit + 2 and result.taken_axi[number] == release
+          and result.axi[number][1:3] == (1, tgen_model.OKAY) and result.axi[number][3] > 0,
+          "reset_core: counter read %s taken in %s, not waiting through the reset"
+          % (result.axi[number], result.taken_axi[number]))
+    check(result.axi[case.number(first_access)][2] == tgen_model.SLVERR,
+          "reset_core: first access after the reset not SLVERR")
     return case, 0
 
 
@@ -677,7 +749,7 @@ def reset_core():
 
 def reset_cfg():
     rng = random.Random(10)
-    case = Case()
+    case = Case("reset_cfg")
     prologue(case, 0xFFFF, scale=0x0200)
     for index in range(16):
         case.program(UP - 20, index, **random_tone(rng, 4000, 0.01))
@@ -744,7 +816,7 @@ def reset_cfg():
 
 def idle_start():
     rng = random.Random(11)
-    case = Case()
+    case = Case("idle_start")
     prologue(case, 0xFF)
     for index in range(8):
         case.program(UP - 20, index, **random_tone(rng, 6000, 0.0))
@@ -969,7 +1041,7 @@ def rounding_frames():
 
 def rounding():
     frames = rounding_frames()
-    case = Case()
+    case = Case("rounding")
     prologue(case, ALL_TONES)
     for index, tone in enumerate(frames[0]):
         case.program(UP - 20, index, *tone)
@@ -1034,7 +1106,7 @@ def same_cycle(case, result, pairs, name):
 
 def axi_collision():
     rng = random.Random(12)
-    case = Case()
+    case = Case("axi_collision")
     prologue(case, 0xFF)
     for index in range(6):
         case.program(UP - 20, index, **random_tone(rng, 4000, 0.0))
@@ -1107,6 +1179,12 @@ def axi_collision():
     case.read(quiet + 100 + OUT_END + 40, OUTPUT_SCALE)
     case.end(quiet + 100 + OUT_END + 80)
 
+    # Both responses are taken at once around each pair, since a response
+    # left waiting on one channel would split it
+    for write, _ in pairs:
+        case.hold_ready(write[0] - 20, write[0] + 12, True, True)
+    case.hold_ready(stream[0][0][0] - 20, stream[0][0][0] + 60, True, True)
+
     result = simulate(case, 0)
     same_cycle(case, result, pairs, "axi_collision")
     check(result.boundaries[:5] == [b0 + number * FRAME for number in range(5)],
@@ -1137,7 +1215,7 @@ def restore(case, cycle, enable, scale):
 
 def reset_cfg_axi():
     rng = random.Random(13)
-    case = Case()
+    case = Case("reset_cfg_axi")
     prologue(case, 0xFF, scale=0x0200)
     for index in range(8):
         case.program(UP - 20, index, **random_tone(rng, 4000, 0.01))
@@ -1206,6 +1284,26 @@ def reset_cfg_axi():
     case.read(2 * k + 40, OUTPUT_SCALE)
     case.write(2 * k + 40, TONE_ENABLE_LO, 0xFF)
 
+    # A B response, then an R response, waits with its ready low through a
+    # reset. The response is withdrawn, and a read presented in the cycle the
+    # pin rises returns the reset value.
+    waited = []
+    first_access = []
+    for frame, address in ((5, OUTPUT_SCALE), (6, TONE_ENABLE_LO)):
+        k = even(b0 + frame * FRAME + 300) // 2
+        release = k + 10
+        if address == OUTPUT_SCALE:
+            waited.append(case.write(2 * k, OUTPUT_SCALE, 0x0300))
+            case.hold_ready(2 * k - 20, 2 * k, True, True)
+            case.hold_ready(2 * k, 2 * release + 8, bready=False)
+        else:
+            waited.append(case.read(2 * k, TONE_ENABLE_LO))
+            case.hold_ready(2 * k - 20, 2 * k, True, True)
+            case.hold_ready(2 * k, 2 * release + 8, rready=False)
+        cfg_pulse(case, k + 6, release - k - 6)
+        first_access.append((release, case.read(2 * release, address)))
+        restore(case, 2 * release + 40, 0xFF, 0x0200)
+
     last = b0 + 8 * FRAME
     case.read(last + OUT_END + 40, TONE_ENABLE_LO)
     case.read(last + OUT_END + 40, OUTPUT_SCALE)
@@ -1224,6 +1322,13 @@ def reset_cfg_axi():
           "reset_cfg_axi: neighbour reads moved")
     check(response(count)[3] > 0 and response(cleared)[2:] == (tgen_model.OKAY, 0),
           "reset_cfg_axi: clear not seen")
+    check(sorted(result.withdrawn_axi) == sorted(case.number(record) for record in waited),
+          "reset_cfg_axi: withdrawn responses %s" % result.withdrawn_axi)
+    check([response(read)[0] for _, read in first_access] == [2 * (d + 4) for d, _ in first_access],
+          "reset_cfg_axi: first accesses after the reset not answered in cycle d + 4")
+    check([response(read)[2:] for _, read in first_access] == [(tgen_model.OKAY, 0x0100),
+                                                               (tgen_model.OKAY, 0)],
+          "reset_cfg_axi: first accesses after the reset not on reset values")
     return case, 0
 
 
@@ -1259,7 +1364,7 @@ def main():
         case, flags = RUNS[name]()
         directory = ROOT / "tests" / "cases" / name
         directory.mkdir(parents=True, exist_ok=True)
-        result = tgen_model.write_case(str(directory), case.events(), flags)
+        result = tgen_model.write_case(str(directory), case.events(), flags | FLAG_PIPELINE)
         for path in sorted(directory.glob("*.hex")):
             lines = path.read_text().splitlines(keepends=True)
             lines = [line for line in lines if not line.startswith("//")]
@@ -1273,8 +1378,13 @@ def main():
         check(not result.dac_cycles or result.dac_cycles[-1] <= end - 20,
               "%s: DAC sample in cycle %d, END in %d" % (name, result.dac_cycles[-1], end))
         check(cut or len(result.dac) % 128 == 0, "%s: %d DAC samples" % (name, len(result.dac)))
-        print("gen_cases: %-10s %5d events, %5d cycles, %2d frames, %4d samples"
-              % (name, len(case.records), end, len(result.boundaries), len(result.dac)))
+        waited = sum(1 for number, response in enumerate(result.axi)
+                     if result.taken_axi[number] is None or result.taken_axi[number] > response[0])
+        held = result.held_back_axi
+        print("gen_cases: %-13s %5d events, %5d cycles, %2d frames, %4d samples, "
+              "%3d responses waited, requests held %d/%d"
+              % (name, len(case.events()), end, len(result.boundaries), len(result.dac), waited,
+                 held[tgen_model.AXIWR], held[tgen_model.AXIRD]))
 
 
 if __name__ == "__main__":

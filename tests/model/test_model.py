@@ -195,6 +195,108 @@ def test_axi_check_fails_on_wrong_response():
             ck.check_axi_responses(stimulus.events, axi)
 
 
+# Two writes presented together under FLAG_PIPELINE, bready low from cycle 20
+# to 40. The first B shows in clk_cfg cycle 12 and is taken in 20, so the
+# second write, presented from 12, is accepted in 22 and answered in 23.
+def test_b_response_waits_for_bready():
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.response_ready(20, False, True).response_ready(40, True, True)
+    stimulus.axi_write(20, tm.TONE_ENABLE_LO, 0x5)
+    stimulus.axi_write(20, tm.OUTPUT_SCALE, 0x0300)
+    stimulus.axi_read(20, tm.OUTPUT_SCALE)
+    stimulus.end(120)
+    result = tm.simulate(stimulus.events, tm.FLAG_PIPELINE)
+
+    assert result.axi[0] == (24, 0, tm.OKAY, 0)
+    assert result.taken_axi[0] == 40
+    assert result.axi[1] == (46, 0, tm.OKAY, 0)
+    assert result.held_back_axi[tm.AXIWR] == 9
+    assert result.axi[2] == (50, 1, tm.OKAY, 0x0300)
+
+
+# A read of OUTPUT_SCALE waits with rready low while a write changes the
+# register, and keeps the value it captured
+def test_r_response_keeps_its_data():
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.response_ready(20, True, False).response_ready(60, True, True)
+    stimulus.axi_read(20, tm.OUTPUT_SCALE)
+    stimulus.axi_read(20, tm.TONE_ENABLE_LO)
+    stimulus.axi_write(20, tm.OUTPUT_SCALE, 0x0280, overlap=True)
+    stimulus.end(120)
+    result = tm.simulate(stimulus.events, tm.FLAG_PIPELINE)
+
+    assert result.axi[0] == (24, 1, tm.OKAY, 0x0100)
+    assert result.taken_axi[0] == 60
+    assert result.axi[1] == (66, 1, tm.OKAY, 0)
+    assert result.axi[2] == (24, 0, tm.OKAY, 0)
+
+
+# Without FLAG_PIPELINE the next write is presented only from clk_cfg cycle
+# 21, after the response is taken, and the slave answers it as before
+def test_transfers_in_turn_without_pipeline():
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.response_ready(20, False, True).response_ready(40, True, True)
+    stimulus.axi_write(20, tm.TONE_ENABLE_LO, 0x5)
+    stimulus.axi_write(20, tm.OUTPUT_SCALE, 0x0300)
+    stimulus.end(120)
+    result = tm.simulate(stimulus.events)
+
+    assert result.taken_axi[0] == 40
+    assert result.axi[1] == (46, 0, tm.OKAY, 0)
+    assert result.held_back_axi[tm.AXIWR] == 0
+
+
+# A B and an R response wait through a configuration reset with the pin low
+# in clk_cfg cycle 16. Both are shown, then withdrawn from cycle 18, and a
+# read presented as the pin rises in cycle 20 is answered in 24 with the
+# reset value.
+def test_waiting_responses_withdrawn_by_configuration_reset(tmp_path):
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.response_ready(20, False, False)
+    stimulus.axi_write(20, tm.OUTPUT_SCALE, 0x0300)
+    stimulus.axi_read(20, tm.TONE_ENABLE_LO, overlap=True)
+    stimulus.add(32, tm.RSTCFG, 0).add(40, tm.RSTCFG, 1)
+    stimulus.axi_read(40, tm.OUTPUT_SCALE)
+    stimulus.response_ready(60, True, True)
+    stimulus.end(120)
+    result = tm.simulate(stimulus.events, tm.FLAG_PIPELINE)
+
+    assert result.axi[0][0] == 24 and result.axi[1][0] == 24
+    assert sorted(result.withdrawn_axi) == [0, 1] and result.dropped_axi == []
+    assert result.axi[2] == (48, 1, tm.OKAY, 0x0100)
+    assert result.taken_axi[2] == 60
+
+    tm.write_case(str(tmp_path), stimulus.events, tm.FLAG_PIPELINE)
+    words = [int(line, 16) for line in (tmp_path / 'axi.hex').read_text().split('\n')
+             if line and not line.startswith('//')]
+    assert [(word >> 37) & 1 for word in words] == [1, 1, 0]
+
+
+# An R response from a counter waits through a core reset unchanged
+def test_r_response_waits_through_core_reset():
+    stimulus = tm.Stimulus().reset(0, 4)
+    stimulus.trigger(100)
+    for cycle in (110, 120, 130):
+        stimulus.trigger(cycle)
+    stimulus.response_ready(200, True, False)
+    stimulus.axi_read(200, tm.UNDERRUN_COUNT)
+    stimulus.add(210, tm.RSTCORE, 0).add(260, tm.RSTCORE, 1)
+    stimulus.response_ready(260, True, True)
+    stimulus.axi_read(260, tm.UNDERRUN_COUNT)
+    stimulus.end(400)
+    result = tm.simulate(stimulus.events, tm.FLAG_PIPELINE)
+
+    assert result.axi[0] == (204, 1, tm.OKAY, 2)
+    assert result.taken_axi[0] == 260
+    assert result.axi[1][2:] == (tm.SLVERR, 0)
+
+
+def test_response_ready_only_in_even_cycles():
+    stimulus = tm.Stimulus().reset(0, 4).response_ready(21, False, False).end(100)
+    with pytest.raises(tm.CaseError):
+        tm.simulate(stimulus.events)
+
+
 # ------------------------------------------------------------------------------
 # Sequencer
 # ------------------------------------------------------------------------------
