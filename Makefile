@@ -53,7 +53,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 
 function-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Implementation

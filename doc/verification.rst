@@ -343,18 +343,19 @@ cases named). The bench is built from the repository root with
 ``verilator --binary --timing -Wno-fatal --top-module tgen_tb tb/tgen_tb.sv
 rtl/*.sv`` together with models of the SRAM macro and of sg13g2_slgcp_1, and
 each run is started with ``+test=<run> +period_ns=7.5``. The twelve runs,
-with their fourteen cases, took 0.9 s of simulation together in Verilator in
-the sign-off bench check of section 9. Under Icarus a run takes
-minutes, so it serves only for the 4-state checks.
+with their fourteen cases, took 0.8 s of simulation together in Verilator in
+the sign-off bench check of section 10 (24 s for the check with its build).
+Under Icarus a run takes minutes, so it serves only for the 4-state checks.
 
 5 Limitations
 =============
 
 The following cases are not covered by the runs.
 
-* A response held back by the master, since bready and rready are always
-  high, and therefore a configuration reset while a response waits for its
-  ready.
+* bready and rready change only at clk_cfg edges, as every other AXI input
+  of the bench does. A master that drives them from clk_core is not modelled.
+* A core reset while a B response waits. The write path holds no core state,
+  and only the R response of a counter read is held through a core reset.
 * A write half accepted by the slave, which cannot occur because
   s_axi_awready and s_axi_wready rise together. The runs cover the address
   or the data presented alone instead.
@@ -369,7 +370,8 @@ The following cases are not covered by the runs.
 6 Known misses
 ==============
 
-No run fails. The run reset_core failed while the reference model pushed a
+No run fails. The new checks of section 10 found no fault in the released
+RTL. The run reset_core failed while the reference model pushed a
 sample six cycles after its read and the macro eight. The specification now
 fixes the push at the eighth advancing cycle after the read (section 4.5), and
 the model and the cases follow it.
@@ -505,3 +507,94 @@ generator checks        the read of the first pair one          "pair at cycle 3
                         early read's pulse one cycle late, the  "clear not seen"
                         lost clear sent to an unmapped offset
 ======================  ======================================  ==============================================
+
+10 Response backpressure
+========================
+
+Release 1.2 of the testbench stalls both response channels in every case and
+lets a request wait behind a response, as sections 1.2 and 1.3 describe. Every
+run passes against the released RTL, so no change to the design follows from
+it. The AXI tallies that the bench printed for each case in the function
+checks of run r18 are listed below.
+
+=============  ========  ========  =====  =========  ======  =================
+Case           Writes    Reads     Lost   Withdrawn  Waited  Requests held off
+                                                             (write, read)
+=============  ========  ========  =====  =========  ======  =================
+workload       30        40        0      0          15      15, 29
+counters       16        19        0      0          9       7, 8
+axi_collision  22        28        0      0          8       19, 13
+reset_core     4         10        0      0          6       6, 3
+reset_cfg      11        6         0      0          3       5, 1
+reset_cfg_axi  28        20        5      2          14      15, 7
+other eight    2 to 7    1 or 2    0      0          0 to 4  1 to 8, 0 to 3
+=============  ========  ========  =====  =========  ======  =================
+
+"Waited" counts responses taken later than the clk_cfg cycle in which they were
+first shown. A request is counted as held off in each clk_cfg cycle in which
+it is presented while an accepted transfer on its channel still waits for its
+response to be taken, including the normal cycle between acceptance and
+response. The reference model counts the same figures, and the generator
+requires at least ten held-off cycles on each channel in workload.
+
+The function checks of the sign-off command (lock, design, bench, coverage,
+mutants and faults, four threads) on this bench gave the figures below.
+
+=================  ===========================================================
+Check              Result
+=================  ===========================================================
+bench              12 runs with 14 cases, every run BENCH PASS
+coverage           lines 95.6 % (738 of 772), branches 91.9 % (417 of 454)
+mutants, all       29 of 30 caught, survivor 33 as in section 7
+mutants, control   20 of 20 caught
+faults             6 of 6 caught
+=================  ===========================================================
+
+The faults are patches of tgen_regs that a master holding its ready low can
+see and the release 1.1 testbench cannot. Each is marked as a deliberate test
+bug, and the faults check of every full sign-off run plants them one at a
+time. They are listed below with the runs that fail, from
+scripts/fault_benches.sh on commit 90dc36e and on the release 1.1 commit
+2c9b307 (runs/r18_axi_backpressure.rst).
+
+=====================  ===============================================  ==========  ===========
+Patch                  Bug                                              1.1 bench   This bench
+=====================  ===============================================  ==========  ===========
+regs_bvalid_drop       s_axi_bvalid falls after one cycle without       passes      9 of 12
+                       s_axi_bready                                                 runs fail
+regs_bresp_follow      s_axi_bresp follows the bus while a B response   passes      9 of 12
+                       waits
+regs_rdata_reload      s_axi_rdata reloaded while an R response waits   passes      7 of 12
+regs_rdata_core_reset  a waiting R response loses its data while the    passes      1 of 12
+                       core is not up                                               (reset_core)
+regs_write_while_b     a write accepted while its B response waits      passes      12 of 12
+regs_read_while_r      a read accepted while its R response waits       passes      6 of 12
+=====================  ===============================================  ==========  ===========
+
+The checks that came with these cases were each seen to fail once on a bad
+input, as listed below. The bench and case probes were run by hand on copies
+outside the repository, and the model probe on a copy of the model.
+
+======================  ==========================================  ==============================================
+Check                   Bad input                                   Seen
+======================  ==========================================  ==============================================
+waiting response held   regs_bvalid_drop, regs_bresp_follow,        "B response of AXI transaction 0 not held
+                        regs_rdata_reload, regs_rdata_core_reset    while s_axi_bready was low", and the same for
+                                                                    bresp, rdata and the core reset
+one write, one read     regs_write_while_b, regs_read_while_r       "write of AXI transaction 1 accepted while the
+                                                                    B response of transaction 0 waits", and the
+                                                                    same for a read
+withdrawn response      axi.hex of reset_cfg_axi with the           "response shown in cycle 3880 and withdrawn
+expected as taken       withdrawn bit of transaction 37 cleared     by configuration reset before its ready"
+taken response          axi.hex of reset_cfg_axi with the           "B response taken, expected to be withdrawn by
+expected as withdrawn   withdrawn bit set on transaction 36         configuration reset"
+response count          a copy of the bench that does not count     "AXI 28 writes and 20 reads accepted, 25 B and
+                        lost responses                              16 R responses taken, 0 lost, 2 withdrawn"
+model tests             a copy of the model whose bvalid and        the five new tests of waiting responses fail
+                        rvalid fall after one cycle
+generator checks        the rready hold taken off the counter       "counter read ... taken in 2790, not waiting
+                        read of reset_core, the bready hold taken   through the reset", "withdrawn responses
+                        off reset_cfg_axi, its first access         [41]", "first accesses after the reset not
+                        presented three clk_cfg cycles late, the    answered in cycle d + 4", "few requests held
+                        register traffic taken out of workload      back {6: 2, 7: 3}"
+======================  ==========================================  ==============================================

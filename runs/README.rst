@@ -92,6 +92,9 @@ The records are:
   a hand-off SDC counted as sign-off counts, checked port by port
   (r17_port_comparison.rst); the check failing on the 1.0 views; make
   signoff from a clean checkout and the release run of tgen 1.1.
+* r18_axi_backpressure.rst: the testbench stalls bready and rready and holds
+  responses through resets; six register-block faults that the 1.1 bench
+  passes fail it.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.
