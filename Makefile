@@ -18,6 +18,7 @@ help:
 	@echo "make signoff   full rebuild to GDS and every sign-off check"
 	@echo "make views     hand-off views from the final database"
 	@echo "make check-views  pins, corners and port budgets of the views"
+	@echo "make breakdown power, cell and clock-tree breakdown of a signed-off build"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -71,6 +72,7 @@ early: place
 # ------------------------------------------------------------------------------
 
 -include scripts/checks.mk
+-include scripts/breakdown.mk
 
 # SIGNOFF_FLAGS=--release applies the release bars, and SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv; the command takes each in a run of its own. Without

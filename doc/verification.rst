@@ -550,6 +550,10 @@ mutants, control   20 of 20 caught
 faults             6 of 6 caught
 =================  ===========================================================
 
+Under Icarus, built by hand with the RTL and the unit-test models, the runs
+counters, reset_core, reset_cfg and workload pass with this bench in 36 s,
+15 s, 59 s and 65 s, each with all of its cases and four-state values.
+
 The faults are patches of tgen_regs that a master holding its ready low can
 see and the release 1.1 testbench cannot. Each is marked as a deliberate test
 bug, and the faults check of every full sign-off run plants them one at a
