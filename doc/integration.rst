@@ -15,9 +15,10 @@ tgen synthesizes up to 64 readout tones for one resonator feedline and streams
 complex samples to a DAC interface at a clk_core rate of 133.3 MHz. The chip
 holds two instances, one per feedline. Each instance is a hard macro on IHP
 SG13G2, implemented and checked flat as one level, so its views describe the
-whole macro. These notes describe release 1.1, which is the design of release
-1.0 (commit ac6a651, run r16) with new timing views and hand-off SDC: release
-1.1 is commit 2c9b307, built from a clean checkout and judged in run r17. Its
+whole macro. These notes describe release 1.2, commit 175a774, built from a
+clean checkout and judged in run r18. Its design is that of release 1.0
+(commit ac6a651, run r16), with the timing views and hand-off SDC of release
+1.1 (commit 2c9b307, run r17), which release 1.2 rebuilt byte for byte. Its
 main figures are listed below.
 
 ==========================  ====================================================
@@ -27,7 +28,7 @@ outline                     1667.04 x 1190.70 um, fixed at RTL freeze
 signal routing              Metal1 to Metal5
 supply pins                 VDD and VSS on TopMetal1, nothing on TopMetal2
 memories                    seven RM_IHPSG13_1P_64x64_c2_bm_bist of the kit
-logic cells                 49,972 (runs r16 and r17)
+logic cells                 49,972 (runs r16 to r18)
 ==========================  ====================================================
 
 2 Clocks and resets
@@ -338,7 +339,9 @@ timing at the slow corner its output hold was about 1.1 ns optimistic and its
 input setup 0.29 ns. Release 1.1 keeps the design, netlist and layout of 1.0
 and replaces the timing views and the hand-off SDC. Its make signoff from a
 clean checkout of commit 2c9b307 and its release run are recorded in
-runs/r17_release.rst.
+runs/r17_release.rst. Release 1.2 (commit 175a774, run r18) changes only the
+testbench, and its make signoff rebuilt the database and the views of 1.1
+byte for byte (runs/r18_release.rst).
 
 8.2 Files
 ---------

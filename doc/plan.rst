@@ -20,9 +20,10 @@ samples to the DAC interface at one sample a cycle in bursts of 128.
 
 The block is one hardened macro, ``tgen``, implemented flat as one level. The
 chip has two instances, one per feedline. This specification describes
-release 1.1, commit 2c9b307, built and judged in run r17. Its design is that
-of release 1.0 (commit ac6a651, run r16); release 1.1 replaces the hand-off
-timing views and SDC.
+release 1.2, commit 175a774, built and judged in run r18. Its design is that
+of release 1.0 (commit ac6a651, run r16); release 1.1 (commit 2c9b307, run
+r17) replaced the hand-off timing views and SDC, and release 1.2 the
+testbench, which now holds AXI responses back.
 
 1.1 Clocks and modes
 --------------------

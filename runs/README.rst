@@ -47,6 +47,7 @@ r14    8849a76    sign-off    +0.035    .          -0.025    0         0      16
 r15    962b928    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,473
 r16    ac6a651    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
 r17    2c9b307    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
+r18    175a774    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -92,9 +93,14 @@ The records are:
   a hand-off SDC counted as sign-off counts, checked port by port
   (r17_port_comparison.rst); the check failing on the 1.0 views; make
   signoff from a clean checkout and the release run of tgen 1.1.
+* r17_breakdown.rst: release 1.1's workload power by part, cells by kind,
+  clk_core's branches and hold buffers, SRAM accesses and recovery
+  candidates.
 * r18_axi_backpressure.rst: the testbench stalls bready and rready and holds
   responses through resets; six register-block faults that the 1.1 bench
   passes fail it.
+* r18_release.rst: make signoff from a clean checkout and the release run of
+  tgen 1.2, with the database of 1.1 rebuilt byte for byte.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

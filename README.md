@@ -11,11 +11,54 @@ per resonator feedline (doc/integration.rst).
 
 ![tgen placed and routed, coloured by unit, run r16](runs/tgen_units.png)
 
-The picture shows the routed database of run r16 (whose layout run r17
+The picture shows the routed database of run r16 (whose layout runs r17 and r18
 rebuilt unchanged) coloured by unit, with the
 six SRAM strips standing upright along the north edge, the tail memory along
 the south edge and the monitor keep-out hatched at the north-east corner.
 runs/tgen_final.png is the same layout drawn from its GDS.
+
+## Release 1.2
+
+Release 1.2 of tgen is commit 175a774, built from a clean checkout and judged
+in run r18 (runs/r18_release.rst). It keeps the RTL, constraints, flow,
+database and timing views of release 1.1 and releases a testbench that stalls
+both AXI response channels. `make signoff` from a clean checkout of 175a774
+took 82.0 minutes on 8 threads and ended as below, with every one of the
+project's own checks and the view check passing; the release run
+`signoff run signoff/tgen.toml -j 8 --release` that followed in the same
+checkout (no figure had moved, so no record run) ended the same way in 11
+minutes.
+
+    SIGNOFF PASS tgen: 31 passed; not applicable: frozen, rebuilt, levels
+
+The final database is byte for byte release 1.1's, and so are the timing
+views. The power figure moved from 55.168 to 55.169 mW with the new workload
+traffic; every other figure is unchanged.
+
+What 1.2 changed:
+
+* Response backpressure: in every case bready and rready are each low in a
+  random 30% of the clk_cfg cycles, and the master presents a request as
+  soon as the earlier ones are accepted, so requests wait behind responses.
+  At every clk_cfg edge the bench checks that a waiting response holds its
+  valid and payload, that no request is accepted while its channel's
+  response waits, and at the end that the accepted transfers equal the
+  responses taken, lost and withdrawn (doc/verification.rst, sections 1.2,
+  1.3 and 10).
+* Reset cases: a configuration reset while a B response waits and while an
+  R response waits, and a core reset while the R response of a counter read
+  waits, each with an access presented as its pin rises. Their outcomes are
+  stated in doc/interface.rst (section 6) and every case passes on the
+  released RTL, so no ECO was needed.
+* Faults: six patches of the register block, each marked as a deliberate
+  test bug, are planted by the faults check of every `make signoff` and of
+  `make ci`. The release 1.1 bench passes all six and the new bench fails
+  each (runs/r18_axi_backpressure.rst).
+* Breakdown: `make breakdown` splits a signed-off build's workload power,
+  cells and clock tree; its record of release 1.1 is runs/r17_breakdown.rst.
+
+doc/plan.rst and doc/integration.rst state the same release. Commits after
+175a774 add records and documents only.
 
 ## Release 1.1
 
@@ -55,9 +98,8 @@ What 1.1 changed:
   views fail the same check, optimistic by up to 1.86 ns at hold on data
   ports and 11.7 ns at setup on rst_core_n (shift mode).
 
-doc/plan.rst and doc/integration.rst state the same release. Commits after
-2c9b307 add records, documents and a Makefile comment only. The targets below come from run
-r17.
+Commits after 2c9b307 up to release 1.2 added records, documents and a
+Makefile comment only.
 
 ## Release 1.0
 
@@ -77,14 +119,18 @@ corner), which release 1.1 corrects.
 
 ## Targets
 
-| Target | Specification | Measured in r17 (as in r16) | Source |
+The targets below come from run r18, which measured every figure of r17
+again.
+
+| Target | Specification | Measured in r18 (as in r17) | Source |
 |---|---|---|---|
 | clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | +0.084 ns | signoff slack |
 | Hold, both modes, every corner | >= 0 | +0.0225 ns (fast corner) | signoff slack |
 | Frame interval, sustained run | at most 680 cycles | 680 cycles | signoff bench |
 | Bit-exact output against the model | every run | every run, RTL and final netlist (14 cases in 12 runs) | signoff bench, gatesim |
-| Coverage (lines, branches) | 90%, 90% | 95.6%, 91.4% | signoff coverage |
+| Coverage (lines, branches) | 90%, 90% | 95.6%, 91.9% (91.4% in r17) | signoff coverage |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants |
+| Register-block faults | each fails a check | 6 of 6 fail the bench (new in r18) | signoff faults |
 | Cells | about 50,000 (limit 96,000) | 49,972 logic cells, 59,893 placed | signoff size, placement |
 | Outline | 1.4:1, fixed at RTL freeze | 1667.04 x 1190.70 um, 1,984,944.5 um2 | signoff goals |
 | Starting utilization | 54% | 53.7% | floorplan and scan target check |
@@ -96,13 +142,13 @@ corner), which release 1.1 corrects.
 | Routing | no violation | 0 router violations, 0 antenna violations | signoff routing, antenna |
 | DRC, LVS | clean | 0 violations, LVS clean (SRAM as black box) | signoff drc, lvs |
 | Static IR drop | at most 3% | 0.21% (2.51 mV) | signoff ir |
-| Power, workload | reported | 55.2 mW | signoff power |
+| Power, workload | reported | 55.2 mW (55.169 mW; 55.168 in r17) | signoff power |
 | Electrical limits | none over | none over | signoff electrical |
 | RTL against the final netlist | proved or matched | matched; 36 of 12,282 points rest on random cycles | signoff rtl |
 | Hand-off views | within 5 ps of flat sign-off timing at every port, bit by bit | within +0.1/-0.9 ps at every port of both modes and corners; hand-off SDC within 0.1 ps; two instances meet the port budgets | view check, runs/r17_port_comparison.rst |
 | Recorded figures | within 2% of runs/signoff.csv | 16 of 16 items within 2% | signoff record |
 
-The design holds about 50,000 logic cells (49,972 in r16 and r17), against the
+The design holds about 50,000 logic cells (49,972 in r16 to r18), against the
 32,000 that the plan first estimated: three Booth multiplies in each of two
 butterfly lanes and the window and scale multiplies dominate. The locked
 limits now plan about 50,000, with a ceiling of 96,000.
@@ -116,8 +162,10 @@ timing against sign-off (within 3 ps, runs/r13_correlation.rst), the
 post-route repair as a flow stage, the placement of cells beside the rotated
 SRAMs, shared tie cells, the insertion delays of the two clocks within the
 pin allowance, the hand-off views with their check, the AXI collision and
-configuration-reset bench cases, and (release 1.1) timing views and a
-hand-off SDC that agree with flat sign-off timing at every port.
+configuration-reset bench cases, (release 1.1) timing views and a
+hand-off SDC that agree with flat sign-off timing at every port, and
+(release 1.2) AXI responses held back by the master, with resets while they
+wait.
 
 Open, and listed where they are measured:
 
@@ -139,8 +187,19 @@ Open, and listed where they are measured:
   free on the device layers and Metal1 to Metal5.
 * u_x0's SRAM nets lie a median 388 um from their pins after placement, and
   lane 1 spreads east of u_y1 (runs/r15_closure.rst).
-* The testbench holds bready and rready high, so a reset while a response
-  waits for its ready is not covered (doc/verification.rst).
+* The bench changes bready and rready only at clk_cfg edges, and holds no
+  B response through a core reset (doc/verification.rst, section 5).
+* The power check evaluates the SRAMs' access energy from independent pin
+  duties, although A_REN is the inverse of A_WEN. With the measured read and
+  write counts the SRAM clock pins take 21.97 mW instead of 17.87 mW, so the
+  workload power is about 4.1 mW above the signed-off 55.2 mW. This is an
+  estimate from the typical Liberty and the activity file; the power check
+  was not run with the states joined (runs/r17_breakdown.rst, section 2.3).
+* Recovery candidates measured on release 1.1 and not taken: 128 X and Y
+  reads a frame whose data is replaced (about 0.98 mW), 121 hold buffers on
+  paths between unbalanced gated branches (0.891 ns of register insertion
+  spread at the slow corner), and clock-tree delay buffers and dummy loads
+  (runs/r17_breakdown.rst, section 6).
 
 ## Hand-off views
 
@@ -184,13 +243,14 @@ signed off. `make deps` installs pytest from PyPI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
-| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in 85.5 minutes on 8 threads from a clean checkout (run r17); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own (the command refuses both in one run) |
+| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in 82.0 minutes on 8 threads from a clean checkout (run r18); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own (the command refuses both in one run) |
 | `make views`, `make check-views` | the hand-off views and their check, from the final database |
 | `make scan-shift`, `make xcheck`, `make check-floorplan`, `make check-ties`, `make clock-report` | the project's own checks of the layout |
 | `make unit-picture` | the placement coloured by unit, of any database |
+| `make breakdown` | power by part, cells by kind, clk_core branches, hold buffers and SRAM accesses of a signed-off build (`BREAKDOWN_FROM`, default build) |
 | `make cases` | regenerates tests/cases from the reference model |
 
 build/ is a link to a folder under /var/cache, made by hand and not committed.
