@@ -58,7 +58,8 @@ What 1.2 changed:
   cells and clock tree; its record of release 1.1 is runs/r17_breakdown.rst.
 
 doc/plan.rst and doc/integration.rst state the same release. Commits after
-175a774 add records and documents only.
+175a774 add the breakdown scripts with their make target, records and
+documents; none changes what make signoff builds or checks.
 
 ## Release 1.1
 
