@@ -18,6 +18,8 @@ help:
 	@echo "make signoff   full rebuild to GDS and every sign-off check"
 	@echo "make views     hand-off views from the final database"
 	@echo "make check-views  pins, corners and port budgets of the views"
+	@echo "make sram-reads   SRAM reads per frame on the sign-off workload"
+	@echo "make clock-spread  clk_core register arrival spread and insertion"
 	@echo "make breakdown power, cell and clock-tree breakdown of a signed-off build"
 
 # ------------------------------------------------------------------------------
@@ -85,7 +87,7 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tgen || status=1; \
-	for check in scan-shift xcheck check-floorplan check-ties clock-report views check-views; do \
+	for check in scan-shift xcheck check-floorplan check-ties clock-report clock-spread sram-reads views check-views; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \

@@ -174,3 +174,159 @@ covers it. Runs are those of the verification plan (section 2).
      - The outline section states both margins, the ratio of the die and
        54.2% (specification, 10.1).
      - floorplan and scan target script (outline and utilization)
+
+2 Release 1.3 review
+====================
+
+Release 1.3 changes the clock tree and gates the memory enable of reads
+whose data is replaced by zero. Its plan was read against the requirements,
+the release 1.1 breakdown and the released scripts before work on it began
+(P1 to P7). The clock-tree plan of the specification (section 11.2) and the
+enable change (section 4.4) were then reviewed by a reviewer with no part in
+them, against the requirements and the specification alone, who worked
+concrete cases through both (R13-1 to R13-9). That review ran while the
+first candidate of run r19 was built, and its fixes went into the second.
+The findings are listed below, with the reviewer's severity (serious,
+moderate or minor).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A bar of 272 reads a bank ignores the placer's share, which differs
+       between banks (X0 writes 273.3 words a frame, X1 270.6), so a
+       correctly gated X0 would fail it.
+     - serious
+     - An X or Y bank may read at most one word a frame more than it
+       writes, and TC0, TC1 and the tail at most 65 (specification, 11.3).
+     - make sram-reads, seen failing on run r18's build
+   * - P2
+     - Early arrivals are 0.95 and late 1.05 of nominal, so a tree without
+       skew spreads about a tenth of its insertion early to late (0.187 ns
+       at 1.958 ns), and single branches of release 1.2 already span 0.35 to
+       0.39 ns.
+     - serious
+     - The spread bar is late to late (0.30 ns), with the mean insertion
+       capped at release 1.2's 1.958 ns. Early to late is reported.
+     - make clock-spread
+   * - P3
+     - The candidates of the release 1.1 breakdown give about 3 mW as the
+       power check counts them, against the 5.57 mW needed.
+     - serious
+     - Leaf and trunk sizing is the main lever, and the clock network is
+       estimated at the tree stage before routing (specification, 11.3).
+     - run r19 estimates, the power goal of the sign-off configuration
+   * - P4
+     - The record allows 2%, so a clean sign-off of a design 10% lower in
+       power fails the record check against release 1.2's figures.
+     - serious
+     - The record is renewed on the candidate build and committed with the
+       design as the release commit, which is then signed off from a clean
+       checkout.
+     - release record of release 1.3
+   * - P5
+     - A missed power goal under a key without a colon still fails, and a
+       release run accepts nothing open.
+     - minor
+     - A power miss is listed as tgen:goals:power_mw and a spread miss
+       under the own check's key. The verdict is then open and no release
+       run is made.
+     - README, pending list
+   * - P6
+     - Gating the 175 ungated registers of u_ifft with the lane enable
+       stops the word-valid bits, the output selects and the synchronous
+       reset, which need edges while the lanes are idle.
+     - serious
+     - Not taken.
+     - none needed, the testbench would fail it
+   * - P7
+     - A power window that starts after the clearing cycles moves the
+       average by about 0.34 mW without a design change.
+     - minor
+     - No power window or workload setting is added, and the record gives
+       the workload time beside release 1.2's.
+     - sign-off configuration, release record
+   * - R13-1
+     - The pads come in steps of 0.13 to 0.60 ns. Taking the pad nearest
+       the gap sends a branch 0.47 ns early to 0.13 ns late, and one 41 to
+       64 ps early to up to 89 ps late, so the branch means alone span
+       0.17 ns.
+     - serious
+     - Each round takes the longest pad that passes the target by no more
+       than 65 ps, the next round closes the rest, and the spread budget is
+       stated (specification, 11.2).
+     - make clock-spread, run r19
+   * - R13-2
+     - Balance is done at the slow corner. At the fast corner a padded
+       branch arrives later than the unpadded latest one, since delay cells
+       scale by more than buffers, and hold paths from late into padded
+       branches, scan shift paths among them, lose the difference.
+     - moderate
+     - None in the tree. The flow repairs hold at both corners, and the
+       number of hold buffers is reported.
+     - sign-off timing at the fast corner, release breakdown (hold buffers)
+   * - R13-3
+     - The leaves are sized against the 150 ps slew limit at the typical
+       corner, while sign-off checks slews at the slow and fast corners.
+     - moderate
+     - The specification states the corner of the limit and the slow-corner
+       slew of the same loads (up to 150 ps), which lies within the Liberty
+       limits.
+     - sign-off slew checks
+   * - R13-4
+     - Lifting a gate makes its clock earlier by a buffer delay, which comes
+       off the setup of its enable path, and that path carries the stall.
+     - moderate
+     - None in the plan. The gate's enable is timed as a clock-gating check
+       with no exception, and the flow repairs it after the tree.
+     - sign-off setup timing
+   * - R13-5
+     - The SRAM clock lead had only a lower bound. Once the tree builder's
+       delay buffers are gone the SRAMs hang near the root and lead their
+       capture registers by up to 0.95 ns, which comes off the setup of
+       every SRAM input, the gated enable among them.
+     - moderate
+     - A lead above 0.30 ns gets buffer stages at the SRAM clock pin until
+       it lies in the window of 0.10 to 0.30 ns (specification, 11.2).
+     - clock report (SRAM lead), sign-off setup timing
+   * - R13-6
+     - The power target was not derived from figures in the specification.
+     - moderate
+     - The specification gives release 1.2's clock power, the expected
+       saving of the read gating and the tree estimate (section 11.3).
+     - sign-off power check
+   * - R13-7
+     - The enable change left unstated at which edge a valid bit is set and
+       whether forwarded data wins over the zero select. With the bit set
+       one edge late, the third of three tones in one word would read a
+       zeroed word and lose the first.
+     - minor
+     - The bit is set at the edge that writes the word, forwarded data
+       replaces the read data, and the map, selects and enable hold with the
+       stall (specification, 4.4). The design already did so.
+     - runs placer and stalls, unit testbench of tgen_ifft
+   * - R13-8
+     - The tree plan gave the core as 1,500 x 1,070 um, against 1646.88 x
+       1168.02 um in the outline section.
+     - minor
+     - Corrected.
+     - none needed
+   * - R13-9
+     - The tree plan counted 39 gates but assigned the gated registers to
+       38.
+     - minor
+     - Corrected: all 39 gates are on clk_core, with 2,951 registers behind
+       them.
+     - none needed
+
+The reviewer also worked the gated read through a stall before, in and
+after the cycle of the read, a core reset in mid-frame with the first frame
+after it, and two tones in one word in consecutive slots, and found each
+sound. The clk_cfg match and scan shift with the gates were found sound as
+well.

@@ -302,7 +302,16 @@ first frame after a core reset. The passes alternate between the sets, so
 after eight passes the result lies in the placement set, where the output
 phase reads it while the next frame is placed into the other set. A 128-bit
 word-valid map marks the words of the placement set that the current frame
-has written. An invalid word reads as zero, in place of clearing the set.
+has written. An invalid word reads as zero, in place of clearing the set,
+and a placer or pass-0 read of an invalid word is not issued to the memory.
+The memory keeps its earlier output, which the read select replaces by zero.
+A word's valid bit is set at the edge that writes the word, so a read in the
+next cycle is issued and finds the word written. Where the placer forwards
+the data of a write still in flight to a read of the same word (tones in
+consecutive slots), that data replaces the read data, zero or not. The map, the read selects and the memory enable all advance only in
+advancing cycles, so a stall holds them together.
+Each X and Y bank thereby skips 32 reads a frame on average (the run record
+"r17 breakdown: power and clock tree of release 1.1", section 6).
 
 4.5 Output FIFO
 ---------------
@@ -624,6 +633,9 @@ There is no ring and nothing on TopMetal2.
 11 Clocking and scan
 ====================
 
+11.1 Clocks
+-----------
+
 Each clock has one tree from its pin at the middle of the south edge. The
 SRAM clock pins must arrive no later than the registers that capture their
 read data, which helps both the 5.3 ns read and the SRAM input hold of about
@@ -632,9 +644,117 @@ branch until it leads the earliest of those registers by 0.10 ns at the slow
 corner and 0.03 ns at the fast one. The insertion delays of the two trees are matched,
 because the crossings between them are closed with 50 ps of hold uncertainty
 plus the 150 ps pin allowance. clk_cfg's own tree is short, so a chain of
-buffers at its pin delays it. The chain scales less than the loaded clk_core
-tree between the corners, so stages are added one at a time while the larger
-of the slow and fast mismatches still falls.
+buffers at its pin delays it to clk_core's mean register insertion. The chain
+scales less than the loaded clk_core tree between the corners, so stages are
+added one at a time while the larger of the slow and fast mismatches still
+falls, and the post-route repair sizes it again on the extracted parasitics.
+
+11.2 clk_core tree
+------------------
+
+clk_core clocks 3,293 registers, 39 clock gates and the seven SRAM clock
+pins. Of the registers, 2,951 sit behind the 39 gates, in branches of 32 to
+386 registers, and 342 are ungated and spread over the whole core. The tree is built in the order below, and every step finds the
+gates, registers and SRAMs by query.
+
+1. Clustering. The Liberty fanout limit of 8 holds on clock nets, so a leaf
+   drives at most eight sinks within a cluster diameter of 50 um. On the
+   release 1.2 placement the leaves hold a median of four sinks and a median
+   load of 25 fF (90% below 44 fF), of which about 10 fF are clock pins.
+2. Gate placement. The tree builder moves each clock gate to the centroid of
+   the registers that it drives. After placement the gates lie up to 770 um
+   from their registers, since the placer keeps them by their enable logic.
+3. Trunk and branch roots. The trunk reaches every corner of the
+   1646.88 x 1168.02 um core from the middle of the south edge, up to about
+   2,000 um of path, and its nets carry up to 0.35 pF. They are driven by sg13g2_buf_16 (150 ps of output slew at the
+   typical corner up to 550 fF). With sg13g2_buf_8 there, a trunk net of
+   0.30 pF gave its leaf an input slew that cost 0.48 ns in that leaf.
+4. Leaf sizes. Each leaf buffer takes the smallest size whose output slew at
+   the typical corner stays within 100 ps at its load, which leaves 50 ps of
+   the 150 ps limit for the wire and the input slew. The load limits are
+   44 fF for sg13g2_buf_2, 85 fF for sg13g2_buf_4 and 176 fF for
+   sg13g2_buf_8. Most leaves are therefore sg13g2_buf_2. The limit is a
+   typical-corner figure. At the slow corner the same loads give up to
+   150 ps, well inside the Liberty limits that sign-off applies there.
+5. Gate level. The builder hangs each gate on a leaf of the register tree,
+   so a gate sits one leaf and a gate delay above its own branch. A gate
+   whose branch is the latest moves up one buffer at a time while its branch
+   arrives after 1.90 ns at the slow corner and the parent net drives fewer
+   than eight loads. The IFFT lane gates (386 and 380 registers) and the read
+   register gates rise this way.
+6. Balance. The builder's own delay buffers are removed, since it placed up
+   to 1.2 ns of them ahead of the shortest branches. The latest gated branch
+   then sets the target insertion. A gated branch that arrives earlier than
+   the target by more than 40 ps is padded at its gate's clock pin. A leaf
+   whose registers still arrive early is padded at its input, or at its
+   registers where the leaf also drives other loads, and a leaf that arrives
+   late takes the next buffer size. The pads are sg13g2_dlygate4sd3_1,
+   sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_1, of about
+   0.60, 0.32, 0.24 and 0.13 ns at the slow corner. Each round takes the
+   longest pad that passes the target by no more than 65 ps, half the
+   shortest pad, and the next round closes the rest. The 342 ungated
+   registers, which arrive at the level of the gates, are brought to the
+   target at their leaves. Balance is done at the slow corner. The pads
+   scale by more than the buffers between the corners, and the flow's hold
+   repair at both corners takes what that leaves at the fast corner.
+7. SRAM clock pins. Each SRAM clock pin moves up its branch as in section
+   11.1 until it leads its capture registers by 0.10 ns. The SRAMs now hang
+   near the root, so a lead above 0.30 ns, which would come off the setup of
+   every SRAM input, gets sg13g2_buf_4 stages at the pin until it lies in
+   the window of 0.10 to 0.30 ns at the slow corner.
+8. clk_cfg, as in section 11.1.
+
+The spread budget of 0.30 ns is shared out as follows. Pads leave a branch
+within 65 ps of the target on the late side and within the 40 ps tolerance
+on the early side, so the branch means lie within about 0.11 ns. The rest
+covers the skew inside a branch, which reaches 0.13 ns across the leaves of
+the 386-register lane branches, and the difference between placement
+estimates and extraction.
+
+Placement estimates read clk_core's insertion about 0.14 ns above sign-off's
+extraction in release 1.2 (a mean of 2.094 ns against 1.958 ns), and the
+spread about 0.14 ns below it (0.603 ns against 0.741 ns). The tree is
+therefore judged after it is built with a margin of that size on each.
+
+11.3 Clock and power targets
+----------------------------
+
+The targets below hold from release 1.3 on, with sign-off's derates (0.95
+early and 1.05 late) at the slow corner. The spread is taken late to late
+because a tree with no skew still spreads by about a tenth of its insertion
+from early to late, so the insertion is capped as well. Release 1.2's
+figures come from its sign-off run r18 and its breakdown.
+
+=================================================  ===========  ===========
+Figure                                             Release 1.2  Release 1.3
+=================================================  ===========  ===========
+Workload power, sign-off's power check             55.17 mW     49.6 mW max
+clk_core register arrival spread, late to late     0.741 ns     0.30 ns max
+clk_core mean late register insertion              1.958 ns     1.958 ns max
+Setup and hold slack, every mode and corner        +0.084 ns,   0 min, with
+                                                   +0.022 ns    no exception
+                                                                added
+SRAM reads above writes, each X and Y bank         32.0         1 max
+Reads of TC0, TC1 and the tail                     64           65 max
+=================================================  ===========  ===========
+
+The spread and insertion leave out the SRAM clock pins and the clock gates,
+and the early-to-late spread is reported beside them. The access counts are
+per frame of the workload test. Every other target of release 1.2 stands.
+
+The power target asks for 5.57 mW less than release 1.2. Of release 1.2's
+55.17 mW, its clock network took 13.97 mW, and 11.41 mW of that were tree
+buffers that are sg13g2_buf_16 throughout, on leaves of a median 25 fF. The
+reads whose data is replaced by zero count for about 0.8 mW in the power
+check, which weighs the SRAM clock-pin energy by independent pin duties.
+The rest must come from the tree. Trials on the release 1.2 placement
+estimate a clock network of 7.4 to 7.6 mW for the tree above, and 48.2 to
+48.8 mW in all before the read gating (run r19). These are estimates from
+placement parasitics, and the release's power check is the figure that
+counts.
+
+11.4 Scan
+---------
 
 Every flip-flop is a scan flip-flop. Eight chains, balanced within one
 flip-flop and stitched by location after placement, run from scan_in[i] to

@@ -381,15 +381,15 @@ the model and the cases follow it.
 
 The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic. With MULTS = 3 the sign-off command set aside
-three of them by its own rule (a memory's idle pins or unused reads) and
+two of them by its own rule (a memory's idle pins or unused reads) and
 redrew them, and one survives every run. It changes only state that no output
 can observe, as described below, so no test can catch it. It is left in the
-draw.
+draw. Up to release 1.2 the draw numbered it 33.
 
 =======  =========================================  ===========================================
 Mutant   Change                                     Why no output can show it
 =======  =========================================  ===========================================
-33       bit 1 of u_ola.input_m inverted            the bit is address bit 0 of the tail
+32       bit 1 of u_ola.input_m inverted            the bit is address bit 0 of the tail
                                                     memory, and the same inverted index travels
                                                     with the word to its write, so the tail is
                                                     stored at swapped addresses and read back
@@ -398,6 +398,15 @@ Mutant   Change                                     Why no output can show it
 
 The rounding run was added for a mutant that moved a rounding constant of
 lane 1 and survived the first eleven runs. It is caught now.
+
+A placer or pass-0 read of a word that the word-valid map marks empty is not
+issued to its memory. A mutant that only undoes this gating, for example a
+term of an X or Y memory enable stuck at 1, changes no output and is set aside
+by the rule above, as mutant 103 of the release 1.2 draw was. Neither the
+bench nor the mutant check can see such a change. The read count of section 8
+(make sram-reads) sees it in a build, and it fails on the build of release
+1.2, which has no gating, with 32.0 extra reads a frame on each X and Y
+memory. No mutant of the present draw lies on the enable terms.
 
 8 Own checks beside the bench
 =============================
@@ -431,6 +440,11 @@ make clock-report     insertion delay, skew and SRAM clock lead of the final    
                       register insertion must match within the 150 ps pin         at the slow corner
                       allowance, and no SRAM clock may arrive after its
                       capture registers
+make sram-reads       reads and writes a frame of every SRAM on the sign-off      the build of release 1.2 (run r18), with
+                      workload, from the A_MEN and A_WEN duties of the power      32.0 extra reads a frame on each X and Y
+                      activity: an X or Y memory may read at most one word a      memory, and a build folder without the
+                      frame more than it writes, and TC0, TC1 and the tail at     activity file
+                      most 65 words a frame
 make check-views      the hand-off views: LEF and Liberty pins and sides equal    a view without frame_trigger, a fast view
                       the RTL's ports and the floorplan's sides, the fast view's  written with both corners loaded, a LEF
                       clock-to-output lies below the slow one's, every port's     without the outline that frees the keep-out,

@@ -124,10 +124,20 @@ export TGEN_SCAN_SYNCHRONIZERS ?= u_rst_core[./]* u_rst_cfg[./]*
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 holds on the clock nets too.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 200
+# The Liberty fanout limit of 8 holds on the clock nets too. The trunk and
+# the branch roots are sg13g2_buf_16, since they drive die-wide wires, and the
+# leaves sg13g2_buf_4 until flow/clock_tree.tcl sizes them to their clusters.
+# Dummy loads are left out: the branches are balanced afterwards by pads.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -distance_between_buffers 200 \
+                                -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 \
+                                -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Branch balance, slow corner (specification, section 11)
+export TGEN_CLOCK_TARGET      = 1.90
+export TGEN_CLOCK_TOLERANCE   = 0.04
+export TGEN_CLOCK_LOAD_MARGIN = 0
 export POST_CTS_TCL           = $(TGEN_FLOW)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.03
 

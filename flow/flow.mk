@@ -51,7 +51,7 @@ PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.
 PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl \
                    $(PNR_ROOT)/scripts/sram_rotated_view.py $(PNR_ROOT)/flow/sram_upright.tcl \
                    $(addprefix $(PNR_ROOT)/flow/hooks/,pre_place.tcl post_detail_place.tcl tie_share.tcl)
-PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl \
+PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl $(PNR_ROOT)/flow/clock_tree.tcl \
                    $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
 PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl \
                    $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_ROOT)/flow/sram_twin.tcl \

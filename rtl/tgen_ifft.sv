@@ -260,13 +260,17 @@ module tgen_ifft #(
     assign place_write_hit = place_wr_en & (place_set == SET) & (place_wr_bank == BANK);
     assign out_read_hit    = out_active & (out_set == SET) & (out_bank == BANK);
 
+    // Placer and pass-0 reads of a word that the map marks empty are not
+    // issued, to save their energy. The macro keeps its old output, which the
+    // select replaces by zero. Note that the map lookup behind the read
+    // address lies in the path to the enable pin.
     always_comb begin
       mem_enable[mem] = 1'b1;
       mem_write[mem]  = 1'b1;
       mem_addr[mem]   = clear_addr;
       mem_wdata[mem]  = '0;
       if (!clearing) begin
-        mem_enable[mem] = advance & (ifft_read_hit | ifft_write_hit | place_read_hit | place_write_hit | out_read_hit);
+        mem_enable[mem] = advance & (use_lane[mem] | ifft_write_hit | use_place[mem] | place_write_hit | out_read_hit);
         mem_write[mem]  = ifft_write_hit | place_write_hit;
         mem_wdata[mem]  = ifft_write_hit ? ifft_write_data[BANK] : place_wdata;
         if (ifft_write_hit) begin

@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Scan shift and four-state reset checks
+# Scan shift, reset, SRAM read and clock spread checks
 # ==============================================================================
 
 CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -14,10 +14,27 @@ CHECKS_RESULTS ?= $(CHECKS_FLOW)/results/ihp-sg13g2/tgen/base
 CHECKS_WORK    ?= $(CHECKS_ROOT)/build/dft
 CHECKS_ARGS     = --results $(CHECKS_RESULTS) --threads $(CHECKS_THREADS) $(if $(DATABASE),--database $(DATABASE))
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck sram-reads clock-spread
 
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py $(CHECKS_ARGS) --work $(CHECKS_WORK)/scan $(if $(SCAN_REPORT),--report $(SCAN_REPORT))
 
 xcheck:
 	python3 $(CHECKS_ROOT)/scripts/xcheck.py $(CHECKS_ARGS) --work $(CHECKS_WORK)/xcheck
+
+# SRAM reads a frame on the workload of a sign-off run
+SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/tgen
+
+sram-reads:
+	python3 $(CHECKS_ROOT)/scripts/check_sram_reads.py --signoff $(SIGNOFF)
+
+# clk_core register arrival at sign-off's slow corner, against the bars of
+# the specification, section 11.3
+CLOCK_SPREAD_LIMIT     ?= 0.30
+CLOCK_INSERTION_LIMIT  ?= 1.958
+
+clock-spread:
+	set -o pipefail; SPREAD_TIMING=$(SIGNOFF)/timing/func/slow_1p08V_125C SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) \
+	    SPREAD_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/scripts/clock_spread.tcl 2>&1 | \
+	    grep -v "^\[INFO\|^\[WARNING"

@@ -79,6 +79,15 @@ input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Workload power from release 1.3 on (specification, section 11.3)
+[[goal]]
+figure = "power_mw"
+max    = 49.6
+
+# ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
 

@@ -100,6 +100,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+source $::env(TGEN_FLOW)/clock_tree.tcl
+
 # ------------------------------------------------------------------------------
 # SRAM clock lead
 # ------------------------------------------------------------------------------
@@ -156,47 +158,41 @@ for {set step 0} {$step < 8 && [dict size $pending]} {incr step} {
     sta::worst_slack_cmd max
 }
 
-# ------------------------------------------------------------------------------
-# Clock fanout
-# ------------------------------------------------------------------------------
-
-# The tree builder gave the clk_cfg root 32 branch buffers (run r11), while
-# Liberty allows a fanout of 8. The loads of such a net are split by
-# position into groups of 8, each behind a buffer of the driver's kind.
-set split 0
-foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} continue
-    set driver [tgen_driver $net]
-    if {$driver eq ""} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm] }
+# A lead beyond 0.30 ns at the slow corner comes off the setup of every SRAM
+# input, the enable with its word-valid lookup among them. Once the branches
+# are balanced the SRAMs sit near the root, so each such pin gets buffer
+# stages of its own until its lead falls within the window.
+for {set step 0} {$step < 8} {incr step} {
+    set padded 0
+    foreach inst [$block getInsts] {
+        if {![tgen_is_sram $inst]} continue
+        set name    [$inst getName]
+        set capture [tgen_capture_pins $inst]
+        if {![llength $capture]} continue
+        set own      [tgen_arrival [get_pins $name/A_CLK] slow max]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin slow min }]]
+        set lead     [expr {$earliest - $own}]
+        if {$lead <= 0.30} continue
+        puts [format "post_cts: %s slow lead %.3f ns, one stage added" $name $lead]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A_CLK] \
+            -buffer_name tgen_sram_clock_[string map {/ _} $name] -net_name tgen_sram_clock_net
+        incr padded
     }
-    if {[llength $loads] <= 8} continue
-    set loads [lsort -integer -index 0 $loads]
-    set master [[[$driver getInst] getMaster] getName]
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-        set group [lrange $loads $first [expr {$first + 7}]]
-        set pins {}
-        set x 0
-        set y 0
-        foreach load $group {
-            set iterm [lindex $load 1]
-            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            lassign [$iterm getAvgXY] found px py
-            set x [expr {$x + $px}]
-            set y [expr {$y + $py}]
-        }
-        set count [llength $group]
-        insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
-            -buffer_name tgen_clock_split_$split -net_name tgen_clock_split_net
-        incr split
+    if {!$padded} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+foreach inst [$block getInsts] {
+    if {![tgen_is_sram $inst]} continue
+    set name [$inst getName]
+    set capture [tgen_capture_pins $inst]
+    if {![llength $capture]} continue
+    foreach corner {slow fast} {
+        set own      [tgen_arrival [get_pins $name/A_CLK] $corner max]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin $corner min }]]
+        puts [format "post_cts: %s %s lead %.3f ns" $name $corner [expr {$earliest - $own}]]
     }
 }
-puts "post_cts: $split buffers split clock nets above a fanout of 8"
-estimate_parasitics -placement
-sta::worst_slack_cmd max
 
 # ------------------------------------------------------------------------------
 # clk_cfg insertion delay

@@ -446,18 +446,63 @@ module ifft_tb;
   // Schedule checks
   // ==========================================================================
 
-  // Every IFFT cycle reads both banks of the source set at steps 0 to 63 and
-  // writes both banks of the other set at steps 5 to 68, and no memory has
-  // two requesters in one cycle
+  // Words written by the placer stand-in since the last boundary
+  bit placed [2][64];
+  int empty_reads = 0;
+
   always @(posedge clk) begin
-    int source;
-    int target;
+    if (!rst_n || (advance && boundary)) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int address = 0; address < 64; address++) begin
+          placed[bank][address] <= 1'b0;
+        end
+      end
+    end else if (advance && place_wr_en) begin
+      placed[place_wr_bank][place_wr_addr] <= 1'b1;
+    end
+  end
+
+  // A placer read reaches its memory only when the word was written before
+  always @(posedge clk) begin
+    int mem;
+    if (rst_n && !clearing && advance && place_rd_en) begin
+      mem = 2 * int'(place_set) + int'(place_rd_bank);
+      if ((mem_enable[mem] && !mem_write[mem]) != placed[place_rd_bank][place_rd_addr]) begin
+        fail($sformatf("placer read of word %0d of memory %0d: enable %0d, written %0d", place_rd_addr, mem,
+                       mem_enable[mem], placed[place_rd_bank][place_rd_addr]));
+      end
+      if (!placed[place_rd_bank][place_rd_addr]) begin
+        empty_reads++;
+      end
+    end
+  end
+
+  // Every IFFT cycle reads both banks of the source set at steps 0 to 63,
+  // except in pass 0 a word that the placer did not write, and writes both
+  // banks of the other set at steps 5 to 68. No memory has two requesters in
+  // one cycle.
+  always @(posedge clk) begin
+    int         source;
+    int         target;
+    logic       upper;
+    logic [5:0] address;
+    bit         wanted;
     if (rst_n && !clearing && advance && ifft_active) begin
       source = 2 * int'(ifft_set ^ ifft_pass[0]);
       target = 2 - source;
       for (int bank = 0; bank < 2; bank++) begin
-        if (ifft_step < 64 && !(mem_enable[source+bank] && !mem_write[source+bank])) begin
+        // Pass 0 reads word {c, upper} of the bank that holds it
+        upper   = ^ifft_step[5:0] ^ 1'(bank);
+        address = {ifft_step[4:0], upper};
+        wanted  = (ifft_pass != 3'd0) || placed[bank][address];
+        if (ifft_step < 64 && wanted && !(mem_enable[source+bank] && !mem_write[source+bank])) begin
           fail($sformatf("pass %0d step %0d: no read of memory %0d", ifft_pass, ifft_step, source + bank));
+        end
+        if (ifft_step < 64 && !wanted && mem_enable[source+bank]) begin
+          fail($sformatf("pass 0 step %0d: memory %0d enabled for the empty word %0d", ifft_step, source + bank, address));
+        end
+        if (ifft_step < 64 && !wanted) begin
+          empty_reads++;
         end
         if (ifft_step >= 5 && !(mem_enable[target+bank] && mem_write[target+bank])) begin
           fail($sformatf("pass %0d step %0d: no write of memory %0d", ifft_pass, ifft_step, target + bank));
@@ -589,8 +634,8 @@ module ifft_tb;
       fail($sformatf("%0d saturation events, expected %0d", sat_seen, sat_expected));
     end
 
-    $display("ifft_tb MULTS=%0d stall=%0d%% gap=%0d toggle_at_end=%0d: %0d words, %0d placer reads, %0d saturated cycles checked",
-             MULTS, stall_percent, gap_limit, toggle_at_end, words_checked, place_reads_checked, sat_seen);
+    $display("ifft_tb MULTS=%0d stall=%0d%% gap=%0d toggle_at_end=%0d: %0d words, %0d placer reads, %0d saturated cycles, %0d reads of empty words checked",
+             MULTS, stall_percent, gap_limit, toggle_at_end, words_checked, place_reads_checked, sat_seen, empty_reads);
     if (errors != 0 || words_checked != FRAMES * 128) begin
       $display("FAIL (%0d errors)", errors);
       $fatal(1);

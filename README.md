@@ -58,8 +58,16 @@ What 1.2 changed:
   cells and clock tree; its record of release 1.1 is runs/r17_breakdown.rst.
 
 doc/plan.rst and doc/integration.rst state the same release. Commits after
-175a774 add the breakdown scripts with their make target, records and
-documents; none changes what make signoff builds or checks.
+175a774 up to 783dfaa add the breakdown scripts with their make target,
+records and documents; none changes what make signoff builds or checks.
+
+Later commits change the design for release 1.3 and are not signed off:
+they gate the SRAM enable of reads whose data is replaced by zero
+(rtl/tgen_ifft.sv), build a new clk_core tree (flow/clock_tree.tcl,
+flow/hooks/post_cts.tcl, flow/config.mk), add a power goal of 49.6 mW to
+the sign-off configuration and two own checks to make signoff (clock-spread
+and sram-reads). The specification states the new targets in section 11.3.
+Until release 1.3 passes, 175a774 stays the signed-off release.
 
 ## Release 1.1
 
