@@ -440,6 +440,11 @@ make clock-report     insertion delay, skew and SRAM clock lead of the final    
                       register insertion must match within the 150 ps pin         at the slow corner
                       allowance, and no SRAM clock may arrive after its
                       capture registers
+make clock-spread     clk_core's register arrivals at sign-off's slow corner,     the build of release 1.2 (run r18), with a
+                      with its constraints, derates and extraction, SRAM clock    spread of 0.741 ns and a mean of
+                      pins and clock gates left out: the late arrivals may        1.9584 ns, and a build folder without the
+                      spread by at most 0.30 ns and their mean may not exceed     timing check's files
+                      1.958 ns (specification, 11.3)
 make sram-reads       reads and writes a frame of every SRAM on the sign-off      the build of release 1.2 (run r18), with
                       workload, from the A_MEN and A_WEN duties of the power      32.0 extra reads a frame on each X and Y
                       activity: an X or Y memory may read at most one word a      memory, and a build folder without the

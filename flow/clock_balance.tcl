@@ -88,8 +88,22 @@ proc tgen_balance_cfg_chain {} {
         }
         if {[tgen_worst $after] >= [tgen_worst $mismatch]} break
 
-        # remove_buffers without a match would strip every buffer, the tree too
-        remove_buffers $stage
+        # The stage's loads move to its input net, and the stage and its
+        # output net go. remove_buffers took a second buffer with the stage
+        # in run r19 and left a net that the global route could not time
+        # (GRT-0703).
+        set inst   [$block findInst $stage]
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
         set mismatch [tgen_clock_mismatch $registers]
         incr removed
     }

@@ -35,6 +35,6 @@ CLOCK_INSERTION_LIMIT  ?= 1.958
 
 clock-spread:
 	set -o pipefail; SPREAD_TIMING=$(SIGNOFF)/timing/func/slow_1p08V_125C SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) \
-	    SPREAD_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    SPREAD_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) $(if $(CLOCK_SINKS),SPREAD_SINKS=$(CLOCK_SINKS)) \
 	    openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/scripts/clock_spread.tcl 2>&1 | \
 	    grep -v "^\[INFO\|^\[WARNING"

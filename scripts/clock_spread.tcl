@@ -75,7 +75,24 @@ proc arrival {pin side} {
     return $found
 }
 
-# SRAM clock pins and clock gates are left out.
+# SRAM clock pins and clock gates are left out of the figures. The sinks
+# go to SPREAD_SINKS for the clock picture, if it is named.
+set sinks ""
+if {[info exists ::env(SPREAD_SINKS)]} {
+    set sinks [open $::env(SPREAD_SINKS) w]
+    set block [ord::get_db_block]
+    puts $sinks "units [[$block getTech] getDbUnitsPerMicron]"
+    puts $sinks "die [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        if {[$master isBlock]} {
+            puts $sinks "sram [lindex [split [$inst getName] /] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        } elseif {[string match *lgcp* [$master getName]]} {
+            puts $sinks "gate [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+}
 set late {}
 set early {}
 set latest ""
@@ -89,9 +106,14 @@ foreach pin [all_registers -clock_pins] {
     set min [arrival $pin min]
     lappend late $max
     lappend early $min
+    if {$sinks ne ""} {
+        set box [$inst getBBox]
+        puts $sinks [format "sink %.4f %d %d %d %d" $max [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     if {$latest eq "" || $max > [lindex $latest 0]} { set latest [list $max [get_full_name $pin]] }
     if {$earliest eq "" || $max < [lindex $earliest 0]} { set earliest [list $max [get_full_name $pin]] }
 }
+if {$sinks ne ""} { close $sinks }
 if {[llength $late] < 1000} {
     puts "FAIL clock-spread only [llength $late] clk_core register clock pins found"
     exit 1

@@ -235,6 +235,10 @@ def power_parts(power, clock_pins, groups):
                 group = "dummy loads (clkload)"
             elif leaf.startswith("tgen_clock_split_"):
                 group = "clock split buffers"
+            elif leaf.startswith("tgen_tree_pad_"):
+                group = "branch balance pads (tgen_tree_pad)"
+            elif leaf.startswith("tgen_sram_clock_"):
+                group = "SRAM clock lead stages"
             else:
                 group = "tree buffers"
             detail = clock_detail[group]
