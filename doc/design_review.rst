@@ -330,3 +330,8 @@ after the cycle of the read, a core reset in mid-frame with the first frame
 after it, and two tones in one word in consecutive slots, and found each
 sound. The clk_cfg match and scan shift with the gates were found sound as
 well.
+
+Step 8 of the tree plan (balance after routing, specification 11.2) was
+added after this review, when sign-off's extraction of the first routed
+candidate showed a spread of 0.434 ns (run r19). It repeats step 6 on
+extracted parasitics and has not been reviewed on its own.

@@ -702,7 +702,13 @@ gates, registers and SRAMs by query.
    near the root, so a lead above 0.30 ns, which would come off the setup of
    every SRAM input, gets sg13g2_buf_4 stages at the pin until it lies in
    the window of 0.10 to 0.30 ns at the slow corner.
-8. clk_cfg, as in section 11.1.
+8. Balance after routing. The placement estimates give every clock wire one
+   resistance, so branches with long trunk wires read late and take no pads.
+   On sign-off's extraction of the first routed candidate (run r19) the
+   branch means lay 0.38 ns apart. The post-route repair therefore runs the
+   balance of step 6 again on the extraction, against the latest gated
+   branch, before it matches clk_cfg.
+9. clk_cfg, as in section 11.1, at the tree and again after routing.
 
 The spread budget of 0.30 ns is shared out as follows. Pads leave a branch
 within 65 ps of the target on the late side and within the 40 ps tolerance
@@ -713,8 +719,9 @@ estimates and extraction.
 
 Placement estimates read clk_core's insertion about 0.14 ns above sign-off's
 extraction in release 1.2 (a mean of 2.094 ns against 1.958 ns), and the
-spread about 0.14 ns below it (0.603 ns against 0.741 ns). The tree is
-therefore judged after it is built with a margin of that size on each.
+spread about 0.14 ns below it (0.603 ns against 0.741 ns). For the tree of
+steps 1 to 7 the estimate was 0.19 ns high on the insertion and 0.27 ns low
+on the spread (run r19), which step 8 corrects.
 
 11.3 Clock and power targets
 ----------------------------

@@ -110,3 +110,24 @@ proc tgen_balance_cfg_chain {} {
     puts [format "clock_balance: %d stages removed, clk_cfg after clk_core by %.3f ns slow, %.3f ns fast" \
         $removed [dict get $mismatch slow] [dict get $mismatch fast]]
 }
+
+# ------------------------------------------------------------------------------
+# clk_core branches on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The tree's pads were chosen on placement estimates, which read the clock
+# wires with one resistance for every layer. On sign-off's extraction of run
+# r19 the branch means then lay 0.38 ns apart (1.543 to 1.924 ns late at the
+# slow corner, with derates), since branches with long trunk wires had read
+# late and taken no pads. The same balance runs again on the extraction:
+# every branch is padded towards the latest one.
+proc tgen_balance_core_branches {tolerance} {
+    source $::env(TGEN_FLOW)/clock_pads.tcl
+    sta::worst_slack_cmd max
+    set target 0.0
+    dict for {branch sinks} [tgen_tree_branches] {
+        if {$branch ne "ungated"} { set target [expr {max($target, [tgen_tree_mean $sinks])}] }
+    }
+    puts [format "clock_balance: clk_core target insertion %.3f ns at the slow corner" $target]
+    tgen_tree_balance $target $tolerance tgen_route_pad_ {sta::worst_slack_cmd max} clock_balance
+}

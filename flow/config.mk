@@ -166,3 +166,7 @@ export TGEN_ECO_SETUP_MARGIN  = 0.03
 export TGEN_ECO_HOLD_MARGIN   = 0.02
 export TGEN_ECO_SLEW_MARGIN   = 10
 export TGEN_ECO_CAP_MARGIN    = 10
+
+# clk_core branches are padded again on the extraction while they arrive
+# earlier than the latest branch by more than this (ns, slow corner).
+export TGEN_ECO_CLOCK_TOLERANCE = 0.04

@@ -92,6 +92,7 @@ global_route -start_incremental
 
 if {$mode eq "func"} {
     source $::env(TGEN_FLOW)/clock_balance.tcl
+    tgen_balance_core_branches $::env(TGEN_ECO_CLOCK_TOLERANCE)
     tgen_balance_cfg_chain
 }
 

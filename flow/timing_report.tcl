@@ -35,9 +35,14 @@ foreach corner {slow fast} {
         set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
         set path  [lindex $paths 0]
         set slack [$path slack]
+
+        # The path ends are freed by the next search, which
+        # endpoint_violation_count can start (a crash in run r19).
+        set start [get_full_name [get_property $path startpoint]]
+        set end   [get_full_name [get_property $path endpoint]]
         set count [sta::endpoint_violation_count $side]
         lappend lines [format "%-5s %-4s %-5s wns %8.3f ns  %-60s  -> %s" $mode $corner $check \
-            [expr {$slack * 1e9}] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            [expr {$slack * 1e9}] $start $end]
     }
 }
 

@@ -177,3 +177,39 @@ database itself. On the same routed database it then removed three stages::
 
    clock_balance: clk_cfg after clk_core by 0.300 ns slow, 0.139 ns fast
    clock_balance: 3 stages removed, clk_cfg after clk_core by 0.006 ns slow, 0.011 ns fast
+
+5 Sign-off of c3 and the balance after routing
+==============================================
+
+c3's final database (flow report: setup +0.208 ns slow, hold +0.020 ns
+fast) went into ``signoff run signoff/tgen.toml -j 8 --record``, which was
+stopped in drc once the figures below were in, because the clock check
+failed. Every check up to then passed, among them slack, power, gatesim, ir,
+mutants, rtl and lvs. The project's checks on the same build gave::
+
+   spread late to late  0.434 ns  (limit 0.300 ns)
+   spread early to late 0.580 ns
+   mean late insertion  1.7653 ns  (limit 1.958 ns)
+   FAIL clock-spread spread 0.434 ns above 0.300 ns
+   PASS sram-reads
+
+with 47.22 mW of workload power (the sum of the power check's
+instances.tsv), no excess SRAM read on any bank, and scan-shift, xcheck,
+the floorplan check, the tie check and the clock report passing. The tree
+stage had read 0.168 ns and 1.953 ns. On the extraction the branch means
+lay from 1.543 ns (u_queue/g_entry[3], u_tone/u_gate_read) to 1.924 ns
+(u_ola/u_cg_tail_even), while inside each branch the arrivals spread by
+0.13 ns at most. The placement estimate gives clock wires the resistance of
+the lowest layers, so branches with long trunk wires read late and took no
+pads, and came out early once routed on Metal3 to Metal5.
+
+The post-route repair now runs the same balance on sign-off's extraction
+before it matches clk_cfg (flow/clock_balance.tcl, with the procedures of
+flow/clock_pads.tcl). On c3's routed database, in the repair's own session
+with the extraction and incremental global routes, it placed 206 pads::
+
+   clock_balance: clk_core target insertion 1.924 ns at the slow corner
+   clock_balance: round 0, 33 gate pads, 156 leaf pads
+   clock_balance: 206 pads, register arrival 1.859 to 1.995 ns, mean 1.907 ns
+   clock_balance: clk_cfg after clk_core by 0.165 ns slow, 0.082 ns fast
+   clock_balance: 2 stages removed, clk_cfg after clk_core by -0.029 ns slow, -0.003 ns fast

@@ -236,7 +236,9 @@ def power_parts(power, clock_pins, groups):
             elif leaf.startswith("tgen_clock_split_"):
                 group = "clock split buffers"
             elif leaf.startswith("tgen_tree_pad_"):
-                group = "branch balance pads (tgen_tree_pad)"
+                group = "branch balance pads of the tree (tgen_tree_pad)"
+            elif leaf.startswith("tgen_route_pad_"):
+                group = "branch balance pads after routing (tgen_route_pad)"
             elif leaf.startswith("tgen_sram_clock_"):
                 group = "SRAM clock lead stages"
             else:

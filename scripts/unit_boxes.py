@@ -32,7 +32,7 @@ UNITS = [
     ("sequencer", ["u_seq", "u_queue"]),
 ]
 
-CLOCK_NAME  = re.compile(r"(clkbuf|clkload|delaybuf|cts|tgen_clock_split|tgen_cfg_delay)")
+CLOCK_NAME  = re.compile(r"(clkbuf|clkload|delaybuf|cts|tgen_clock_split|tgen_cfg_delay|tgen_tree_pad|tgen_route_pad|tgen_sram_clock)")
 REPAIR_NAME = re.compile(r"(place|wire|fanout|hold|rebuffer|split|input|output|"
                          r"max_cap|max_length|load_slew|repair)\d+$")
 SCAN_NAME   = re.compile(r"scan_")
