@@ -701,7 +701,11 @@ gates, registers and SRAMs by query.
    11.1 until it leads its capture registers by 0.10 ns. The SRAMs now hang
    near the root, so a lead above 0.30 ns, which would come off the setup of
    every SRAM input, gets sg13g2_buf_4 stages at the pin until it lies in
-   the window of 0.10 to 0.30 ns at the slow corner.
+   the window of 0.10 to 0.30 ns at the slow corner. The window holds at
+   the tree. The balance after routing (step 8) delays the capture
+   registers and not the SRAMs, so the final leads are larger (0.32 to
+   0.54 ns at the slow corner in run r19), and the SRAM inputs' setup is
+   left to sign-off's timing.
 8. Balance after routing. The placement estimates give every clock wire one
    resistance, so branches with long trunk wires read late and take no pads.
    On sign-off's extraction of the first routed candidate (run r19) the

@@ -48,6 +48,10 @@ r15    962b928    sign-off    +0.084    .          +0.023    0         0      16
 r16    ac6a651    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
 r17    2c9b307    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
 r18    175a774    sign-off    +0.084    .          +0.023    0         0      1667.04 x 1190.70    747,524
+r19    33e127f    clock tree  +0.010    0.000      +0.030    .         .      1667.04 x 1190.70    696,069
+r19    33e127f    global rt.  -0.001    -0.001     +0.040    0         .      1667.04 x 1190.70    .
+r19    (e)        sign-off    +0.208    .          .         0         .      1667.04 x 1190.70    .
+r19    (f)        sign-off    +0.213    .          +0.020    0         .      1667.04 x 1190.70    .
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -55,7 +59,10 @@ product stage was being split. (b) RTL of commit 73e5814 with MULTS = 3. (c) A
 copy of commit 3cade6b with band placement regions, stopped in global
 placement. (d) Detailed routing of r09, stopped in its second pass after 30
 shorts had stayed for 40 iterations (the tail memory's Metal5 straps, fixed
-in 97238d5).
+in 97238d5). (e) The candidate c3 of run r19 (commit 01d1510), whose
+sign-off run was stopped in drc once the clock check had failed. (f) The
+same with the branch balance after routing (commit f833994), the
+record run of release 1.3.
 
 The records are:
 
@@ -101,6 +108,9 @@ The records are:
   passes fail it.
 * r18_release.rst: make signoff from a clean checkout and the release run of
   tgen 1.2, with the database of 1.1 rebuilt byte for byte.
+* r19_clock_tree.rst: why release 1.2's tree is sg13g2_buf_16 throughout and
+  0.74 ns wide, the tree trials, the candidates of release 1.3 and the
+  balance after routing.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.
