@@ -698,8 +698,10 @@ def main():
     read_energy = energy[True, False, True]
     unused = sum(need_table[bank][2] for bank in BANKS)
     saving = unused * read_energy * 1e-12 / (frame_ns * 1e-9) * 1e3
-    out.append("SRAM read energy %.2f pJ, write %.2f pJ (typical Liberty); unused reads %.0f per frame over X and Y, %.3f mW\n"
-               % (read_energy, energy[True, True, False], unused, saving))
+    extra = sum(counts[bank]["reads"] / frames - need_table[bank][0] for bank in BANKS)
+    out.append("SRAM read energy %.2f pJ, write %.2f pJ (typical Liberty); reads whose data the schedule replaces by zero "
+               "%.0f per frame over X and Y (%.3f mW if issued); reads issued beyond those needed %+.1f per frame over X and Y\n"
+               % (read_energy, energy[True, True, False], unused, saving, extra))
 
     # ----------------------------------------------------------------------------
     # Units against their working time
