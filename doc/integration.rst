@@ -15,11 +15,11 @@ tgen synthesizes up to 64 readout tones for one resonator feedline and streams
 complex samples to a DAC interface at a clk_core rate of 133.3 MHz. The chip
 holds two instances, one per feedline. Each instance is a hard macro on IHP
 SG13G2, implemented and checked flat as one level, so its views describe the
-whole macro. These notes describe release 1.2, commit 175a774, built from a
-clean checkout and judged in run r18. Its design is that of release 1.0
-(commit ac6a651, run r16), with the timing views and hand-off SDC of release
-1.1 (commit 2c9b307, run r17), which release 1.2 rebuilt byte for byte. Its
-main figures are listed below.
+whole macro. These notes describe release 1.3, commit cdcf404, built from a
+clean checkout and judged in run r20. It keeps the function, ports, outline,
+pins and grid of the earlier releases, and brings a new clk_core tree and
+SRAM reads gated by the word-valid map (specification, sections 4.4 and
+11.2). Its main figures are listed below.
 
 ==========================  ====================================================
 Figure                      Value
@@ -28,7 +28,8 @@ outline                     1667.04 x 1190.70 um, fixed at RTL freeze
 signal routing              Metal1 to Metal5
 supply pins                 VDD and VSS on TopMetal1, nothing on TopMetal2
 memories                    seven RM_IHPSG13_1P_64x64_c2_bm_bist of the kit
-logic cells                 49,972 (runs r16 to r18)
+logic cells                 50,006 (run r20; 49,972 in runs r16 to r18)
+workload power              47.5 mW (run r20; 55.2 mW up to release 1.2)
 ==========================  ====================================================
 
 2 Clocks and resets
@@ -61,21 +62,22 @@ clock pin and mean what sign-off's mean.
 --------------------
 
 The insertion delays below are those of the hand-off clock files
-(tgen_MODE_CORNER_clocks.txt) of release 1.1, run r17, in the functional
-mode; the shift mode's are the same to the picosecond. They are the clock
-arrivals at the macro's registers with sign-off's derates (early 0.95, late
-1.05 on cells and nets), the SRAMs and clock gates left out, counted from the
-clock edge at the pin driven as at sign-off (sg13g2_buf_8). Release 1.0 gave
-them without derates and without the driver.
+(tgen_MODE_CORNER_clocks.txt) of release 1.3, run r20, in the functional
+mode. They are the clock arrivals at the macro's registers with sign-off's
+derates (early 0.95, late 1.05 on cells and nets), the SRAMs and clock gates
+left out, counted from the clock edge at the pin driven as at sign-off
+(sg13g2_buf_8). Release 1.3 rebuilt the clk_core tree (specification,
+section 11.2), which narrowed the late arrivals at the slow corner from
+1.574 to 2.315 ns in releases 1.1 and 1.2 to 1.856 to 2.026 ns.
 
 ========  ======  ======  =======================  =======================
 Clock     Count   Corner  Early min, mean, max     Late min, mean, max
                           (ns)                     (ns)
 ========  ======  ======  =======================  =======================
-clk_core  3,293   slow    1.424, 1.772, 2.094      1.574, 1.958, 2.315
-clk_cfg   123     slow    1.817, 1.823, 1.832      2.008, 2.015, 2.025
-clk_core  3,293   fast    0.627, 0.775, 0.908      0.694, 0.856, 1.004
-clk_cfg   123     fast    0.789, 0.794, 0.802      0.872, 0.877, 0.887
+clk_core  3,293   slow    1.679, 1.747, 1.833      1.856, 1.931, 2.026
+clk_cfg   123     slow    1.683, 1.701, 1.720      1.860, 1.880, 1.901
+clk_core  3,293   fast    0.685, 0.747, 0.804      0.758, 0.825, 0.889
+clk_cfg   123     fast    0.729, 0.738, 0.745      0.806, 0.816, 0.823
 ========  ======  ======  =======================  =======================
 
 The budgets count from the register nearest the mean, whose early and late
@@ -84,17 +86,22 @@ arrivals are listed below (reference lines of the same files).
 ========  ======  ===========  ===========  ===========  ====================================
 Clock     Corner  Mean (ns)    Early (ns)   Late (ns)    Register
 ========  ======  ===========  ===========  ===========  ====================================
-clk_core  slow    1.864        1.771        1.958        u_ola/scale_row_carry_re[4]
-clk_cfg   slow    1.920        1.824        2.016        u_regs/enable_mask[63]
-clk_core  fast    0.815        0.775        0.856        u_tone/bin_q[1]
-clk_cfg   fast    0.836        0.794        0.878        u_regs/enable_mask[34]
+clk_core  slow    1.837        1.746        1.929        u_fifo/g_entry[0].sample_q[21]
+clk_cfg   slow    1.792        1.702        1.881        u_regs/s_axi_rdata[25]
+clk_core  fast    0.785        0.746        0.825        u_ifft/g_read_reg[2].word[58]
+clk_cfg   fast    0.777        0.738        0.816        u_regs/enable_mask[55]
 ========  ======  ===========  ===========  ===========  ====================================
 
 With derates, as sign-off times the macro, the mean register insertion delay
-of clk_cfg exceeds that of clk_core by 0.054 ns at the slow corner and
-0.020 ns at the fast one (clock report of run r16). This difference lies
+of clk_cfg lies 0.046 ns below that of clk_core at the slow corner and
+0.008 ns below it at the fast one (the files above). The clock report of the
+same run, without derates, gives 0.048 and 0.009 ns. This difference lies
 inside the macro and is part of its own timing, so the pin allowance of
 section 2.1 comes on top of it.
+
+The clock pins present 104 fF (clk_core) and 13 fF (clk_cfg) to the chip's
+clock drivers in the Liberty views of release 1.3, wire and pins of the port
+net together (93 fF for clk_core up to release 1.2).
 
 2.3 Resets
 ----------
@@ -275,17 +282,17 @@ The macro's static IR-drop limit is 3% of the supply on each rail. It covers
 the drop inside the macro only, measured with an ideal supply along the whole
 length of every TopMetal1 strap. The drop of the chip's grid up to the straps,
 and along the straps between TopMetal2 crossings, adds to it at the macro's
-cells. The figures of run r16 are listed below.
+cells. The figures of run r20 (release 1.3) are listed below.
 
 ======  ======  ==================  =====================
 Rail    Pins    Worst drop          Share of 1.20 V
 ======  ======  ==================  =====================
-VDD     28      1.61 mV             0.13%
-VSS     22      2.51 mV             0.21%
+VDD     28      1.13 mV             0.09%
+VSS     22      1.60 mV             0.13%
 ======  ======  ==================  =====================
 
-The power behind these figures is 55.2 mW for one instance at the workload of
-the sign-off bench (run r16). Its activity comes from a simulation without
+The power behind these figures is 47.5 mW for one instance at the workload of
+the sign-off bench (run r20, 55.2 mW up to release 1.2). Its activity comes from a simulation without
 cell delays, so glitch power is not included. The current of a monitor supplied from the
 straps in the keep-out is not included either.
 
@@ -323,8 +330,9 @@ name, merged from the kit's GDS, so the chip must treat the same cell as a
 black box and take any other copy of it from the same kit. Run r16 found no
 DRC violation and a clean LVS with the SRAMs as black boxes. Run r17, which
 rebuilt the same layout, found none either, and the DRC of its make run also
-ran the kit's extra rules. Neither checked density, so the chip's fill and
-density check must cover the macro.
+ran the kit's extra rules. Run r20 found the same for the layout of release
+1.3, with the extra rules in its make run. None checked density, so the
+chip's fill and density check must cover the macro.
 
 8 Hand-off views
 ================
@@ -341,7 +349,12 @@ and replaces the timing views and the hand-off SDC. Its make signoff from a
 clean checkout of commit 2c9b307 and its release run are recorded in
 runs/r17_release.rst. Release 1.2 (commit 175a774, run r18) changes only the
 testbench, and its make signoff rebuilt the database and the views of 1.1
-byte for byte (runs/r18_release.rst).
+byte for byte (runs/r18_release.rst). Release 1.3 (commit cdcf404, run r20)
+rebuilds the layout with the new clock tree and the gated SRAM reads, and
+its views are written and checked by the same scripts
+(runs/r20_release.rst). A chip that used the views of 1.1 or 1.2 must take
+the new ones, since the insertion delays, the clock-to-output and the
+clk_core pin capacitance have changed.
 
 8.2 Files
 ---------

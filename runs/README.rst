@@ -51,7 +51,8 @@ r18    175a774    sign-off    +0.084    .          +0.023    0         0      16
 r19    33e127f    clock tree  +0.010    0.000      +0.030    .         .      1667.04 x 1190.70    696,069
 r19    33e127f    global rt.  -0.001    -0.001     +0.040    0         .      1667.04 x 1190.70    .
 r19    (e)        sign-off    +0.208    .          .         0         .      1667.04 x 1190.70    .
-r19    (f)        sign-off    +0.213    .          +0.020    0         .      1667.04 x 1190.70    .
+r19    (f)        sign-off    +0.213    .          +0.020    0         0      1667.04 x 1190.70    717,477
+r20    cdcf404    sign-off    +0.213    .          +0.020    0         0      1667.04 x 1190.70    717,477
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -111,9 +112,14 @@ The records are:
 * r19_clock_tree.rst: why release 1.2's tree is sg13g2_buf_16 throughout and
   0.74 ns wide, the tree trials, the candidates of release 1.3 and the
   balance after routing.
+* r20_release.rst: the record run, make signoff from a clean checkout and the
+  release run of tgen 1.3, with the breakdown of 1.3 beside that of 1.1.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.
 tgen_final.png and tgen_units.png are the routed layout of the release run,
 drawn by scripts/flow_picture.py from its GDS and by scripts/unit_boxes.py
 and scripts/unit_picture.py from its database, coloured by unit.
+tgen_clock.png and tgen_clock_r18.png draw clk_core's register arrivals of
+releases 1.3 and 1.2 over the floorplan, by scripts/clock_picture.py from
+the sinks that make clock-spread writes.

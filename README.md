@@ -9,13 +9,73 @@ buffer sets and the overlap tail. The macro is implemented flat as one level,
 so its flat timing is the level's own timing. A chip holds two instances, one
 per resonator feedline (doc/integration.rst).
 
-![tgen placed and routed, coloured by unit, run r16](runs/tgen_units.png)
+![tgen placed and routed, coloured by unit, run r20](runs/tgen_units.png)
 
-The picture shows the routed database of run r16 (whose layout runs r17 and r18
-rebuilt unchanged) coloured by unit, with the
-six SRAM strips standing upright along the north edge, the tail memory along
-the south edge and the monitor keep-out hatched at the north-east corner.
-runs/tgen_final.png is the same layout drawn from its GDS.
+The picture shows the routed database of release 1.3 (run r20) coloured by
+unit, with the six SRAM strips standing upright along the north edge, the
+tail memory along the south edge and the monitor keep-out hatched at the
+north-east corner. runs/tgen_final.png is the same layout drawn from its
+GDS, and runs/tgen_clock.png its clk_core register arrivals.
+
+## Release 1.3
+
+Release 1.3 of tgen is commit cdcf404, judged in run r20
+(runs/r20_release.rst). It gates the SRAM enable of reads whose data is
+replaced by zero and replaces the clock tree, and it keeps every target of
+release 1.2. The record run on the candidate build (run r19) renewed
+runs/signoff.csv in that commit. `make signoff` from a clean checkout of
+cdcf404 then took 54.8 minutes on 8 threads and ended as below, with every one
+of the project's own checks and the view check passing, and the release
+run `signoff run signoff/tgen.toml -j 8 --release` in the same checkout
+ended the same way in 7 minutes.
+
+    SIGNOFF PASS tgen: 31 passed; not applicable: frozen, rebuilt, levels
+
+The figures of sign-off, of the project's checks and of `make breakdown` on
+the two releases are listed below (release 1.2's breakdown is that of its
+layout, run r17, which r18 rebuilt byte for byte). Spread and insertion are clk_core's register arrivals at the
+slow corner with sign-off's derates, SRAM clock pins and gates left out.
+
+| Figure | Release 1.2 (r18) | Release 1.3 (r20) | Target of 1.3 |
+|---|---|---|---|
+| Workload power, sign-off's power check | 55.17 mW | 47.48 mW | at most 49.6 mW |
+| Clock network (tree and gates) | 13.97 mW | 7.52 mW | . |
+| Register arrival spread, late to late | 0.741 ns | 0.170 ns | at most 0.30 ns |
+| Register arrival spread, early to late | 0.891 ns | 0.347 ns | reported |
+| Mean late register insertion | 1.958 ns | 1.931 ns | at most 1.958 ns |
+| Clock-network cells (tree, gates) | 1,333, 39 | 1,587, 39 | . |
+| Clock-network area | 50,469 um2 | 24,455 um2 | . |
+| Hold buffers | 812 | 541 | . |
+| Setup and hold slack, worst | +0.084 ns, +0.022 ns | +0.213 ns, +0.020 ns | both at least 0 |
+| Cell area | 747,524 um2 | 717,477 um2 | . |
+| SRAM reads above writes, X and Y banks | 32.0 a frame | 0.0 a frame | at most 1 a frame |
+
+What 1.3 changed:
+
+* Clock tree: release 1.2's tree builder was given no buffer list and used
+  sg13g2_buf_16 for every role, on leaves of a median 28 fF, and its own
+  latency balance left the gated branches 0.6 ns apart (runs/r19_clock_tree.rst,
+  section 1). The tree of 1.3 keeps sg13g2_buf_16 on the trunk, sizes every
+  leaf to its load against 100 ps of typical slew, removes the builder's
+  delay buffers and dummy loads, lifts the latest gates, pads early branches
+  at their gates and early leaves at the leaf, and keeps each SRAM clock
+  ahead of its capture registers (flow/clock_tree.tcl, flow/hooks/post_cts.tcl).
+  The post-route repair balances the branches again on sign-off's
+  extraction (flow/clock_balance.tcl). The derivation is in the
+  specification, section 11.2.
+* SRAM reads: a placer or pass-0 read of a word that the frame has not
+  written is no longer issued (rtl/tgen_ifft.sv, specification section
+  4.4), the one RTL change, with the release 1.1 breakdown as its reason.
+* Checks: the power goal of 49.6 mW in the sign-off configuration, and two
+  own checks in `make signoff`, `make clock-spread` (spread and insertion)
+  and `make sram-reads` (reads per frame of every SRAM), each seen failing
+  on release 1.2's build (doc/verification.rst, section 8).
+* Review: the tree plan and the enable change were reviewed against the
+  requirements and the specification while the first candidate was built
+  (doc/design_review.rst, section 2). The balance after routing came later
+  and was not reviewed on its own.
+* The clock network has more cells than before (1,587 against 1,333,
+  among them 582 balance pads), at half the area and 54% of the power.
 
 ## Release 1.2
 
@@ -57,17 +117,9 @@ What 1.2 changed:
 * Breakdown: `make breakdown` splits a signed-off build's workload power,
   cells and clock tree; its record of release 1.1 is runs/r17_breakdown.rst.
 
-doc/plan.rst and doc/integration.rst state the same release. Commits after
-175a774 up to 783dfaa add the breakdown scripts with their make target,
-records and documents; none changes what make signoff builds or checks.
-
-Later commits change the design for release 1.3 and are not signed off:
-they gate the SRAM enable of reads whose data is replaced by zero
-(rtl/tgen_ifft.sv), build a new clk_core tree (flow/clock_tree.tcl,
-flow/hooks/post_cts.tcl, flow/config.mk), add a power goal of 49.6 mW to
-the sign-off configuration and two own checks to make signoff (clock-spread
-and sram-reads). The specification states the new targets in section 11.3.
-Until release 1.3 passes, 175a774 stays the signed-off release.
+Commits after 175a774 up to 783dfaa add the breakdown scripts with their
+make target, records and documents; none changes what make signoff builds
+or checks. The commits after 783dfaa are release 1.3.
 
 ## Release 1.1
 
@@ -128,36 +180,38 @@ corner), which release 1.1 corrects.
 
 ## Targets
 
-The targets below come from run r18, which measured every figure of r17
-again.
+The targets below come from run r20 (release 1.3).
 
-| Target | Specification | Measured in r18 (as in r17) | Source |
+| Target | Specification | Measured in r20 | Source |
 |---|---|---|---|
-| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | +0.084 ns | signoff slack |
-| Hold, both modes, every corner | >= 0 | +0.0225 ns (fast corner) | signoff slack |
+| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | +0.213 ns | signoff slack |
+| Hold, both modes, every corner | >= 0 | +0.020 ns (fast corner) | signoff slack |
 | Frame interval, sustained run | at most 680 cycles | 680 cycles | signoff bench |
 | Bit-exact output against the model | every run | every run, RTL and final netlist (14 cases in 12 runs) | signoff bench, gatesim |
-| Coverage (lines, branches) | 90%, 90% | 95.6%, 91.9% (91.4% in r17) | signoff coverage |
+| Coverage (lines, branches) | 90%, 90% | 95.6%, 91.9% | signoff coverage |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants |
-| Register-block faults | each fails a check | 6 of 6 fail the bench (new in r18) | signoff faults |
-| Cells | about 50,000 (limit 96,000) | 49,972 logic cells, 59,893 placed | signoff size, placement |
+| Register-block faults | each fails a check | 6 of 6 fail the bench | signoff faults |
+| Cells | about 50,000 (limit 96,000) | 50,006 logic cells, 59,943 placed | signoff size, placement |
 | Outline | 1.4:1, fixed at RTL freeze | 1667.04 x 1190.70 um, 1,984,944.5 um2 | signoff goals |
 | Starting utilization | 54% | 53.7% | floorplan and scan target check |
 | Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | floorplan and scan target check |
 | Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops, shifted intact | scan shift simulation |
-| Insertion delay, clk_cfg minus clk_core | within the 150 ps pin allowance | +0.054 ns slow, +0.020 ns fast | clock report |
-| SRAM clock ahead of its capture registers | lead >= 0 | +0.039 to +0.225 ns slow, +0.033 to +0.088 ns fast | clock report |
-| Tie cells | shared among nearby pins | 1,701, every tied pin at its constant | tie check |
+| Power, workload | at most 49.6 mW (from release 1.3) | 47.48 mW (55.17 mW in release 1.2) | signoff power and goals |
+| clk_core register spread, late to late, slow | at most 0.30 ns | 0.170 ns (early to late 0.347 ns) | make clock-spread |
+| clk_core mean late register insertion, slow | at most 1.958 ns | 1.931 ns | make clock-spread |
+| SRAM reads per frame | X, Y at most 1 above writes; TC0, TC1, tail at most 65 | 0.0 above writes; 64 | make sram-reads |
+| Insertion delay, clk_cfg minus clk_core | within the 150 ps pin allowance | -0.048 ns slow, -0.009 ns fast | clock report |
+| SRAM clock ahead of its capture registers | lead >= 0 | +0.324 to +0.540 ns slow, +0.136 to +0.225 ns fast | clock report |
+| Tie cells | shared among nearby pins | 1,696, every tied pin at its constant | tie check |
 | Routing | no violation | 0 router violations, 0 antenna violations | signoff routing, antenna |
 | DRC, LVS | clean | 0 violations, LVS clean (SRAM as black box) | signoff drc, lvs |
-| Static IR drop | at most 3% | 0.21% (2.51 mV) | signoff ir |
-| Power, workload | reported | 55.2 mW (55.169 mW; 55.168 in r17) | signoff power |
+| Static IR drop | at most 3% | 0.13% (1.60 mV) | signoff ir |
 | Electrical limits | none over | none over | signoff electrical |
 | RTL against the final netlist | proved or matched | matched; 36 of 12,282 points rest on random cycles | signoff rtl |
-| Hand-off views | within 5 ps of flat sign-off timing at every port, bit by bit | within +0.1/-0.9 ps at every port of both modes and corners; hand-off SDC within 0.1 ps; two instances meet the port budgets | view check, runs/r17_port_comparison.rst |
+| Hand-off views | within 5 ps of flat sign-off timing at every port, bit by bit | all passed | view check |
 | Recorded figures | within 2% of runs/signoff.csv | 16 of 16 items within 2% | signoff record |
 
-The design holds about 50,000 logic cells (49,972 in r16 to r18), against the
+The design holds about 50,000 logic cells (50,006 in r20), against the
 32,000 that the plan first estimated: three Booth multiplies in each of two
 butterfly lanes and the window and scale multiplies dominate. The locked
 limits now plan about 50,000, with a ceiling of 96,000.
@@ -174,7 +228,8 @@ pin allowance, the hand-off views with their check, the AXI collision and
 configuration-reset bench cases, (release 1.1) timing views and a
 hand-off SDC that agree with flat sign-off timing at every port, and
 (release 1.2) AXI responses held back by the master, with resets while they
-wait.
+wait, and (release 1.3) a clock tree sized to its loads with its branches
+balanced, and no SRAM read whose data is replaced by zero.
 
 Open, and listed where they are measured:
 
@@ -188,8 +243,8 @@ Open, and listed where they are measured:
   instead reads rst_cfg_n 7.06 ns optimistic (doc/integration.rst, section
   8.4).
 * The models count from a clock pin driven into its lumped pin capacitance.
-  clk_core's port net holds 93 fF of wire and pins, so a chip's clock driver
-  sees that much load at the pin.
+  clk_core's port net holds 104 fF of wire and pins in release 1.3 (93 fF
+  before), so a chip's clock driver sees that much load at the pin.
 * The sine window's hop-rate ripple of 2.97 dB (review finding R3) is a
   property of the specified window that the chip sees.
 * The macro's TopMetal1 supply straps cross the monitor keep-out, which is
@@ -200,15 +255,26 @@ Open, and listed where they are measured:
   B response through a core reset (doc/verification.rst, section 5).
 * The power check evaluates the SRAMs' access energy from independent pin
   duties, although A_REN is the inverse of A_WEN. With the measured read and
-  write counts the SRAM clock pins take 21.97 mW instead of 17.87 mW, so the
-  workload power is about 4.1 mW above the signed-off 55.2 mW. This is an
-  estimate from the typical Liberty and the activity file; the power check
-  was not run with the states joined (runs/r17_breakdown.rst, section 2.3).
-* Recovery candidates measured on release 1.1 and not taken: 128 X and Y
-  reads a frame whose data is replaced (about 0.98 mW), 121 hold buffers on
-  paths between unbalanced gated branches (0.891 ns of register insertion
-  spread at the slow corner), and clock-tree delay buffers and dummy loads
-  (runs/r17_breakdown.rst, section 6).
+  write counts the SRAM clock pins take 21.06 mW instead of 17.05 mW, so the
+  workload power of release 1.3 is about 4.0 mW above the signed-off
+  47.48 mW (4.1 mW above 55.17 mW in release 1.2). This is an estimate from
+  the typical Liberty and the activity file; the power check was not run
+  with the states joined (runs/r20_release.rst, section 5.4).
+* The clock tree is balanced at the slow corner only. Its pads scale by more
+  than buffers between the corners, and the flow's hold repair covers what
+  that leaves at the fast corner (review finding R13-2). The SRAM clock leads
+  end at 0.32 to 0.54 ns at the slow corner after the balance after routing,
+  above the window of 0.10 to 0.30 ns that the tree step holds, and the
+  balance after routing was added after the review of the plan and has not
+  been reviewed on its own (runs/r20_release.rst, section 7).
+* Placement estimates read the tree's spread 0.27 ns narrower than sign-off's
+  extraction in run r19, which the balance after routing corrects. A tree
+  change must therefore be judged after routing, not at the tree stage
+  (runs/r19_clock_tree.rst).
+* Recovery candidates of the release 1.1 breakdown not taken: gating
+  u_ifft's 175 ungated registers (about 0.23 mW, which would stop the
+  word-valid bits and the output selects, review finding P6) and shorter
+  SRAM-facing nets (runs/r17_breakdown.rst, section 6).
 
 ## Hand-off views
 
@@ -255,9 +321,10 @@ signed off. `make deps` installs pytest from PyPI.
 | `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database; 850 s on a clean clone of 21bd8b6 |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
-| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in 82.0 minutes on 8 threads from a clean checkout (run r18); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own (the command refuses both in one run) |
+| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in 54.8 minutes on 8 threads from a clean checkout (run r20; 82.0 minutes in r18); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own (the command refuses both in one run) |
 | `make views`, `make check-views` | the hand-off views and their check, from the final database |
 | `make scan-shift`, `make xcheck`, `make check-floorplan`, `make check-ties`, `make clock-report` | the project's own checks of the layout |
+| `make clock-spread`, `make sram-reads` | clk_core's register spread and insertion, and the SRAM reads per frame, of a sign-off run (`SIGNOFF`, default build/signoff/tgen); `CLOCK_SINKS=FILE` also writes the sinks for scripts/clock_picture.py |
 | `make unit-picture` | the placement coloured by unit, of any database |
 | `make breakdown` | power by part, cells by kind, clk_core branches, hold buffers and SRAM accesses of a signed-off build (`BREAKDOWN_FROM`, default build) |
 | `make cases` | regenerates tests/cases from the reference model |
