@@ -318,7 +318,7 @@ signed off. `make deps` installs pytest from PyPI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database; 850 s on a clean clone of 21bd8b6 |
+| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database; 549 s on a clean clone of 2ef66bf |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
 | `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in 54.8 minutes on 8 threads from a clean checkout (run r20; 82.0 minutes in r18); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own (the command refuses both in one run) |
