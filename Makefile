@@ -10,8 +10,12 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/tgen.toml
 
+# Grade of the layout, its build folder and the configurations that judge it
+include flow/grade.mk
+BUILD := $(TGEN_BUILD_ROOT)
+
 .PHONY: help deps model-test cases cases-check unit function function-mutants \
-        early ci signoff views check-views clean
+        function-150 early ci signoff views check-views clean
 
 help:
 	@echo "make ci        checks that CI runs on every landing"
@@ -55,6 +59,10 @@ cases-check: cases
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 
+# The same bench at 150 MHz
+function-150:
+	signoff run signoff/tgen_150.toml --only lock,design,bench --out build/signoff/function_150
+
 function-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff/function
 
@@ -67,7 +75,7 @@ function-mutants:
 
 # Constraints and taps of the placed database, at every mode and corner
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -81,15 +89,35 @@ early: place
 # either the run compares against that record.
 SIGNOFF_FLAGS ?=
 
-# The project's own checks and the hand-off views follow the command, so that
-# each verdict is printed even where an earlier one failed. The target fails
-# if any fails.
+# Each configuration of the grade judges the same layout in a folder of its
+# own, side by side. A record run writes runs/signoff.csv, so its runs go one
+# at a time. The layout checks follow, then the checks that read one
+# configuration's run, so that each verdict is printed even where an earlier
+# one failed. The target fails if any fails.
+SIGNOFF_APART   = $(if $(findstring --record,$(SIGNOFF_FLAGS)),,$(word 2,$(TGEN_CONFIGS)))
+SIGNOFF_THREADS = $(if $(SIGNOFF_APART),$(shell echo $$(( $(THREADS) / 2 ))),$(THREADS))
+
 signoff: final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tgen || status=1; \
-	for check in scan-shift xcheck check-floorplan check-ties clock-report clock-spread sram-reads views check-views; do \
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	for config in $(TGEN_CONFIGS); do \
+	    ( signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) -D flow=$(BUILD)/flow \
+	        --out $(BUILD)/signoff/$$config > $(BUILD)/signoff/$$config.log 2>&1; \
+	      echo $$? > $(BUILD)/signoff/$$config.status ) $(if $(SIGNOFF_APART),&,;) \
+	done; \
+	wait; \
+	for config in $(TGEN_CONFIGS); do \
+	    echo "=== signoff $$config"; cat $(BUILD)/signoff/$$config.log; \
+	    test "$$(cat $(BUILD)/signoff/$$config.status)" = 0 || status=1; \
+	done; \
+	for check in scan-shift xcheck check-floorplan check-ties clock-report; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \
+	done; \
+	for config in $(TGEN_CONFIGS); do \
+	    for check in clock-spread sram-reads views check-views; do \
+	        echo "=== $$check $$config"; \
+	        $(MAKE) --no-print-directory $$check TGEN_CONFIG=$$config || { echo "=== $$check $$config FAILED"; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -98,7 +126,7 @@ signoff: final
 # ------------------------------------------------------------------------------
 
 # Every landing runs these steps in order. A step that fails stops the run.
-CI_STEPS := deps model-test cases-check unit-arith unit-ctrl function-mutants \
+CI_STEPS := deps model-test cases-check unit-arith unit-ctrl function-mutants function-150 \
             place check-place check-floorplan early
 
 ci:

@@ -5,8 +5,20 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 7.5
-set cfg_period  15.0
+# The grade's periods come from the sign-off configuration's mode variables
+# or from TGEN_CORE_PERIOD and TGEN_CFG_PERIOD. With neither, reading stops
+# rather than take one grade's periods for the other's.
+proc tgen_period {name} {
+    foreach candidate [list ::$name ::env($name) ::env(TGEN_$name)] {
+        if {[info exists $candidate]} { return [set $candidate] }
+    }
+    error "tgen_func.sdc: $name is not set (a \[\[mode\]\] variable, or TGEN_$name in the environment)"
+}
+set core_period [tgen_period CORE_PERIOD]
+set cfg_period  [tgen_period CFG_PERIOD]
+if {abs($cfg_period - 2.0 * $core_period) > 1e-6} {
+    error "tgen_func.sdc: clk_cfg ($cfg_period ns) is not clk_core ($core_period ns) divided by two"
+}
 set pin_skew    0.15
 
 # ------------------------------------------------------------------------------
@@ -93,9 +105,10 @@ set_output_delay {*}$core_ref -min 0.0  $dac_out
 # thousand loads against the core period.
 set test_in  [get_ports {scan_in[*]}]
 set test_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_ref -max 3.75 $test_in
+set test_budget [expr {0.5 * $core_period}]
+set_input_delay  {*}$core_ref -max $test_budget $test_in
 set_input_delay  {*}$core_ref -min 0.0  $test_in
-set_output_delay {*}$core_ref -max 3.75 $test_out
+set_output_delay {*}$core_ref -max $test_budget $test_out
 set_output_delay {*}$core_ref -min 0.0  $test_out
 
 # ------------------------------------------------------------------------------

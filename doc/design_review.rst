@@ -334,4 +334,171 @@ well.
 Step 8 of the tree plan (balance after routing, specification 11.2) was
 added after this review, when sign-off's extraction of the first routed
 candidate showed a spread of 0.434 ns (run r19). It repeats step 6 on
-extracted parasitics and has not been reviewed on its own.
+extracted parasitics, and the release 1.4 review (section 3) covers it.
+
+3 Release 1.4 review
+====================
+
+Release 1.4 adds a 150 MHz grade of the same layout. Its plan was read
+against the requirements, the release 1.3 specification, constraints, flow
+and records, and the SRAM's slow Liberty before it was issued (G1 to G5 and
+four minor items, M1 to M4). The grade's plan in the specification (section
+12) and the balance after routing (flow/clock_balance.tcl with the pad
+procedures it reads) were then reviewed before any build of the grade by a
+reviewer with no part in them, against the requirements, the specification,
+the limits of both grades and those scripts alone (R14-1 to R14-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - With the default build kept at release 1.3 until the grade passed, a
+       clean sign-off of the release commit rebuilds the 1.3 layout, which
+       reads about -0.60 ns at 150 MHz, and flipping the default afterwards
+       makes a commit that was never signed off.
+     - serious
+     - The release commit itself makes the grade's closure the default
+       build, and the record is made on that commit's default build. In the
+       fallback the default stays release 1.3's, and the two configurations
+       are stated to judge different layouts.
+     - release record of release 1.4
+   * - G2
+     - SRAM clock leads priced on the address and data-in slack alone fail
+       at A_MEN first, since the slow Liberty asks about 1 ns more setup at
+       the enables and the enable carries the word-valid lookup.
+     - serious
+     - Enables and the stall form their own path class, and each SRAM's
+       lead window comes from the worst slack over all of its inputs
+       (specification, 12.2 and 12.4).
+     - run r21, sign-off setup
+   * - G3
+     - On one layout the 49.6 mW bar at 133.3 MHz and 55.8 mW at 150 MHz are
+       nearly one bar, release 1.3 sits 2.1 mW under it, and nothing priced
+       the stages that the grade adds.
+     - serious
+     - The 2.1 mW is the grade's stated allowance, estimated at the tree
+       stage before routing, and losing a 133.3 MHz target counts as a grade
+       miss (specification, 12.7 and 12.8).
+     - tree-stage estimate, both power checks
+   * - G4
+     - Port budgets scaled with the period shift 0.33 to 0.67 ns onto the
+       sequencer, the DAC interface and the AXI master, and hide about
+       0.4 ns of the grade's port problem.
+     - serious
+     - The budgets stay in nanoseconds, and port paths are a class of
+       their own (specification, 12.1 and 12.2).
+     - sign-off timing of tgen_150
+   * - G5
+     - The bench's drain of 72 samples in 400 cycles is 27 MS/s at 150 MHz,
+       so its 24 MS/s case does not cover DR7 at the grade, and the DAC-side
+       figures were those of 133.3 MHz.
+     - serious
+     - Both grades' DAC-side figures are given (specification, 12.1). The
+       drain is a constant of the locked testbench, so the case is listed as
+       unchecked at 150 MHz.
+     - verification plan
+   * - M1
+     - Sign-off's mutant check uses the locked testbench alone, so a new
+       survivor cannot be caught by an extra test.
+     - minor
+     - A new survivor is listed with its reason in the verification plan.
+     - mutant check of both configurations
+   * - M2
+     - Two configurations writing one output folder, and own checks reading
+       the wrong one.
+     - minor
+     - Each configuration runs with its own folder, and each own check reads
+       its configuration's run.
+     - make signoff
+   * - M3
+     - Once the grade's limits are locked, a clean checkout of release 1.3
+       fails the lock check.
+     - minor
+     - The README states it. Release 1.3's verdict stands.
+     - README
+   * - M4
+     - The timing views differ by grade (the func reset arcs do).
+     - minor
+     - Only the GDS, netlist and LEF are shared, and each grade has its own
+       views and hand-off SDC.
+     - make views, make check-views of each configuration
+   * - R14-1
+     - The balance after routing never times an SRAM. Its pads delay only
+       registers, so a lead set to 0.20 ns at the tree can end near 0.58 ns
+       (release 1.3 ended at 0.32 to 0.54 ns), which puts X0 A_MEN back at
+       -0.202 ns at 150 MHz.
+     - serious
+     - After the branch pads, each SRAM's lead is measured again on the
+       extraction and gets sg13g2_buf_4 stages until it lies in its window,
+       and a stage that takes a lead below its window is removed
+       (specification, 12.4). A lead left below its window is not raised,
+       and the own check fails it rather than the flow stopping.
+     - make clock-spread with the grade's windows, seen failing on run r20
+   * - R14-2
+     - The lead is taken against the capture registers, while input hold
+       depends on the launching ones. About 292 X and Y inputs lose 0.12 to
+       0.49 ns of hold slack at the lower leads, the hold cells were not
+       counted, and the fast-corner bound of 0.03 ns was dropped.
+     - minor
+     - The fast-corner bound stays at the tree. Hold repair at the tree
+       buffers the inputs, the tree-stage estimate counts those cells and
+       their power, and sign-off's hold check judges the inputs at both
+       corners.
+     - tree-stage estimate, sign-off hold
+   * - R14-3
+     - The clk_cfg chain step after routing could only remove stages, while
+       the branch pads before it raise clk_core's insertion, so clk_cfg
+       could be left early with nothing done.
+     - minor
+     - Stages of the chain's own cell are added at the pin while the larger
+       mismatch falls (specification, 12.7).
+     - make clock-report
+   * - R14-4
+     - The balance after routing leaves gaps of up to 65 ps, so branch
+       means lie within 0.13 ns rather than 0.11 ns. It does not resize late
+       leaves or check the insertion cap, and in run r19 the target was
+       34 ps under the cap.
+     - minor
+     - The budget is corrected in the specification (12.7). The spread and
+       the insertion cap are judged on sign-off's extraction by the own
+       check.
+     - make clock-spread
+   * - R14-5
+     - The 49.6 mW bar is not among the locked limits of the 133.3 MHz
+       design, and the 150 MHz bar lets the 133.3 MHz power exceed it by a
+       ninth of the leakage.
+     - minor
+     - The bar is a goal of the 133.3 MHz sign-off configuration, so every
+       sign-off of that configuration judges it.
+     - power goal of signoff/tgen.toml
+   * - R14-6
+     - In the fallback the grade's views would describe another netlist
+       than the GDS that ships, and the grade's misses would leave the
+       133.3 MHz design without a pass.
+     - minor
+     - In the fallback the release's make signoff runs the 133.3 MHz
+       configuration alone, and the grade's build and views are not handed
+       off (specification, 12.8).
+     - README
+   * - R14-7
+     - Setup at 133.3 MHz is looser than at 150 MHz by only 0.39 ns on the
+       scan chain ends, not 0.78 ns, and the rule of half the period was
+       cited from a section that does not state it.
+     - minor
+     - Corrected (specification, 12.1 and 12.6).
+     - none needed
+
+The reviewer recomputed and found sound the uncertainties (0.200 and
+0.400 ns), the port share (0.808 ns), the crossing margin (0.783 ns), the
+output rates (25.10 and 28.24 MS/s), the DAC buffers (105 and 108 entries),
+the trigger intervals (711.11 and 800 cycles at 5.333 us), the power scaling,
+the sum of the failing endpoints, the expected slack of each fix and the
+frame schedule (680 cycles). The reads keep +0.564 ns at the bottom of the X
+and Y windows (Y1), not the +0.7 ns first stated, which the specification
+now gives.

@@ -772,3 +772,252 @@ flip-flop and stitched by location after placement, run from scan_in[i] to
 scan_out[i]. A chain that passes from clk_cfg to clk_core goes through a
 lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first
 stage. Run r05 gives chains of 426 and 427 flip-flops.
+
+12 150 MHz grade
+================
+
+12.1 Clocks and limits
+----------------------
+
+The macro is offered at a second grade, with clk_core at 150 MHz and clk_cfg
+at 75 MHz. The two grades share one layout, so one GDS, netlist and LEF serve
+both, and each grade has its own hand-off SDC, clock file and timing views.
+Function, frame schedule and outline are those of sections 3 to 10, and every
+figure that counts cycles stands. The grades differ as listed below.
+
+=====================================  ===============  ===============
+Figure                                 133.3 MHz        150 MHz
+=====================================  ===============  ===============
+clk_core period                        7.5 ns           6.667 ns
+clk_cfg period                         15.0 ns          13.334 ns
+Setup uncertainty, clk_core / clk_cfg  0.225 / 0.45 ns  0.200 / 0.400 ns
+Hold uncertainty                       0.05 ns          0.05 ns
+Reset bound (one core period)          7.5 ns           6.667 ns
+Scan chain ends in ``func``            3.75 ns          3.333 ns
+Output rate, frame of 680 cycles       25.1 MS/s        28.2 MS/s
+DAC buffer for a 24 MS/s DAC side      105 entries      108 entries
+Trigger interval at 24 MS/s            711.11 cycles    800 cycles
+Workload power bar                     49.6 mW          55.8 mW
+=====================================  ===============  ===============
+
+The port budgets of section 2 (tone ports 3.4 ns, frame_trigger 3.0 ns, DAC
+ports 3.75 ns, AXI4-Lite 6.0 ns) are outside delays of the sequencer, the DAC
+interface and the AXI master, so they stay in nanoseconds at both grades and
+the internal share of a core port path is 0.81 ns shorter at 150 MHz. A DAC
+side that drains at 24 MS/s takes 128 x 24 / 150 = 20.48 samples during a
+burst at 150 MHz and must buffer the other 107.52, and it triggers every
+128 / 24 MS/s = 5.333 us at both grades. In ``func`` the scan chain ends
+have half the core period on each side, and scan shift stays at 40 ns.
+
+One functional SDC serves both grades. Each mode of a sign-off configuration
+sets the periods, at 133.3 MHz in ``signoff/tgen.toml`` and at 150 MHz in
+``signoff/tgen_150.toml``, and the flow and the project's scripts pass them in
+the environment. The uncertainties, the reset bound and the scan budget
+follow from the periods, and the SDC keeps every other constraint of release
+1.3 (budgets from the mean register arrival, the 150 ps pin allowance between
+the clocks, set_max_delay on the resets). No exception is added.
+
+12.2 Release 1.3 at 150 MHz
+---------------------------
+
+Release 1.3 (run r20) was timed at the grade's constraints without a rebuild
+(run r21, from sign-off's extraction, one corner a session). Hold and every
+fast-corner and ``shift`` check pass unchanged, and ``func`` at the slow corner
+misses setup by 0.595 ns at 167 endpoints (TNS -23.40 ns). The path classes
+are listed below, with the worst slack at 150 MHz.
+
+=====================================  =========  =======  ====================================
+Class                                  WNS (ns)   Failing  Worst path
+=====================================  =========  =======  ====================================
+Placer read-modify-write               -0.595     61       u_ifft place_select to u_placer
+                                                           write data
+Port paths                             -0.494     35       dac_ready to the FIFO entry gates
+Multiplier and butterfly               -0.214     67       product_sum to y1_im in u_lane0
+SRAM enables, stall and gate enables   -0.202     4        u_seq ifft_pass to A_MEN of X0/X1
+SRAM address and data-in               +0.409     0        to A_DIN of X0
+SRAM read                              +0.880     0        TC0 to the tone phase register
+Window and overlap-add                 +0.279     0        u_ola scale carry to sat_out
+Tone engine                            +0.434     0        u_tone valid_q to magnitude_q
+Between clk_core and clk_cfg, resets   above 1.5  0
+=====================================  =========  =======  ====================================
+
+The SRAM read takes 5.46 to 5.50 ns from A_CLK to A_DOUT in the slow Liberty
+with the late derate, at the measured A_CLK slew of 53 to 58 ps and A_DOUT
+loads of 10 to 24 fF. A read captured one cycle later therefore keeps about
+0.8 ns of the period for wire, logic and setup before any clock lead. Only
+the TC0 and TC1 reads carry logic after A_DOUT (one cell into the tone
+registers). The X, Y and tail reads land directly in their read registers.
+
+12.3 Fixes by path class
+------------------------
+
+None of the failing paths is long in logic depth alone. Release 1.3 was
+closed at 7.5 ns, where every failing class had at least 0.2 ns of slack, so
+the repairs never worked on them, and weak cells drive long wires on each.
+The first attempt therefore closes the unchanged RTL at the grade's
+constraints (section 12.6) and holds the SRAM clock leads in new windows
+(section 12.4). The fixes and the slack expected at sign-off are listed below.
+
+=====================================  ===================================================  ========
+Class                                  Cause and fix                                        Expected
+=====================================  ===================================================  ========
+Placer read-modify-write               place_select drives 92 fF from sg13g2_sdfrbpq_1      +0.2 ns
+                                       (0.69 ns) and a sg13g2_nand4_1 drives 74 fF
+                                       (1.16 ns) across to u_placer. Sizing and buffering
+                                       at the grade take about 0.8 ns off.
+Port paths                             dac_ready drives 264 FIFO data pins and eight        +0.2 ns
+                                       entry gates through sg13g2_buf_1 and
+                                       sg13g2_nand2_1 stages (2.07 ns). The gates'
+                                       clock arrives 0.9 ns before the mean register
+                                       arrival. A buffer tree sized at the grade takes
+                                       about 0.7 ns off.
+Multiplier and butterfly               The merged final adder after the 3:2 counter is      +0.1 ns
+                                       mapped for area at 7.5 ns. Synthesis and repair
+                                       at 6.667 ns map it for delay.
+SRAM enables and the stall             A chain of four sg13g2_buf_1 (1.36 ns) carries the   +0.3 ns
+                                       pass count to the X and Y enables. Repair at the
+                                       grade and the lower X and Y leads of section 12.4.
+SRAM address, data-in, read            Held by the lead windows of section 12.4.            +0.3 ns
+Window, tone engine, frame_trigger     Unchanged, above +0.08 ns at the grade already.      +0.08 ns
+=====================================  ===================================================  ========
+
+Two RTL changes are held back for a second attempt, each to be taken only if
+its class stays below -0.1 ns after the tree and its repair. The FIFO would
+become a circular buffer, so that dac_ready moves a read pointer of three
+bits instead of shifting 256 data bits. The placer would register the
+selected read word ahead of its add, which lengthens its read-modify-write
+pipeline by one cycle and is taken only if the pass of 69 cycles and the
+frame of 680 cycles stay the same bit for bit. The butterfly already merges the butterfly
+addend into the multiplier's carry-save result with one 3:2 counter ahead of
+a single final adder, and a carry-select final adder ("Performance Analysis
+of Modified Booth Multiplier with use of Various Adders", section 3.4) is its
+fallback.
+
+12.4 SRAM clock leads
+---------------------
+
+A lead is the earliest capture register's early clock arrival less the
+SRAM's late one, at the slow corner unless stated. It adds to every read and
+comes off the setup of every SRAM input. The slow Liberty asks about 1 ns more setup at A_MEN,
+A_WEN and A_REN than at A_ADDR and A_DIN, and since release 1.3 the enables
+carry the word-valid lookup, so each SRAM's window is set from the worst
+slack over all of its input pins. The table below gives release 1.3's slacks
+at 150 MHz (run r21) at its final leads of 0.32 to 0.54 ns.
+
+======  =================  ====================  =============  ===========
+SRAM    Worst read (ns)    Worst input (ns)      Input pin      Window (ns)
+======  =================  ====================  =============  ===========
+X0      +1.261             -0.202                A_MEN          0.05 - 0.20
+X1      +1.120             -0.197                A_MEN          0.05 - 0.20
+Y0      +1.172             -0.067                A_MEN          0.05 - 0.20
+Y1      +1.054             -0.120                A_MEN          0.05 - 0.20
+TC0     +0.880             +0.772                A_ADDR, A_DIN  0.10 - 0.30
+TC1     +1.251             +0.716                A_ADDR, A_DIN  0.10 - 0.30
+Tail    +1.071             +0.732                A_ADDR, A_DIN  0.10 - 0.30
+======  =================  ====================  =============  ===========
+
+For X and Y, every 0.1 ns taken off the lead moves 0.1 ns from the read to
+the enables. A lead of at most 0.20 ns gives the enables 0.14 to 0.34 ns
+before any repair, and the reads keep at least +0.56 ns at the bottom of the
+window (Y1). The lower bound keeps each SRAM clocked ahead of the registers
+that capture its data, and the tree keeps 0.03 ns at the fast corner as
+before. The lead is taken against the capture registers, while the hold of
+an SRAM input depends on the registers that launch it, so the lower X and Y
+leads cost the inputs hold slack: about 292 X and Y input pins lose 0.12 to
+0.49 ns at the slow corner. The hold repair at the tree buffers them, the
+tree-stage power estimate counts those buffers, and sign-off's hold check
+at both corners judges the result. The tone and tail memories keep release
+1.3's window, where reads and inputs both stay above +0.3 ns.
+
+Both the tree step (section 11.2, step 7) and the balance after routing
+(step 8) hold the windows. After padding the register branches on the
+extraction, the balance measures each SRAM's lead again and adds
+sg13g2_buf_4 stages at the SRAM clock pin until the lead lies in its window.
+A stage that takes a lead below its window is removed again. Nothing in
+this step raises a lead, so a lead that the branch pads leave below its
+window stays there. The clock-spread check reports every lead against its
+window on each configuration's sign-off run and fails a lead outside it.
+
+12.5 RTL
+--------
+
+The first attempt changes no RTL. If a second attempt takes one of the
+changes in section 12.3, its reason is a path of run r21's record, and it
+must keep the 69-cycle pass and the 680-cycle frame bit for bit. The locked
+testbench then passes unchanged on the RTL and its netlist at both periods,
+coverage and mutant scores hold, every fault is caught and the SRAM read
+counts pass.
+
+12.6 Synthesis, placement and repair
+------------------------------------
+
+The grade's closure is selected by ``TGEN_GRADE=150`` and builds in a folder
+of its own until the release commit makes it the default build. Synthesis
+maps with the ABC delay target at 6,667 ps, and every stage repairs against
+the functional SDC at 6.667 and 13.334 ns. A layout closed at 150 MHz meets
+133.3 MHz too, since every setup requirement at 133.3 MHz is looser (by at
+least 0.39 ns, on the scan chain ends in ``func``, and 0.78 ns on the
+crossings) and hold does not depend on the period. The
+margins of section 10.3 stay, because their measured estimate-to-extraction
+ratios do not depend on the period.
+
+Placement is timing driven as before. u_x0's nets lie a median 388 um from
+its pins because most of them lead to lane-0 logic in the next column. Its
+read data has over 1.2 ns of slack at 150 MHz, and its enable path is
+carried by the buffer chain above, so no placement constraint is added. The
+dac_ready path loses its time in cells driving their loads rather than in
+wire (section 12.3), so the port logic gets no placement constraint either.
+
+12.7 Clock tree and power
+-------------------------
+
+The tree of section 11.2 stands, with the spread bar of 0.30 ns and the
+insertion cap of 1.958 ns, and only the SRAM lead windows change at the
+tree. Two faults of the balance after routing (step 8) are mended for the
+grade. The clk_cfg chain could only lose stages there, while the branch
+pads raise clk_core's insertion, so stages of the chain's own cell are now
+added at the pin as well while the larger mismatch falls. The SRAM step of
+section 12.4 is new. The balance itself stays as in release 1.3. Its pads
+leave a gap of up to 65 ps unfilled on the early side, so the branch means
+lie within 0.13 ns rather than the 0.11 ns of section 11.2, which leaves
+0.04 ns of the spread bar after the 0.13 ns inside the lane branches. The
+late leaves are not resized and the target is not checked against the
+insertion cap in that step, so the clock-spread check, which judges both
+bars on sign-off's extraction, is the control.
+
+The power bars of both grades fall on one layout. The 133.3 MHz bar of
+49.6 mW is a goal of ``signoff/tgen.toml`` and the grade's 55.8 mW is that
+bar scaled to 150 MHz. Leakage does not scale with the clock, so the
+133.3 MHz bar is the binding one, and release 1.3 lies 2.1 mW under it. That 2.1 mW is the
+allowance for everything the grade adds: repair buffers and upsized cells,
+hold buffers at the lower X and Y leads, and faster adders. The power of the grade's layout at 133.3 MHz is
+estimated at the tree stage, from placement parasitics, before routing as in
+run r19, and routing starts only with that estimate within the allowance.
+
+12.8 Targets of release 1.4
+---------------------------
+
+Every figure below comes from a ``make signoff`` run on a clean checkout,
+which judges one layout with both configurations.
+
+=====================================  ============  ============  ============
+Figure                                 Release 1.3   1.4, tgen     1.4, tgen_150
+                                       (r20)         (133.3 MHz)   (150 MHz)
+=====================================  ============  ============  ============
+Setup slack, every mode and corner     +0.213 ns     0 min         0 min
+Hold slack, every mode and corner      +0.020 ns     0 min         0 min
+Workload power, sign-off's check       47.48 mW      49.6 mW max   55.8 mW max
+clk_core register spread, late         0.170 ns      0.30 ns max   0.30 ns max
+clk_core mean late insertion           1.931 ns      1.958 ns max  1.958 ns max
+SRAM leads in their windows            no            yes           yes
+Frame interval                         680 cycles    680 max       680 max
+=====================================  ============  ============  ============
+
+Every other check, fault and own script of release 1.3 passes at both
+grades. If the grade is still missed after three different attempts (RTL
+structure, skew plan or placement), or its layout loses any 133.3 MHz target,
+the default build stays that of release 1.3, and the grade's best build is
+judged by ``signoff/tgen_150.toml`` with its misses listed as pending under
+that configuration's name. The release's ``make signoff`` then runs the
+133.3 MHz configuration alone, and the grade's build and views are a
+separate layout that is not handed off.

@@ -67,7 +67,7 @@ proc tgen_worst {mismatch} {
 
 # A stage's delay at each corner is the clock arrival at its output less
 # that at its input, and it goes only if the larger mismatch then falls.
-proc tgen_balance_cfg_chain {} {
+proc tgen_balance_cfg_chain {{add 0}} {
     set block     [ord::get_db_block]
     set registers [tgen_clock_registers]
     set mismatch  [tgen_clock_mismatch $registers]
@@ -88,27 +88,50 @@ proc tgen_balance_cfg_chain {} {
         }
         if {[tgen_worst $after] >= [tgen_worst $mismatch]} break
 
-        # The stage's loads move to its input net, and the stage and its
-        # output net go. remove_buffers took a second buffer with the stage
-        # in run r19 and left a net that the global route could not time
-        # (GRT-0703).
-        set inst   [$block findInst $stage]
-        set input  [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            $iterm disconnect
-            $iterm connect $input
-        }
-        [$inst findITerm A] disconnect
-        [$inst findITerm X] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        tgen_cfg_drop [$block findInst $stage]
         set mismatch [tgen_clock_mismatch $registers]
         incr removed
     }
-    puts [format "clock_balance: %d stages removed, clk_cfg after clk_core by %.3f ns slow, %.3f ns fast" \
-        $removed [dict get $mismatch slow] [dict get $mismatch fast]]
+
+    # The branch pads raise clk_core's insertion, so the chain can also come
+    # out short. Stages of its own cell go back at the pin while the larger
+    # mismatch falls, and the last one goes again if it did not.
+    set added 0
+    set port [$block findBTerm clk_cfg]
+    set box  [$port getBBox]
+    set unit [$block getDbUnitsPerMicron]
+    set anchor [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] 15.0]
+    while {$add && !$removed && $added < 4} {
+        set stage [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$port getNet] getName]] \
+            -location $anchor -buffer_name tgen_cfg_delay_route_$added -net_name tgen_cfg_delay_net]]
+        set after [tgen_clock_mismatch $registers]
+        if {[tgen_worst $after] >= [tgen_worst $mismatch]} {
+            tgen_cfg_drop [$block findInst $stage]
+            set mismatch [tgen_clock_mismatch $registers]
+            break
+        }
+        set mismatch $after
+        incr added
+    }
+    puts [format "clock_balance: %d stages removed, %d added, clk_cfg after clk_core by %.3f ns slow, %.3f ns fast" \
+        $removed $added [dict get $mismatch slow] [dict get $mismatch fast]]
+}
+
+# The stage's loads move to its input net, and the stage and its output net
+# go. remove_buffers took a second buffer with the stage in run r19 and left
+# a net that the global route could not time (GRT-0703).
+proc tgen_cfg_drop {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 # ==============================================================================
 
 export TGEN_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-export TGEN_BUILD     ?= $(TGEN_ROOT)/build/flow
+include $(TGEN_ROOT)/flow/grade.mk
+export TGEN_BUILD     ?= $(TGEN_ROOT)/$(TGEN_BUILD_ROOT)/flow
 export TGEN_FLOW      := $(TGEN_ROOT)/flow
 TGEN_DESIGN_JSON      ?= $(TGEN_ROOT)/design.json
 
@@ -74,8 +75,8 @@ export SYNTH_MEMORY_MAX_BITS  = 8192
 # Register arrays become flip-flops before the coarse script merges them.
 export SYNTH_CANONICALIZE_TCL = $(TGEN_FLOW)/hooks/canonicalize.tcl
 
+# ABC_CLOCK_PERIOD_IN_PS comes from the grade's settings.
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 
 # ------------------------------------------------------------------------------

@@ -93,7 +93,14 @@ global_route -start_incremental
 if {$mode eq "func"} {
     source $::env(TGEN_FLOW)/clock_balance.tcl
     tgen_balance_core_branches $::env(TGEN_ECO_CLOCK_TOLERANCE)
-    tgen_balance_cfg_chain
+
+    # Branch pads delay the capture registers and not the SRAMs, so the
+    # leads grow (0.32 to 0.54 ns in run r20). They go back into their windows.
+    if {$::env(TGEN_CLOCK_ROUTE_STEPS)} {
+        source $::env(TGEN_FLOW)/sram_leads.tcl
+        tgen_sram_pad_leads slow tgen_route_sram_ {sta::worst_slack_cmd max} clock_balance
+    }
+    tgen_balance_cfg_chain $::env(TGEN_CLOCK_ROUTE_STEPS)
 }
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 # ==============================================================================
 
 PNR_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-PNR_BUILD       ?= $(PNR_ROOT)/build/flow
+include $(PNR_ROOT)/flow/grade.mk
+PNR_BUILD       ?= $(PNR_ROOT)/$(TGEN_BUILD_ROOT)/flow
 PNR_DESIGN_JSON ?= $(PNR_ROOT)/design.json
 PNR_THREADS     := 8
 
@@ -45,19 +46,20 @@ PNR_SEC_route     = --section "$(PNR_CONFIG)@Routing and finishing"
 PNR_SEC_eco       = --section "$(PNR_CONFIG)@Routing and finishing" --section "$(PNR_CONFIG)@Post-route repair"
 PNR_SEC_final     = --section "$(PNR_CONFIG)@Routing and finishing"
 PNR_IN_synth     = $(PNR_COMMON) $(PNR_DESIGN_JSON) $(PNR_RTL) $(PNR_INC) $(PNR_ROOT)/constraints/tgen_func.sdc \
-                   $(PNR_ROOT)/flow/hooks/canonicalize.tcl
+                   $(PNR_ROOT)/flow/hooks/canonicalize.tcl $(PNR_ROOT)/flow/grade.mk $(PNR_ROOT)/flow/grade_$(TGEN_GRADE).mk
 PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/pdn.tcl \
                    $(addprefix $(PNR_ROOT)/flow/hooks/,post_floorplan.tcl tracks.tcl fastroute.tcl)
 PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl \
                    $(PNR_ROOT)/scripts/sram_rotated_view.py $(PNR_ROOT)/flow/sram_upright.tcl \
                    $(addprefix $(PNR_ROOT)/flow/hooks/,pre_place.tcl post_detail_place.tcl tie_share.tcl)
 PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl $(PNR_ROOT)/flow/clock_tree.tcl \
+                   $(PNR_ROOT)/flow/sram_leads.tcl \
                    $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/constraints/tgen_func.sdc
 PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_global_route.tcl \
                    $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_ROOT)/flow/sram_twin.tcl \
                    $(PNR_ROOT)/flow/hooks/post_global_route.tcl
 PNR_IN_eco       = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/eco_round.tcl $(PNR_ROOT)/flow/extract.tcl \
-                   $(PNR_ROOT)/flow/clock_balance.tcl $(PNR_ROOT)/flow/clock_pads.tcl \
+                   $(PNR_ROOT)/flow/clock_balance.tcl $(PNR_ROOT)/flow/clock_pads.tcl $(PNR_ROOT)/flow/sram_leads.tcl \
                    $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/flow/sram_twin.tcl $(PNR_ROOT)/constraints/tgen_func.sdc \
                    $(PNR_ROOT)/constraints/tgen_shift.sdc
 PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/eco $(PNR_ROOT)/scripts/flow_picture.py $(PNR_ROOT)/flow/extract.tcl \

@@ -129,7 +129,22 @@ puts [format "spread late to late  %.3f ns  (limit %.3f ns)" $spread $spread_lim
 puts [format "spread early to late %.3f ns" $full]
 puts [format "mean late insertion  %.4f ns  (limit %.3f ns)" $mean $insertion_limit]
 
+# SRAM clock leads against their windows, where the grade holds them after
+# routing (specification, section 12.4)
 set failed {}
+if {$::env(SPREAD_SRAM_LEADS)} {
+    source [file join [file dirname [info script]] .. flow sram_leads.tcl]
+    set windows [tgen_sram_windows]
+    dict for {inst capture} [tgen_sram_captures clock-spread] {
+        set name [$inst getName]
+        lassign [dict get $windows [lindex [split $name /] 0]] low high
+        set lead [tgen_sram_lead $inst $capture *]
+        set verdict [expr {$lead < $low || $lead > $high ? "outside" : "inside"}]
+        puts [format "SRAM lead            %.3f ns  %-14s window %.2f to %.2f ns, %s" $lead $name $low $high $verdict]
+        if {$verdict eq "outside"} { lappend failed [format "%s lead %.3f ns outside %.2f to %.2f ns" $name $lead $low $high] }
+    }
+    if {![dict size $windows]} { lappend failed "no SRAM lead windows" }
+}
 if {$spread > $spread_limit} { lappend failed [format "spread %.3f ns above %.3f ns" $spread $spread_limit] }
 if {$mean > $insertion_limit} { lappend failed [format "mean insertion %.4f ns above %.3f ns" $mean $insertion_limit] }
 if {[llength $failed]} {

@@ -6,14 +6,18 @@
 include = "signoff/tgen.limits.toml"
 design  = "design.json"
 
+# The build that is judged; -D flow=FOLDER points a run at another one.
+[vars]
+flow = "build/flow"
+
 # clk_cfg is clk_core divided by two outside the macro, with rising edges
 # aligned, so every path between them is timed.
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/tgen/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/tgen/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/tgen/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/tgen/base/1_2_yosys.v"
+odb   = "$flow/results/ihp-sg13g2/tgen/base/6_final.odb"
+gds   = "$flow/results/ihp-sg13g2/tgen/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -22,9 +26,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Modes
 # ------------------------------------------------------------------------------
 
+# The functional constraints are those of every grade, with the grade's
+# periods (specification, section 12).
 [[mode]]
 name = "func"
 sdc  = ["constraints/tgen_func.sdc"]
+vars = { CORE_PERIOD = "7.5", CFG_PERIOD = "15.0" }
 
 [[mode]]
 name = "shift"

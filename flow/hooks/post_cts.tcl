@@ -50,40 +50,6 @@ proc tgen_mean_latency {pins clock corner} {
     return [expr {$total / [llength $pins]}]
 }
 
-# Clock pins of the registers that capture an SRAM's read data, found by a
-# walk from A_DOUT through logic that stops at sequential cells.
-proc tgen_capture_pins {sram} {
-    set capture {}
-    set seen {}
-    set front {}
-    foreach iterm [$sram getITerms] {
-        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend front [$iterm getNet]
-        }
-    }
-    for {set depth 0} {$depth < 40 && [llength $front]} {incr depth} {
-        set next {}
-        foreach net $front {
-            if {[dict exists $seen $net]} continue
-            dict set seen $net 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[tgen_is_sram $inst] || [tgen_is_clock_gate $inst]} continue
-                if {[$inst findITerm CLK] ne "NULL"} {
-                    dict set capture [$inst getName] [get_pins [$inst getName]/CLK]
-                    continue
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                }
-            }
-        }
-        set front $next
-    }
-    return [dict values $capture]
-}
-
 proc tgen_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -108,30 +74,21 @@ source $::env(TGEN_FLOW)/clock_tree.tcl
 
 # The tree balances the SRAMs with the registers, so the read data launches
 # up to 0.5 ns after its capture registers are clocked. Each SRAM clock pin
-# moves up its branch, one buffer at a time, until it leads the earliest
-# capture register by the corner's sram_lead at both corners. A branch whose
-# parent already drives the fanout limit stays.
-set sram_lead {slow 0.10 fast 0.03}
-set pending {}
-foreach inst [$block getInsts] {
-    if {![tgen_is_sram $inst]} continue
-    set capture [tgen_capture_pins $inst]
-    if {[llength $capture]} {
-        dict set pending $inst $capture
-    } else {
-        puts "post_cts: [$inst getName] has no capture registers"
-    }
-}
+# moves up its branch, one buffer at a time, until its lead reaches the low
+# end of its window at the slow corner and 0.03 ns at the fast one. A branch
+# whose parent already drives the fanout limit stays.
+source $::env(TGEN_FLOW)/sram_leads.tcl
+set windows [tgen_sram_windows]
+set pending [tgen_sram_captures post_cts]
 for {set step 0} {$step < 8 && [dict size $pending]} {incr step} {
     dict for {inst capture} $pending {
         set name  [$inst getName]
         set short 0
+        set least [dict create slow [lindex [dict get $windows [lindex [split $name /] 0]] 0] fast 0.03]
         foreach corner {slow fast} {
-            set own      [tgen_arrival [get_pins $name/A_CLK] $corner max]
-            set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin $corner min }]]
-            set lead     [expr {$earliest - $own}]
-            puts [format "post_cts: %s %s clock %.3f ns, capture %.3f ns, lead %.3f ns" $name $corner $own $earliest $lead]
-            if {$lead < [dict get $sram_lead $corner]} { set short 1 }
+            set lead [tgen_sram_lead $inst $capture $corner]
+            puts [format "post_cts: %s %s lead %.3f ns" $name $corner $lead]
+            if {$lead < [dict get $least $corner]} { set short 1 }
         }
         if {!$short} { dict unset pending $inst; continue }
 
@@ -158,40 +115,13 @@ for {set step 0} {$step < 8 && [dict size $pending]} {incr step} {
     sta::worst_slack_cmd max
 }
 
-# A lead beyond 0.30 ns at the slow corner comes off the setup of every SRAM
-# input, the enable with its word-valid lookup among them. Once the branches
-# are balanced the SRAMs sit near the root, so each such pin gets buffer
-# stages of its own until its lead falls within the window.
-for {set step 0} {$step < 8} {incr step} {
-    set padded 0
-    foreach inst [$block getInsts] {
-        if {![tgen_is_sram $inst]} continue
-        set name    [$inst getName]
-        set capture [tgen_capture_pins $inst]
-        if {![llength $capture]} continue
-        set own      [tgen_arrival [get_pins $name/A_CLK] slow max]
-        set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin slow min }]]
-        set lead     [expr {$earliest - $own}]
-        if {$lead <= 0.30} continue
-        puts [format "post_cts: %s slow lead %.3f ns, one stage added" $name $lead]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A_CLK] \
-            -buffer_name tgen_sram_clock_[string map {/ _} $name] -net_name tgen_sram_clock_net
-        incr padded
-    }
-    if {!$padded} break
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-}
-foreach inst [$block getInsts] {
-    if {![tgen_is_sram $inst]} continue
-    set name [$inst getName]
-    set capture [tgen_capture_pins $inst]
-    if {![llength $capture]} continue
-    foreach corner {slow fast} {
-        set own      [tgen_arrival [get_pins $name/A_CLK] $corner max]
-        set earliest [tcl::mathfunc::min {*}[lmap pin $capture { tgen_arrival $pin $corner min }]]
-        puts [format "post_cts: %s %s lead %.3f ns" $name $corner [expr {$earliest - $own}]]
-    }
+# A lead above the window comes off the setup of every SRAM input, the
+# enables with their word-valid lookup among them. Once the branches are
+# balanced the SRAMs sit near the root, so each such pin gets buffer stages
+# of its own.
+tgen_sram_pad_leads slow tgen_sram_clock_ {apply {{} { estimate_parasitics -placement; sta::worst_slack_cmd max }}} post_cts
+dict for {inst capture} [tgen_sram_captures post_cts] {
+    puts [format "post_cts: %s fast lead %.3f ns" [$inst getName] [tgen_sram_lead $inst $capture fast]]
 }
 
 # ------------------------------------------------------------------------------

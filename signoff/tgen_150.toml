@@ -1,0 +1,126 @@
+# ==============================================================================
+# tgen_150.toml
+# Sign-off configuration of the tgen macro, 150 MHz grade
+# ==============================================================================
+
+# The same macro as tgen.toml, judged at clk_core 150 MHz and clk_cfg 75 MHz.
+# The design file differs from design.json in its clock periods only, and the
+# bench and the power check run at its first clock (specification, section 12).
+include = "signoff/tgen_150.limits.toml"
+design  = "designs/tgen_150.json"
+
+# The build that is judged; -D flow=FOLDER points a run at another one.
+[vars]
+flow = "build/flow"
+
+# clk_cfg is clk_core divided by two outside the macro, with rising edges
+# aligned, so every path between them is timed.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "$flow/results/ihp-sg13g2/tgen/base/1_2_yosys.v"
+odb   = "$flow/results/ihp-sg13g2/tgen/base/6_final.odb"
+gds   = "$flow/results/ihp-sg13g2/tgen/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The functional constraints are those of every grade, with the grade's
+# periods (specification, section 12).
+[[mode]]
+name = "func"
+sdc  = ["constraints/tgen_func.sdc"]
+vars = { CORE_PERIOD = "6.667", CFG_PERIOD = "13.334" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tgen_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clocks and crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset pin is sampled by a two-flip-flop synchronizer of its domain"
+
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, so bit 0 of each response is always 0 (specification, 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "address bits 1 and 0 select bytes of a 32-bit register and are ignored (specification, 6.1)"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_cfg to clk_core"
+
+# ------------------------------------------------------------------------------
+# Ports without a budget in the specification
+# ------------------------------------------------------------------------------
+
+# The chain ends are not read in functional mode (scan_en low). Half the core
+# period keeps them short there.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.3335]
+output_ns = [0.0, 3.3335]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The workload power bar of this grade (55.8 mW) is a locked goal.
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Register-block bugs that only a master holding bready or rready low can see.
+# The release 1.1 testbench passes each of them (runs/r18_axi_backpressure.rst).
+
+[[fault]]
+patch = "tests/faults/regs_bvalid_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_bresp_follow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_rdata_reload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_rdata_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_write_while_b.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/regs_read_while_r.patch"
+fails = "bench"
