@@ -844,9 +844,10 @@ Between clk_core and clk_cfg, resets   above 1.5  0
 The SRAM read takes 5.46 to 5.50 ns from A_CLK to A_DOUT in the slow Liberty
 with the late derate, at the measured A_CLK slew of 53 to 58 ps and A_DOUT
 loads of 10 to 24 fF. A read captured one cycle later therefore keeps about
-0.8 ns of the period for wire, logic and setup before any clock lead. Only
-the TC0 and TC1 reads carry logic after A_DOUT (one cell into the tone
-registers). The X, Y and tail reads land directly in their read registers.
+0.8 ns of the period for wire, logic and setup before any clock lead. None
+of the 432 read paths within 1.5 ns of failing passes a logic cell after
+A_DOUT. Those of TC0 pass up to two wire buffers into the tone registers,
+and the others land directly in their capture registers.
 
 12.3 Fixes by path class
 ------------------------

@@ -157,6 +157,29 @@ def read_report(prefix):
     return paths
 
 
+def read_sram_reads(prefix):
+    """Worst read path of each SRAM from PREFIX.sram_reads.rpt (times in ns, caps in pF)."""
+    try:
+        text = open(prefix + ".sram_reads.rpt").read()
+    except OSError as error:
+        fail(str(error))
+    reads = []
+    for block in text.split("Startpoint: ")[1:]:
+        name = block.split()[0]
+        end = re.search(r"Endpoint: (\S+)", block)
+        clock = re.search(r"^\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \^ \S+/A_CLK \(", block, re.M)
+        data = re.search(r"^\s+\d+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+) [v^] \S+/A_DOUT\[", block, re.M)
+        slack = re.search(r"(-?[0-9.]+)\s+slack \(", block)
+        if not (end and clock and data and slack):
+            fail("%s.sram_reads.rpt: unread path from %s" % (prefix, name))
+        reads.append(dict(name=name, end=end.group(1) + "/D", clock_slew=1000 * float(clock.group(1)),
+                          clock_time=float(clock.group(3)), load=1000 * float(data.group(1)),
+                          access=float(data.group(3)), slack=float(slack.group(1))))
+    if len(reads) != 7:
+        fail("%s.sram_reads.rpt holds %d SRAM reads, not 7" % (prefix, len(reads)))
+    return reads
+
+
 def table(rows, header):
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -210,17 +233,20 @@ def main():
     lines.append(table(split(rows, lambda row: unit_of(row["end"]), [(unit, unit) for unit in units]),
                        ["Unit", "WNS (ns)", "TNS (ns)", "Failing", "Within window"]))
 
+    lines.append("\nThe worst read of each SRAM, with its A_CLK slew and arrival, the load on "
+                 "A_DOUT and the A_CLK to A_DOUT delay, and the cells between A_DOUT and the "
+                 "capture register:\n")
     reads = [row for row in rows if row["kind"] == "sram_read"]
-    if reads:
-        lines.append("\nSRAM read paths within the window, with the SRAM's clock-to-output delay "
-                     "and the cells after A_DOUT:\n")
-        read_rows = []
-        for row in sorted(reads, key=lambda row: row["slack"])[:12]:
-            access = row["stages"][0][2] if row["stages"] else float("nan")
-            after = [stage for stage in row["stages"][1:] if stage[1] not in ("end", "port")]
-            read_rows.append([row["start"].rsplit("/", 1)[0], row["end"], "%.3f" % row["slack"], "%.3f" % access,
-                              len(after)])
-        lines.append(table(read_rows, ["SRAM", "Endpoint", "Slack (ns)", "A_CLK to A_DOUT (ns)", "Cells after"]))
+    read_rows = []
+    for sram in read_sram_reads(main_prefix):
+        after = [row for row in reads if row["start"].startswith(sram["name"] + "/")
+                 and row["end"] == sram["end"]]
+        cells = len([stage for stage in after[0]["stages"] if stage[1] not in ("end", "port")]) if after else "-"
+        read_rows.append([sram["name"], "%.3f" % sram["clock_time"], "%.1f" % sram["clock_slew"],
+                          "%.1f" % sram["load"], "%.3f" % sram["access"], "%.3f" % sram["slack"],
+                          sram["end"], cells])
+    lines.append(table(read_rows, ["SRAM", "A_CLK (ns)", "Slew (ps)", "Load (fF)", "A_DOUT (ns)",
+                                   "Slack (ns)", "Capture", "Cells"]))
 
     worst = read_report(main_prefix)
     worst.sort(key=lambda path: path["slack"])

@@ -1,6 +1,6 @@
 # ==============================================================================
 # grade_census.tcl
-# Near-critical paths of a routed database, one corner
+# Near-critical paths of a database, one corner
 # ==============================================================================
 
 # openroad -exit scripts/grade_census.tcl with TGEN_DATABASE, TGEN_SPEF,
@@ -24,7 +24,15 @@ switch $corner {
 read_liberty $kit/lib/sg13g2_stdcell_$pvt.lib
 read_liberty $::env(TGEN_VIEWS)/${sram}_$sram_pvt.lib
 read_db $::env(TGEN_DATABASE)
-read_spef $::env(TGEN_SPEF)
+
+# Sign-off's extraction of a routed database, or placement estimates where
+# TGEN_SPEF is empty
+if {$::env(TGEN_SPEF) ne ""} {
+    read_spef $::env(TGEN_SPEF)
+} else {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(TGEN_ROOT)/constraints/tgen_$mode.sdc
