@@ -872,9 +872,9 @@ Port paths                             dac_ready drives 264 FIFO data pins and e
                                        clock arrives 0.9 ns before the mean register
                                        arrival. A buffer tree sized at the grade takes
                                        about 0.7 ns off.
-Multiplier and butterfly               The merged final adder after the 3:2 counter is      +0.1 ns
-                                       mapped for area at 7.5 ns. Synthesis and repair
-                                       at 6.667 ns map it for delay.
+Multiplier and butterfly               Two final adders in series, each mapped with its     +0.1 ns
+                                       delay relaxed for area. The second takes the first
+                                       one's carry last (section 12.5).
 SRAM enables and the stall             A chain of four sg13g2_buf_1 (1.36 ns) carries the   +0.3 ns
                                        pass count to the X and Y enables. Repair at the
                                        grade and the lower X and Y leads of section 12.4.
@@ -888,11 +888,11 @@ become a circular buffer, so that dac_ready moves a read pointer of three
 bits instead of shifting 256 data bits. The placer would register the
 selected read word ahead of its add, which lengthens its read-modify-write
 pipeline by one cycle and is taken only if the pass of 69 cycles and the
-frame of 680 cycles stay the same bit for bit. The butterfly already merges the butterfly
+frame of 680 cycles stay the same bit for bit. The butterfly merges its
 addend into the multiplier's carry-save result with one 3:2 counter ahead of
-a single final adder, and a carry-select final adder ("Performance Analysis
-of Modified Booth Multiplier with use of Various Adders", section 3.4) is its
-fallback.
+its final adders, and a carry-select form of those adders ("Performance
+Analysis of Modified Booth Multiplier with use of Various Adders", section
+3.4) was planned as its fallback and taken (section 12.5).
 
 12.4 SRAM clock leads
 ---------------------
@@ -942,12 +942,32 @@ window on each configuration's sign-off run and fails a lead outside it.
 12.5 RTL
 --------
 
-The first attempt changes no RTL. If a second attempt takes one of the
-changes in section 12.3, its reason is a path of run r21's record, and it
-must keep the 69-cycle pass and the 680-cycle frame bit for bit. The locked
-testbench then passes unchanged on the RTL and its netlist at both periods,
-coverage and mutant scores hold, every fault is caught and the SRAM read
-counts pass.
+The first attempt changed no RTL and missed the placement judgement of
+section 12.9 on the butterfly alone (run r22). Its worst path, the class of
+run r21 that ends at y1_im of u_lane0 (-0.214 ns in release 1.3 at
+150 MHz), ran through two carry-propagate adders in series: the low adder of
+bits 14 to 0, whose carry out enters bit 15, and then the adders of the
+product range and of y0 and y1, which took that carry at their bit 0. The
+synthesis script maps each adder with its delay relaxed for area, so each
+one ripples through about 20 gates, and the repair after the tree stopped at
+-0.406 ns on that path.
+
+The adders of the product range and of both outputs now take the low carry
+last (``tgen_late_carry_adder``). Each forms its prefix generate and
+propagate terms from its operands alone, and the carry-in enters after the
+prefix tree in one AND-OR level a bit, so the two adders no longer lie in
+series ("Performance Analysis of Modified Booth Multiplier with use of
+Various Adders", section 3.4: both sums are at hand before the carry
+arrives). The sums, the registers and the schedule are those of release
+1.3. A SAT proof shows the adder equal to augend + addend + carry_in, and
+an equivalence proof shows the butterfly equal to release 1.3's register for
+register (``tests/equiv/late_carry.sh``, 9,734 equivalence points). The
+locked testbench passes unchanged on the RTL at both periods, and coverage
+(95.6% of lines, 91.9% of branches), the mutant draw (all caught) and the
+six faults hold.
+
+The FIFO and placer changes of section 12.3 were not needed: after the
+tree their classes meet the grade with the RTL unchanged.
 
 12.6 Synthesis, placement and repair
 ------------------------------------
@@ -1022,3 +1042,17 @@ judged by ``signoff/tgen_150.toml`` with its misses listed as pending under
 that configuration's name. The release's ``make signoff`` then runs the
 133.3 MHz configuration alone, and the grade's build and views are a
 separate layout that is not handed off.
+
+12.9 Judgement before routing
+-----------------------------
+
+Each attempt is judged on the census of section 12.2, taken from the placed
+database with ideal clocks and placement estimates at the slow corner, with
+scan flip-flops, clock gates, derates and uncertainty in. Its worst setup
+slack must lie within about 5% of the core period (0.33 ns) before the tree
+is built. After the tree and its repair the slack must be within reach of
+zero, and the tree-stage power estimate at 133.3 MHz, from the workload
+activity of the same netlist, must lie within the allowance of section 12.7,
+before detailed routing starts. Until the release commit the grade builds
+only with ``TGEN_GRADE=150``, in a folder of its own, and the default build
+stays that of release 1.3.

@@ -4,7 +4,18 @@
 # ==============================================================================
 
 VIEWS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-VIEWS_OUT      ?= $(abspath $(PNR_BUILD)/../views)
+
+# Views of one sign-off configuration (TGEN_CONFIG), at the periods that its
+# functional mode sets. The layout, and so the GDS, LEF and netlist, is the
+# same for every configuration of a grade.
+TGEN_CONFIG    ?= tgen
+VIEWS_CONFIG    = $(VIEWS_ROOT)/signoff/$(TGEN_CONFIG).toml
+VIEWS_PERIODS  := $(shell python3 -c 'import sys, tomllib; \
+    modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+    found = [mode["vars"] for mode in modes if mode["name"] == "func"]; \
+    print(found[0]["CORE_PERIOD"], found[0]["CFG_PERIOD"])' $(VIEWS_CONFIG) 2>/dev/null)
+VIEWS_PERIOD_ENV = TGEN_CORE_PERIOD=$(word 1,$(VIEWS_PERIODS)) TGEN_CFG_PERIOD=$(word 2,$(VIEWS_PERIODS))
+VIEWS_OUT      ?= $(abspath $(PNR_BUILD)/../views/$(TGEN_CONFIG))
 VIEWS_THREADS  ?= $(or $(THREADS),4)
 VIEWS_PYTHON   ?= $(PYTHON_EXE)
 
@@ -42,7 +53,8 @@ VIEWS_RUN_spef = $(VIEWS_ENV) $(VIEWS_OPENROAD) $(VIEWS_ROOT)/flow/views_spef.tc
 # insertion and the hand-off SDC (flow/views_timing.sh)
 VIEWS_MODES    = func shift
 VIEWS_CORNERS  = slow fast
-VIEWS_IN_timing  = $(VIEWS_STAMPS)/spef $(addprefix $(VIEWS_ROOT)/flow/,views_timing.sh views_common.tcl views_reference.tcl \
+VIEWS_IN_timing  = $(VIEWS_STAMPS)/spef $(VIEWS_CONFIG) \
+                   $(addprefix $(VIEWS_ROOT)/flow/,views_timing.sh views_common.tcl views_reference.tcl \
                    views_sdc.tcl views_drive.tcl views_liberty.tcl) \
                    $(VIEWS_ROOT)/constraints/tgen_func.sdc $(VIEWS_ROOT)/constraints/tgen_shift.sdc \
                    /opt/signoff/sdc.tcl \
@@ -51,7 +63,7 @@ VIEWS_IN_timing  = $(VIEWS_STAMPS)/spef $(addprefix $(VIEWS_ROOT)/flow/,views_ti
 VIEWS_OUT_timing = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
                    $(VIEWS_OUT)/tgen_$(mode)_$(corner)_late.lib $(VIEWS_OUT)/tgen_$(mode)_$(corner)_early.lib \
                    $(VIEWS_OUT)/tgen_$(mode)_$(corner)_clocks.txt $(VIEWS_OUT)/tgen_handoff_$(mode)_$(corner).sdc))
-VIEWS_RUN_timing = $(VIEWS_ROOT)/flow/views_timing.sh $(VIEWS_ROOT) $(VIEWS_OUT) $(VIEWS_THREADS)
+VIEWS_RUN_timing = $(VIEWS_PERIOD_ENV) $(VIEWS_ROOT)/flow/views_timing.sh $(VIEWS_ROOT) $(VIEWS_OUT) $(VIEWS_THREADS)
 
 # Each step leaves its log and its run time in seconds under logs/.
 define views_step
@@ -94,8 +106,9 @@ views: views-gds views-lef views-spef views-timing
 # view edited by hand is judged as it is.
 check-views:
 	@mkdir -p $(VIEWS_CHECKS)
+	@test -n "$(word 2,$(VIEWS_PERIODS))" || { echo "check-views: $(VIEWS_CONFIG) gives no func periods"; exit 1; }
 	@test -n "$(VIEWS_PYTHON)" || { echo "check-views: PYTHON_EXE with the klayout module is not set"; exit 1; }
-	set -o pipefail; $(VIEWS_PYTHON) $(VIEWS_ROOT)/scripts/check_views.py --views $(VIEWS_OUT) \
+	set -o pipefail; $(VIEWS_PERIOD_ENV) $(VIEWS_PYTHON) $(VIEWS_ROOT)/scripts/check_views.py --views $(VIEWS_OUT) \
 	    --floorplan $(PNR_FLOORPLAN) --rtl $(VIEWS_ROOT)/rtl/tgen.sv --constraints $(VIEWS_ROOT)/constraints \
 	    --work $(VIEWS_CHECKS) \
 	    --threads $(VIEWS_THREADS) 2>&1 | tee $(VIEWS_CHECKS)/check_views.txt

@@ -208,4 +208,44 @@ module tgen_final_adder #(
 
 endmodule
 
+// ============================================================================
+// Carry-propagate adder with a late carry-in
+// ============================================================================
+
+module tgen_late_carry_adder #(
+  parameter int WIDTH = 18
+) (
+  input  logic [WIDTH-1:0] augend,
+  input  logic [WIDTH-1:0] addend,
+  input  logic             carry_in,
+  output logic [WIDTH-1:0] total
+);
+
+  logic [WIDTH-2:0] generate_bit;
+  logic [WIDTH-1:0] propagate_bit;
+  logic [WIDTH-2:0] group_generate;
+  logic [WIDTH-2:0] group_propagate;
+
+  assign generate_bit = augend[WIDTH-2:0] & addend[WIDTH-2:0];
+  assign propagate_bit = augend ^ addend;
+
+  // The carry-in arrives late, so it enters after the prefix tree in one
+  // AND-OR level a bit, the sums for both carry values being at hand when it
+  // comes ("Performance Analysis of Modified Booth Multiplier with use of
+  // Various Adders", Section 3.4).
+  always_comb begin
+    group_generate = generate_bit;
+    group_propagate = propagate_bit[WIDTH-2:0];
+    for (int span = 1; span < WIDTH - 1; span = span * 2) begin
+      for (int index = WIDTH - 2; index >= span; index--) begin
+        group_generate[index] = group_generate[index] | (group_propagate[index] & group_generate[index-span]);
+        group_propagate[index] = group_propagate[index] & group_propagate[index-span];
+      end
+    end
+  end
+
+  assign total = propagate_bit ^ {group_generate | (group_propagate & {(WIDTH-1){carry_in}}), carry_in};
+
+endmodule
+
 // verilator lint_on DECLFILENAME

@@ -161,7 +161,7 @@ module tgen_butterfly #(
     logic [17:0] carry_high;
     // verilator lint_off UNUSEDSIGNAL
     logic [15:0] low_total;
-    logic [18:0] product_total;
+    logic [17:0] product_total;
     // verilator lint_on UNUSEDSIGNAL
     logic        low_carry;
     logic        product_overflow;
@@ -182,15 +182,17 @@ module tgen_butterfly #(
 
     assign low_carry = low_total[15];
 
-    // Product range, with the carry entering below bit 0 of both operands
-    tgen_final_adder #(.WIDTH(19)) u_product (
-      .augend ({sum_high, low_carry}),
-      .addend ({carry_high, low_carry}),
-      .total  (product_total)
+    // Product range. The adders of bits 15 up take the low carry last, since
+    // it comes from an add of its own (run r22).
+    tgen_late_carry_adder #(.WIDTH(18)) u_product (
+      .augend   (sum_high),
+      .addend   (carry_high),
+      .carry_in (low_carry),
+      .total    (product_total)
     );
 
-    assign product_overflow = product_total[18:16] != {3{product_total[18]}};
-    assign product_negative = product_total[18];
+    assign product_overflow = product_total[17:15] != {3{product_total[17]}};
+    assign product_negative = product_total[17];
 
     // Results for p = 32767 and p = -32768
     assign saturated_high[0] = 17'((18'(product_a[part]) + 18'sd32767) >>> 1);
@@ -211,10 +213,11 @@ module tgen_butterfly #(
       assign merged_sum = sum_high ^ carry_high ^ addend;
       assign merged_majority = (sum_high[16:0] & carry_high[16:0]) | (sum_high[16:0] & addend[16:0]) | (carry_high[16:0] & addend[16:0]);
 
-      tgen_final_adder #(.WIDTH(18)) u_adder (
-        .augend (merged_sum),
-        .addend ({merged_majority, low_carry}),
-        .total  (total)
+      tgen_late_carry_adder #(.WIDTH(18)) u_adder (
+        .augend   (merged_sum),
+        .addend   ({merged_majority, 1'b0}),
+        .carry_in (low_carry),
+        .total    (total)
       );
 
       assign direct = total[17:1] ^ {17{1'(side)}};

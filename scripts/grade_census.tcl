@@ -34,7 +34,8 @@ if {$::env(TGEN_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-set ::clock_tree_built 1
+# Before the tree the clocks are ideal (TGEN_CLOCKS=ideal).
+set ::clock_tree_built [expr {[info exists ::env(TGEN_CLOCKS)] && $::env(TGEN_CLOCKS) eq "ideal" ? 0 : 1}]
 read_sdc $::env(TGEN_ROOT)/constraints/tgen_$mode.sdc
 
 proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }
