@@ -150,6 +150,12 @@ cycle after the 128th sample was received. From then on an accumulator adds
 (0.18 samples a cycle). A drain from an empty buffer fails the run. The
 buffer cannot overflow, because dac_ready is withheld at 160.
 
+The drain is counted in core cycles, so it models 24 MS/s only at 7.5 ns. At
+the 150 MHz grade's 6.667 ns the same drain is 27 MS/s, while a 24 MS/s DAC
+side drains 0.16 samples a cycle and needs 108 entries. The drain is a
+constant of the locked testbench and no plusarg sets it, so the buffer case
+of review finding DR7 is unchecked at 150 MHz.
+
 2 Case files
 ============
 
@@ -342,7 +348,9 @@ The cases are rebuilt with ``python3 tests/gen_cases.py`` (all cases, or the
 cases named). The bench is built from the repository root with
 ``verilator --binary --timing -Wno-fatal --top-module tgen_tb tb/tgen_tb.sv
 rtl/*.sv`` together with models of the SRAM macro and of sg13g2_slgcp_1, and
-each run is started with ``+test=<run> +period_ns=7.5``. The twelve runs,
+each run is started with ``+test=<run> +period_ns=7.5``, or
+``+period_ns=6.667`` for the 150 MHz grade (``make function-150``, also a step
+of ``make ci``). The twelve runs,
 with their fourteen cases, took 0.8 s of simulation together in Verilator in
 the sign-off bench check of section 10 (24 s for the check with its build).
 Under Icarus a run takes minutes, so it serves only for the 4-state checks.
@@ -399,6 +407,12 @@ Mutant   Change                                     Why no output can show it
 The rounding run was added for a mutant that moved a rounding constant of
 lane 1 and survived the first eleven runs. It is caught now.
 
+The butterfly change of release 1.4 (specification, 12.5) changed the RTL
+and so the draw. On that RTL the check caught 30 of 30 mutants and 20 of 20
+in control logic, with three and four others proved equivalent and one of
+each set aside. Mutant 32 above is not in the new draw, and the change
+leaves the state it describes as it was.
+
 A placer or pass-0 read of a word that the word-valid map marks empty is not
 issued to its memory. A mutant that only undoes this gating, for example a
 term of an X or Y memory enable stuck at 1, changes no output and is set aside
@@ -445,6 +459,13 @@ make clock-spread     clk_core's register arrivals at sign-off's slow corner,   
                       pins and clock gates left out: the late arrivals may        1.9584 ns, and a build folder without the
                       spread by at most 0.30 ns and their mean may not exceed     timing check's files
                       1.958 ns (specification, 11.3)
+make clock-spread     with the 150 MHz grade's closure, also each SRAM's clock     the build of release 1.3 (run r20), whose
+(grade 150)           lead at sign-off's slow corner against its window           leads of 0.32 to 0.54 ns lie outside every
+                      (specification, 12.4)                                       window
+tests/equiv/          SAT proof that the late-carry adder equals augend +         a butterfly whose output adders also take
+late_carry.sh         addend + carry_in, and equivalence of the butterfly with    the carry at bit 0 of the addend (65
+                      release 1.3's, register for register                        points unproven), and a proof target
+                                                                                  without the carry-in
 make sram-reads       reads and writes a frame of every SRAM on the sign-off      the build of release 1.2 (run r18), with
                       workload, from the A_MEN and A_WEN duties of the power      32.0 extra reads a frame on each X and Y
                       activity: an X or Y memory may read at most one word a      memory, and a build folder without the

@@ -104,6 +104,48 @@ if {$mode eq "func"} {
 }
 
 # ------------------------------------------------------------------------------
+# Rebuffer chains
+# ------------------------------------------------------------------------------
+
+# The repair at global route times on the router's estimate, which read
+# about 0.5 ns pessimistic at 150 MHz (run r23), and strung chains of up to
+# 48 single-fanout rebuffer cells on side paths, one of them into a scan
+# input that then missed setup. Chains of four or more go, and the repair
+# below times what is left on the extraction.
+if {$mode eq "func"} {
+    set rebuffers {}
+    foreach inst [$block getInsts] {
+        if {[string match *rebuffer* [$inst getName]]} { dict set rebuffers [$inst getName] $inst }
+    }
+    set next {}
+    set follows {}
+    dict for {name inst} $rebuffers {
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads [[$load getInst] getName] }
+            }
+        }
+        if {[llength $loads] == 1 && [dict exists $rebuffers [lindex $loads 0]]} {
+            dict set next $name [lindex $loads 0]
+            dict set follows [lindex $loads 0] 1
+        }
+    }
+    set chained {}
+    dict for {name inst} $rebuffers {
+        if {[dict exists $follows $name]} continue
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]] && [llength $chain] <= [dict size $rebuffers]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= 4} { lappend chained {*}$chain }
+    }
+    if {[llength $chained]} { remove_buffers {*}$chained }
+    puts "eco $mode: [llength $chained] chained rebuffer cells removed"
+}
+
+# ------------------------------------------------------------------------------
 # SRAM pin buffers
 # ------------------------------------------------------------------------------
 

@@ -5,10 +5,11 @@
 
 BREAKDOWN_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BREAKDOWN_FROM    ?= build
-BREAKDOWN_WORK    ?= $(abspath $(BREAKDOWN_FROM))/breakdown
+TGEN_CONFIG       ?= tgen
+BREAKDOWN_WORK    ?= $(abspath $(BREAKDOWN_FROM))/breakdown/$(TGEN_CONFIG)
 BREAKDOWN_THREADS ?= 4
 
-BREAKDOWN_SIGNOFF  = $(BREAKDOWN_FROM)/signoff/tgen
+BREAKDOWN_SIGNOFF  = $(BREAKDOWN_FROM)/signoff/$(TGEN_CONFIG)
 BREAKDOWN_TIMING   = $(BREAKDOWN_SIGNOFF)/timing/func
 BREAKDOWN_DATABASE = $(BREAKDOWN_FROM)/flow/results/ihp-sg13g2/tgen/base/6_final.odb
 BREAKDOWN_OPENROAD = openroad -no_splash -no_init -threads $(BREAKDOWN_THREADS) -exit
@@ -45,6 +46,6 @@ $(BREAKDOWN_WORK)/tables.txt: $(BREAKDOWN_WORK)/clock_pins.tsv $(BREAKDOWN_WORK)
 		$(foreach corner,$(BREAKDOWN_CORNERS),$(BREAKDOWN_WORK)/sinks_$(corner).tsv) \
 		$(BREAKDOWN_SIGNOFF)/power/instances.tsv $(BREAKDOWN_SIGNOFF)/report.json \
 		$(BREAKDOWN_ROOT)/scripts/power_breakdown.py
-	python3 $(BREAKDOWN_ROOT)/scripts/power_breakdown.py --build $(BREAKDOWN_FROM) --work $(BREAKDOWN_WORK) \
+	python3 $(BREAKDOWN_ROOT)/scripts/power_breakdown.py --build $(BREAKDOWN_FROM) --config $(TGEN_CONFIG) --work $(BREAKDOWN_WORK) \
 		--tables $@.part > $(BREAKDOWN_WORK)/breakdown.log 2>&1; status=$$?; tail -1 $(BREAKDOWN_WORK)/breakdown.log; \
 		test $$status -eq 0 && mv $@.part $@

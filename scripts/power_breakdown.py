@@ -427,10 +427,11 @@ def independent_states(men, wen, ren):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
+    parser.add_argument("--config", default="tgen", help="sign-off configuration whose run is read")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tables", required=True)
     arguments = parser.parse_args()
-    signoff = os.path.join(arguments.build, "signoff", "tgen")
+    signoff = os.path.join(arguments.build, "signoff", arguments.config)
     work = arguments.work
     out = []
 
