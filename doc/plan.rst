@@ -545,6 +545,14 @@ around a core of 1646.88 x 1168.02 um. The die area is a goal of the
 sign-off configuration. From here on an RTL change needs a reason from a
 report, a review or a failing test, named with the change.
 
+The floorplan script keeps this outline after freeze: it prints the outline
+that the netlist would derive beside the frozen one and builds the frozen
+one. The late-carry adders of section 12.5 grew the cell area after scan
+replacement to 689,813 um2, from which the derivation gives a die of
+1672.32 x 1194.48 um, over the die area goal. At the frozen outline that
+netlist starts at 54.2% utilization, inside the floorplan check's 54 +/- 2%
+(run r23).
+
 10.2 SRAM array and columns
 ---------------------------
 
@@ -981,6 +989,19 @@ least 0.39 ns, on the scan chain ends in ``func``, and 0.78 ns on the
 crossings) and hold does not depend on the period. The
 margins of section 10.3 stay, because their measured estimate-to-extraction
 ratios do not depend on the period.
+
+Two steps were added to the post-route repair after the first routed build
+of the grade (run r23). The repair at global route works on the global
+router's estimate, which read about 0.5 ns pessimistic at 150 MHz, and it
+strung chains of up to 48 single-fanout rebuffer cells on side paths, one
+of them into a scan input that then missed setup. The post-route repair
+removes every such chain of four cells or more before it repairs on the
+extraction. Sign-off also holds clock pins to 150 ps of slew at the typical
+corner, which neither the flow nor its repairs see, and a pad of the tree
+left 290 um from a register that the repairs had moved gave 163 ps there.
+The post-route repair therefore sizes up a clock driver whose registers see
+more than 0.22 ns at the slow corner. Neither step was part of the reviewed
+plan.
 
 Placement is timing driven as before. u_x0's nets lie a median 388 um from
 its pins because most of them lead to lane-0 logic in the next column. Its

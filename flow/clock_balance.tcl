@@ -68,6 +68,7 @@ proc tgen_worst {mismatch} {
 # A stage's delay at each corner is the clock arrival at its output less
 # that at its input, and it goes only if the larger mismatch then falls.
 proc tgen_balance_cfg_chain {{add 0}} {
+    source $::env(TGEN_FLOW)/buffer_drop.tcl
     set block     [ord::get_db_block]
     set registers [tgen_clock_registers]
     set mismatch  [tgen_clock_mismatch $registers]
@@ -88,7 +89,7 @@ proc tgen_balance_cfg_chain {{add 0}} {
         }
         if {[tgen_worst $after] >= [tgen_worst $mismatch]} break
 
-        tgen_cfg_drop [$block findInst $stage]
+        tgen_drop_buffer [$block findInst $stage]
         set mismatch [tgen_clock_mismatch $registers]
         incr removed
     }
@@ -106,7 +107,7 @@ proc tgen_balance_cfg_chain {{add 0}} {
             -location $anchor -buffer_name tgen_cfg_delay_route_$added -net_name tgen_cfg_delay_net]]
         set after [tgen_clock_mismatch $registers]
         if {[tgen_worst $after] >= [tgen_worst $mismatch]} {
-            tgen_cfg_drop [$block findInst $stage]
+            tgen_drop_buffer [$block findInst $stage]
             set mismatch [tgen_clock_mismatch $registers]
             break
         }
@@ -117,22 +118,6 @@ proc tgen_balance_cfg_chain {{add 0}} {
         $removed $added [dict get $mismatch slow] [dict get $mismatch fast]]
 }
 
-# The stage's loads move to its input net, and the stage and its output net
-# go. remove_buffers took a second buffer with the stage in run r19 and left
-# a net that the global route could not time (GRT-0703).
-proc tgen_cfg_drop {inst} {
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm X] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
 
 # ------------------------------------------------------------------------------
 # clk_core branches on extracted parasitics

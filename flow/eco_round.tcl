@@ -141,8 +141,46 @@ if {$mode eq "func"} {
         }
         if {[llength $chain] >= 4} { lappend chained {*}$chain }
     }
-    if {[llength $chained]} { remove_buffers {*}$chained }
+    source $::env(TGEN_FLOW)/buffer_drop.tcl
+    foreach name $chained { tgen_drop_buffer [$block findInst $name] }
     puts "eco $mode: [llength $chained] chained rebuffer cells removed"
+}
+
+# ------------------------------------------------------------------------------
+# Clock leaves over the slew limit
+# ------------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 150 ps at the typical corner, which the flow
+# does not load, and the repairs leave clock nets alone. A sg13g2_buf_2 pad
+# of the tree ended 290 um from one of its three registers, which the
+# repairs had moved, and gave 274 ps at the slow corner and 163 ps at the
+# typical one (run r23). A clock driver whose registers see more than
+# 0.22 ns at the slow corner, about 130 ps typical, takes the next size.
+if {$mode eq "func"} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property $pin slew_max] <= 0.22} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+            }
+        }
+        if {![dict size $drivers]} break
+        dict for {name inst} $drivers {
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $sizes] - 1} {
+                puts "eco $mode: clock driver $name ([[$inst getMaster] getName]) left as it is"
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr resized
+        }
+        sta::worst_slack_cmd max
+    }
+    puts "eco $mode: $resized clock drivers resized for slew"
 }
 
 # ------------------------------------------------------------------------------

@@ -28,6 +28,10 @@ KEEPOUT_SHARE  = 0.2
 COLUMN_DENSITY = 0.65
 PLACED_GROWTH  = 1.25
 MIN_EAST       = 100.0
+
+# The outline fixed at RTL freeze (specification, section 10.1). A later RTL
+# change keeps it, and the utilization that the netlist gives is reported.
+FROZEN_DIE     = (1667.04, 1190.70)
 STRAP_WIDTH    = 2.2
 STRAP_PITCH    = 75.6
 STRAP_OFFSET   = 13.6
@@ -187,13 +191,18 @@ def main():
         cell_area += copies * cell.getWidth() * cell.getHeight() / dbu / dbu
     macro_area = len(macros) * sram_w * sram_h
 
-    # Die and core
+    # Die and core, as the plan derives them and as frozen
     core_area = (cell_area + macro_area) / UTILIZATION
     a, b, c = ASPECT, -(2 * MARGIN_X + 2 * ASPECT * MARGIN_Y), 4 * MARGIN_X * MARGIN_Y - core_area
     die_h = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     core_h = snap(die_h - 2 * MARGIN_Y, ROW_HEIGHT)
     die_h = core_h + 2 * MARGIN_Y
     die_w = snap(ASPECT * die_h, SITE_WIDTH)
+    print(f"floorplan: derived die {die_w:.2f} x {die_h:.2f} um, frozen die {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
+    die_w, die_h = FROZEN_DIE
+    core_h = snap(die_h - 2 * MARGIN_Y, ROW_HEIGHT)
+    if abs(core_h + 2 * MARGIN_Y - die_h) > 1e-6 or abs(snap(die_w, SITE_WIDTH) - die_w) > 1e-6:
+        sys.exit(f"floorplan: frozen die {die_w} x {die_h} um is off the row and site grid")
     core = (MARGIN_X, MARGIN_Y, die_w - MARGIN_X, die_h - MARGIN_Y)
     core_w = core[2] - core[0]
     utilization = (cell_area + macro_area) / (core_w * core_h)

@@ -59,7 +59,7 @@ PNR_IN_route     = $(PNR_COMMON) $(PNR_STAMPS)/cts $(PNR_ROOT)/flow/hooks/pre_gl
                    $(PNR_ROOT)/scripts/sram_route_view.py $(PNR_ROOT)/flow/sram_twin.tcl \
                    $(PNR_ROOT)/flow/hooks/post_global_route.tcl
 PNR_IN_eco       = $(PNR_COMMON) $(PNR_STAMPS)/route $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/eco_round.tcl $(PNR_ROOT)/flow/extract.tcl \
-                   $(PNR_ROOT)/flow/clock_balance.tcl $(PNR_ROOT)/flow/clock_pads.tcl $(PNR_ROOT)/flow/sram_leads.tcl \
+                   $(PNR_ROOT)/flow/clock_balance.tcl $(PNR_ROOT)/flow/clock_pads.tcl $(PNR_ROOT)/flow/sram_leads.tcl $(PNR_ROOT)/flow/buffer_drop.tcl \
                    $(PNR_ROOT)/flow/stage_report.tcl $(PNR_ROOT)/flow/sram_twin.tcl $(PNR_ROOT)/constraints/tgen_func.sdc \
                    $(PNR_ROOT)/constraints/tgen_shift.sdc
 PNR_IN_final     = $(PNR_COMMON) $(PNR_STAMPS)/eco $(PNR_ROOT)/scripts/flow_picture.py $(PNR_ROOT)/flow/extract.tcl \

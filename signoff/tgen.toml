@@ -6,13 +6,13 @@
 include = "signoff/tgen.limits.toml"
 design  = "design.json"
 
-# The build that is judged; -D flow=FOLDER points a run at another one.
-[vars]
-flow = "build/flow"
-
 # clk_cfg is clk_core divided by two outside the macro, with rising edges
 # aligned, so every path between them is timed.
 related_clocks = [["clk_core", "clk_cfg"]]
+
+# The build that is judged; -D flow=FOLDER points a run at another one.
+[vars]
+flow = "build/flow"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/tgen/base/1_2_yosys.v"
