@@ -139,3 +139,104 @@ proc tgen_balance_core_branches {tolerance} {
     puts [format "clock_balance: clk_core target insertion %.3f ns at the slow corner" $target]
     tgen_tree_balance $target $tolerance tgen_route_pad_ {sta::worst_slack_cmd max} clock_balance
 }
+
+# ------------------------------------------------------------------------------
+# Balance pads on failing launch paths
+# ------------------------------------------------------------------------------
+
+# A pad delays its registers as launch points as well as capture points, and
+# the balance looks at arrivals alone. On the first candidate of release 1.4
+# it raised u_lane0's product_sum registers from 1.70 to 1.97 ns, and their
+# path into y1_im missed 150 MHz by 0.031 ns after the repair, which could
+# only resize cells there (run r24). A pad of this balance on the clock path
+# of a register that launches a path under the margin goes again, nearest
+# the register first, where every register below it keeps its worst input
+# slack above the pad's delay plus the margin and the clk_core register
+# arrivals stay within the spread bar less the margin.
+proc tgen_tree_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+                  [string match *lgcp* $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[tgen_tree_below [$out getNet]]
+                }
+            }
+        } else {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc tgen_pin_slack {inst direction} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
+        if {[string match */CLK [get_full_name $pin]]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc tgen_balance_launch_guard {prefix margin bar} {
+    source $::env(TGEN_FLOW)/buffer_drop.tcl
+    set block [ord::get_db_block]
+    set removed 0
+    set kept {}
+    for {set round 0} {$round < 100} {incr round} {
+        sta::worst_slack_cmd max
+        set arrivals {}
+        dict for {branch sinks} [tgen_tree_branches] {
+            foreach sink $sinks { lappend arrivals [lindex $sink 1] }
+        }
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set dropped 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $margin -sort_by_slack] {
+            set start [sta::sta_to_db_pin [get_property $path startpoint]]
+            if {$start eq "NULL" || [$start getInst] eq "NULL"} continue
+            set clock [[$start getInst] findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+            set net [$clock getNet]
+            for {set depth 0} {$depth < 40 && !$dropped} {incr depth} {
+                set driver [tgen_tree_driver $net]
+                if {$driver eq ""} break
+                set pad [$driver getInst]
+                set input [lindex [lmap iterm [$pad getITerms] {
+                    if {[[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} { set iterm } else continue
+                }] 0]
+                if {$input eq ""} break
+                if {[string match *${prefix}* [$pad getName]] && [$pad getName] ni $kept} {
+                    set delay [expr {[tgen_tree_late [get_pins [$pad getName]/[[$driver getMTerm] getName]]] -
+                                     [tgen_tree_late [get_pins [$pad getName]/[[$input getMTerm] getName]]]}]
+                    set fits 1
+                    foreach inst [tgen_tree_below [$driver getNet]] {
+                        if {[[$inst getMaster] isBlock]} { set fits 0; break }
+                        set slack [tgen_pin_slack $inst input]
+                        if {$slack ne "" && $slack < $delay + $margin} { set fits 0; break }
+                        set late [tgen_tree_late [get_pins [$inst getName]/CLK]]
+                        if {$late ne "" && $late - $delay < $latest - ($bar - $margin)} { set fits 0; break }
+                    }
+                    if {$fits} {
+                        tgen_drop_buffer $pad
+                        incr removed
+                        set dropped 1
+                    } else {
+                        lappend kept [$pad getName]
+                    }
+                }
+                set net [$input getNet]
+            }
+            if {$dropped} break
+        }
+        if {!$dropped} break
+    }
+    puts [format "clock_balance: %d pads on launch paths under %.2f ns removed, %d kept" $removed $margin [llength $kept]]
+}

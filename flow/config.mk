@@ -171,3 +171,8 @@ export TGEN_ECO_CAP_MARGIN    = 10
 # clk_core branches are padded again on the extraction while they arrive
 # earlier than the latest branch by more than this (ns, slow corner).
 export TGEN_ECO_CLOCK_TOLERANCE = 0.04
+
+# A balance pad on a failing launch path goes again only while the clk_core
+# register arrivals stay within this spread bar less the setup margin (ns,
+# slow corner, late to late; specification, section 11.3).
+export TGEN_ECO_SPREAD_BAR = 0.30

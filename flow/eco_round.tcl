@@ -93,6 +93,7 @@ global_route -start_incremental
 if {$mode eq "func"} {
     source $::env(TGEN_FLOW)/clock_balance.tcl
     tgen_balance_core_branches $::env(TGEN_ECO_CLOCK_TOLERANCE)
+    tgen_balance_launch_guard tgen_route_pad_ $::env(TGEN_ECO_SETUP_MARGIN) $::env(TGEN_ECO_SPREAD_BAR)
 
     # Branch pads delay the capture registers and not the SRAMs, so the
     # leads grow (0.32 to 0.54 ns in run r20). They go back into their windows.
