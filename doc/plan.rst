@@ -20,10 +20,15 @@ samples to the DAC interface at one sample a cycle in bursts of 128.
 
 The block is one hardened macro, ``tgen``, implemented flat as one level. The
 chip has two instances, one per feedline. This specification describes
-release 1.2, commit 175a774, built and judged in run r18. Its design is that
-of release 1.0 (commit ac6a651, run r16); release 1.1 (commit 2c9b307, run
-r17) replaced the hand-off timing views and SDC, and release 1.2 the
-testbench, which now holds AXI responses back.
+release 1.4, built and judged in run r25, whose one layout is signed off at
+two speed grades: clk_core at 133.3 MHz (``signoff/tgen.toml``) and at
+150 MHz (``signoff/tgen_150.toml``, section 12). Release 1.0 (commit
+ac6a651, run r16) was the first design; release 1.1 (commit 2c9b307, run
+r17) replaced the hand-off timing views and SDC, release 1.2 (commit
+175a774, run r18) the testbench, which now holds AXI responses back, and
+release 1.3 (commit cdcf404, run r20) the clk_core tree and the SRAM read
+enables. Release 1.4 changes the butterfly's adders (section 12.5) and the
+flow, and keeps the function, the frame schedule and the outline.
 
 1.1 Clocks and modes
 --------------------
@@ -980,8 +985,10 @@ tree their classes meet the grade with the RTL unchanged.
 12.6 Synthesis, placement and repair
 ------------------------------------
 
-The grade's closure is selected by ``TGEN_GRADE=150`` and builds in a folder
-of its own until the release commit makes it the default build. Synthesis
+The grade's closure is the default build since release 1.4
+(``TGEN_GRADE_DEFAULT`` in flow/grade.mk); ``TGEN_GRADE=133`` builds release
+1.3's closure at 133.3 MHz in build/grade_133. Before the release commit the
+grade built only with ``TGEN_GRADE=150``, in a folder of its own. Synthesis
 maps with the ABC delay target at 6,667 ps, and every stage repairs against
 the functional SDC at 6.667 and 13.334 ns. A layout closed at 150 MHz meets
 133.3 MHz too, since every setup requirement at 133.3 MHz is looser (by at
@@ -1000,8 +1007,15 @@ extraction. Sign-off also holds clock pins to 150 ps of slew at the typical
 corner, which neither the flow nor its repairs see, and a pad of the tree
 left 290 um from a register that the repairs had moved gave 163 ps there.
 The post-route repair therefore sizes up a clock driver whose registers see
-more than 0.22 ns at the slow corner. Neither step was part of the reviewed
-plan.
+more than 0.22 ns at the slow corner. A third step came with the release
+candidate (run r24): the balance after routing pads branches by arrival
+alone, and it raised the launch registers of a butterfly path by 0.27 ns,
+which then missed the grade by 0.031 ns. A pad of that balance on the clock
+path of a register whose launch path lies under the repair's setup margin
+is taken out again, nearest the register first, where the registers below
+it keep their input slack above the pad's delay plus the margin and the
+register arrivals stay within the spread bar less the margin. None of the
+three steps was part of the reviewed plan.
 
 Placement is timing driven as before. u_x0's nets lie a median 388 um from
 its pins because most of them lead to lane-0 logic in the next column. Its
@@ -1074,6 +1088,6 @@ slack must lie within about 5% of the core period (0.33 ns) before the tree
 is built. After the tree and its repair the slack must be within reach of
 zero, and the tree-stage power estimate at 133.3 MHz, from the workload
 activity of the same netlist, must lie within the allowance of section 12.7,
-before detailed routing starts. Until the release commit the grade builds
+before detailed routing starts. Until the release commit the grade built
 only with ``TGEN_GRADE=150``, in a folder of its own, and the default build
-stays that of release 1.3.
+stayed that of release 1.3; the release commit of 1.4 made it the default.

@@ -3,9 +3,9 @@
 # Speed grade that the flow closes to
 # ==============================================================================
 
-# TGEN_GRADE=150 builds the 150 MHz closure (specification, section 12) under
-# build/grade_150. The default grade builds under build.
-TGEN_GRADE_DEFAULT := 133
+# TGEN_GRADE=133 builds release 1.3's closure at 133.3 MHz under build/grade_133.
+# The default, 150, closes at 150 MHz (specification, section 12) under build.
+TGEN_GRADE_DEFAULT := 150
 TGEN_GRADE         ?= $(TGEN_GRADE_DEFAULT)
 
 ifeq ($(wildcard $(dir $(lastword $(MAKEFILE_LIST)))grade_$(TGEN_GRADE).mk),)

@@ -53,6 +53,14 @@ r19    33e127f    global rt.  -0.001    -0.001     +0.040    0         .      16
 r19    (e)        sign-off    +0.208    .          .         0         .      1667.04 x 1190.70    .
 r19    (f)        sign-off    +0.213    .          +0.020    0         0      1667.04 x 1190.70    717,477
 r20    cdcf404    sign-off    +0.213    .          +0.020    0         0      1667.04 x 1190.70    717,477
+r21    cdcf404    sign-off    -0.595    -23.40     .         .         .      1667.04 x 1190.70    717,477
+r22a   (g)        placement   -0.453    .          .         .         .      1667.04 x 1190.70    .
+r22b   (h)        placement   -0.330    -7.865     .         .         .      1672.32 x 1194.48    .
+r22b   (h)        clock tree  -0.014    -0.015     +0.030    .         .      1672.32 x 1194.48    .
+r23    (i)        final       +0.015    0.000      +0.030    0         0      1672.32 x 1194.48    .
+r24    (j)        clock tree  -0.007    -0.018     +0.030    .         .      1667.04 x 1190.70    700,248
+r24    (j)        global rt.  -0.503    -26.613    +0.011    0         .      1667.04 x 1190.70    721,405
+r24    (j)        sign-off    +0.033    .          +0.023    0         0      1667.04 x 1190.70    724,176
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -63,7 +71,17 @@ shorts had stayed for 40 iterations (the tail memory's Metal5 straps, fixed
 in 97238d5). (e) The candidate c3 of run r19 (commit 01d1510), whose
 sign-off run was stopped in drc once the clock check had failed. (f) The
 same with the branch balance after routing (commit f833994), the
-record run of release 1.3.
+record run of release 1.3. From r21 on the rows give the 150 MHz grade:
+slack at 6.667 ns, and sign-off rows from the tgen_150 configuration. r21
+timed release 1.3's final database at the grade, with no rebuild. (g)
+Release 1.3's RTL with the flow closed at 6.667 ns (``TGEN_GRADE=150``) on
+the working tree after commit 79f860c. (h) The late-carry adders of commit
+be10036 on the same flow; its outline was still derived from the netlist.
+(i) The first routed candidate, as (h) with the post-route steps of commit
+19ea527 before the outline was frozen; its record run failed the die area
+goal and was stopped. (j) The release candidate: the working tree of the
+release commit of 1.4, at the frozen outline and with the launch guard of
+commit d6238a7, whose record runs passed both configurations.
 
 The records are:
 
@@ -114,6 +132,15 @@ The records are:
   balance after routing.
 * r20_release.rst: the record run, make signoff from a clean checkout and the
   release run of tgen 1.3, with the breakdown of 1.3 beside that of 1.1.
+* r21_grade_census.rst: release 1.3's database timed at 150 MHz by unit and
+  path class, with the twenty worst paths and the SRAM reads.
+* r22_grade_attempts.rst: three attempts at the grade judged at placement;
+  the late-carry adders are kept.
+* r23_grade_candidate.rst: routing the grade, rebuffer chains and clock
+  slew after the repairs, and the die area goal that the derived outline
+  failed.
+* r24_candidate.rst: the release candidate at the frozen outline, the
+  balance pad on a launch path, and the record runs of both configurations.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

@@ -17,6 +17,24 @@ tail memory along the south edge and the monitor keep-out hatched at the
 north-east corner. runs/tgen_final.png is the same layout drawn from its
 GDS, and runs/tgen_clock.png its clk_core register arrivals.
 
+## Work after release 1.3
+
+Release 1.3, commit cdcf404 (run r20), is the signed-off release of tgen.
+The commits after it on main build release 1.4, one layout signed off at
+two speed grades, clk_core at 133.3 MHz (signoff/tgen.toml) and at 150 MHz
+(signoff/tgen_150.toml, specification section 12). They are not signed off
+until `make signoff` from a clean checkout of the release commit ends
+SIGNOFF PASS for both configurations with every own check passing. Their
+release candidate (run r24, runs/r24_candidate.rst) passed the record runs
+of both configurations:
+
+    SIGNOFF PASS tgen: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS tgen_150: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+A clean checkout of cdcf404 now fails sign-off's lock check, because the
+150 MHz grade's limits file was added to the lock after that release and
+cdcf404 does not hold it. Run r20's verdict on cdcf404 stands.
+
 ## Release 1.3
 
 Release 1.3 of tgen is commit cdcf404, judged in run r20
