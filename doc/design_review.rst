@@ -502,3 +502,11 @@ the sum of the failing endpoints, the expected slack of each fix and the
 frame schedule (680 cycles). The reads keep +0.564 ns at the bottom of the X
 and Y windows (Y1), not the +0.7 ns first stated, which the specification
 now gives.
+
+Three steps of the post-route repair were added while the grade was built,
+after this review: removing chains of four or more rebuffer cells, sizing
+up clock drivers whose registers see more than 0.22 ns of slew at the slow
+corner (run r23), and taking out a balance pad that leaves a launch path
+under the repair's setup margin (run r24). They were not reviewed. Sign-off
+of both grades (run r25) and the clock-spread check judge their result,
+not the steps themselves.

@@ -12,14 +12,18 @@ tgen integration notes
 =======
 
 tgen synthesizes up to 64 readout tones for one resonator feedline and streams
-complex samples to a DAC interface at a clk_core rate of 133.3 MHz. The chip
-holds two instances, one per feedline. Each instance is a hard macro on IHP
-SG13G2, implemented and checked flat as one level, so its views describe the
-whole macro. These notes describe release 1.3, commit cdcf404, built from a
-clean checkout and judged in run r20. It keeps the function, ports, outline,
-pins and grid of the earlier releases, and brings a new clk_core tree and
-SRAM reads gated by the word-valid map (specification, sections 4.4 and
-11.2). Its main figures are listed below.
+complex samples to a DAC interface. The chip holds two instances, one per
+feedline. Each instance is a hard macro on IHP SG13G2, implemented and
+checked flat as one level, so its views describe the whole macro. These
+notes describe release 1.4, built from a clean checkout and judged in run
+r25. One layout is signed off at two speed grades, clk_core at 133.3 MHz
+(configuration tgen) and at 150 MHz (configuration tgen_150), so one GDS,
+netlist and LEF serve both, and each grade has its own timing views,
+clock files and hand-off SDC (section 8). The chip picks the grade by the
+clocks it supplies and the views it loads. Release 1.4 keeps the function,
+ports, outline, pins and grid of the earlier releases; it changes the
+butterfly's adders and the layout (specification, section 12). Its main
+figures are listed below.
 
 ==========================  ====================================================
 Figure                      Value
@@ -28,8 +32,9 @@ outline                     1667.04 x 1190.70 um, fixed at RTL freeze
 signal routing              Metal1 to Metal5
 supply pins                 VDD and VSS on TopMetal1, nothing on TopMetal2
 memories                    seven RM_IHPSG13_1P_64x64_c2_bm_bist of the kit
-logic cells                 50,006 (run r20; 49,972 in runs r16 to r18)
-workload power              47.5 mW (run r20; 55.2 mW up to release 1.2)
+logic cells                 50,098 (run r25; 50,006 in release 1.3)
+workload power, 133.3 MHz   48.0 mW (run r25; 47.5 mW in release 1.3)
+workload power, 150 MHz     54.0 mW (run r25)
 ==========================  ====================================================
 
 2 Clocks and resets
@@ -40,8 +45,23 @@ workload power              47.5 mW (run r20; 55.2 mW up to release 1.2)
 
 Both clocks must come from one source on the chip. clk_cfg is clk_core divided
 by two, with rising edges aligned, because every crossing between the two
-domains is timed as a plain register-to-register path of 7.5 ns. The periods
-in each mode are given in the Rolleston-TGEN specification (section 1.1).
+domains is timed as a plain register-to-register path of one clk_core
+period. The periods in each mode are given in the Rolleston-TGEN
+specification (sections 1.1 and 12.1) and listed below by grade.
+
+========  ================  ==============  ===================================
+Clock     133.3 MHz grade   150 MHz grade   Setup uncertainty (both grades 3%)
+========  ================  ==============  ===================================
+clk_core  7.5 ns            6.667 ns        0.225 ns, 0.200 ns
+clk_cfg   15.0 ns           13.334 ns       0.45 ns, 0.400 ns
+========  ================  ==============  ===================================
+
+The port budgets of the specification (section 2) are outside delays in
+nanoseconds and are the same at both grades: tone ports 3.4 ns,
+frame_trigger 3.0 ns, DAC ports 3.75 ns and AXI4-Lite 6.0 ns. At 150 MHz the
+macro's own share of each core port path is therefore 0.81 ns shorter.
+Hold uncertainty is 0.05 ns at both grades, and in shift both clocks run at
+40 ns at both grades.
 
 The two clock pins may arrive up to 150 ps apart, in either order. The
 crossings are closed with this allowance added to the setup and hold
@@ -62,22 +82,23 @@ clock pin and mean what sign-off's mean.
 --------------------
 
 The insertion delays below are those of the hand-off clock files
-(tgen_MODE_CORNER_clocks.txt) of release 1.3, run r20, in the functional
+(tgen_MODE_CORNER_clocks.txt) of release 1.4, run r25, in the functional
 mode. They are the clock arrivals at the macro's registers with sign-off's
 derates (early 0.95, late 1.05 on cells and nets), the SRAMs and clock gates
 left out, counted from the clock edge at the pin driven as at sign-off
-(sg13g2_buf_8). Release 1.3 rebuilt the clk_core tree (specification,
-section 11.2), which narrowed the late arrivals at the slow corner from
-1.574 to 2.315 ns in releases 1.1 and 1.2 to 1.856 to 2.026 ns.
+(sg13g2_buf_8). They belong to the layout, not the grade: the files of the
+two configurations hold the same figures. Release 1.3 had 1.856 to
+2.026 ns late at the slow corner, and releases 1.1 and 1.2 1.574 to
+2.315 ns.
 
 ========  ======  ======  =======================  =======================
 Clock     Count   Corner  Early min, mean, max     Late min, mean, max
                           (ns)                     (ns)
 ========  ======  ======  =======================  =======================
-clk_core  3,293   slow    1.679, 1.747, 1.833      1.856, 1.931, 2.026
-clk_cfg   123     slow    1.683, 1.701, 1.720      1.860, 1.880, 1.901
-clk_core  3,293   fast    0.685, 0.747, 0.804      0.758, 0.825, 0.889
-clk_cfg   123     fast    0.729, 0.738, 0.745      0.806, 0.816, 0.823
+clk_core  3,293   slow    1.668, 1.744, 1.842      1.844, 1.928, 2.036
+clk_cfg   123     slow    1.694, 1.715, 1.734      1.872, 1.896, 1.916
+clk_core  3,293   fast    0.694, 0.743, 0.789      0.767, 0.822, 0.872
+clk_cfg   123     fast    0.732, 0.742, 0.749      0.809, 0.820, 0.828
 ========  ======  ======  =======================  =======================
 
 The budgets count from the register nearest the mean, whose early and late
@@ -86,22 +107,23 @@ arrivals are listed below (reference lines of the same files).
 ========  ======  ===========  ===========  ===========  ====================================
 Clock     Corner  Mean (ns)    Early (ns)   Late (ns)    Register
 ========  ======  ===========  ===========  ===========  ====================================
-clk_core  slow    1.837        1.746        1.929        u_fifo/g_entry[0].sample_q[21]
-clk_cfg   slow    1.792        1.702        1.881        u_regs/s_axi_rdata[25]
-clk_core  fast    0.785        0.746        0.825        u_ifft/g_read_reg[2].word[58]
-clk_cfg   fast    0.777        0.738        0.816        u_regs/enable_mask[55]
+clk_core  slow    1.835        1.743        1.927        u_ifft/g_read_reg[0].word[27]
+clk_cfg   slow    1.807        1.716        1.897        u_regs/rvalid_q
+clk_core  fast    0.782        0.743        0.821        u_ola/scale_row_carry_re[28]
+clk_cfg   fast    0.781        0.742        0.820        u_regs/s_axi_rdata[10]
 ========  ======  ===========  ===========  ===========  ====================================
 
 With derates, as sign-off times the macro, the mean register insertion delay
-of clk_cfg lies 0.046 ns below that of clk_core at the slow corner and
-0.008 ns below it at the fast one (the files above). The clock report of the
-same run, without derates, gives 0.048 and 0.009 ns. This difference lies
+of clk_cfg lies 0.028 ns below that of clk_core at the slow corner and
+0.001 ns below it at the fast one (the files above). The clock report of the
+same run, without derates, gives 0.030 and 0.002 ns. This difference lies
 inside the macro and is part of its own timing, so the pin allowance of
 section 2.1 comes on top of it.
 
-The clock pins present 104 fF (clk_core) and 13 fF (clk_cfg) to the chip's
-clock drivers in the Liberty views of release 1.3, wire and pins of the port
-net together (93 fF for clk_core up to release 1.2).
+The clock pins present 99 fF (clk_core) and 12 fF (clk_cfg) to the chip's
+clock drivers in the Liberty views of release 1.4, wire and pins of the port
+net together, at both grades (104 fF for clk_core in release 1.3, 93 fF up
+to release 1.2).
 
 2.3 Resets
 ----------
@@ -148,20 +170,24 @@ datapath from the second edge after it, so at most two samples follow its
 fall.
 
 The DAC side must accept a whole burst at one sample a cycle. During the
-128 cycles of a burst (960 ns) a buffer drained at 24 MS/s loses only 23.04
-samples, so it must hold at least 128 - 23.04 = 104.96, that is 105 entries.
-This is the figure of the Rolleston-TGEN specification (section 4.5). Run
+128 cycles of a burst (960 ns at 133.3 MHz) a buffer drained at 24 MS/s
+loses only 23.04 samples, so it must hold at least 128 - 23.04 = 104.96,
+that is 105 entries. At 150 MHz the burst lasts 853.3 ns, the buffer loses
+20.48 samples and must hold 107.52, that is 108 entries. These are the
+figures of the Rolleston-TGEN specification (sections 4.5 and 12.1). Run
 dac24 of tgen verification (section 3) receives the bursts into a 160-entry
-buffer drained at 24 MS/s without underflow. A DAC side that accepts only at
-its average rate stretches every frame to about 1,263 cycles (tgen design
-review, DR7).
+buffer drained at 24 MS/s without underflow at 133.3 MHz; the locked bench
+fixes its drain in cycles, so the case is not run at 150 MHz. A DAC side
+that accepts only at its average rate stretches every frame to about 1,263
+cycles (tgen design review, DR7).
 
 dac_ready must not depend on dac_valid. dac_valid is low while the FIFO is
 empty, and a dac_ready that waits for it would stall the datapath that fills
 the FIFO, so the macro would hold for good.
 
 Frame triggers must come no faster than the DAC side drains, one trigger for
-each 128 samples. At 24 MS/s this is one trigger every 711.11 clk_core cycles.
+each 128 samples. At 24 MS/s this is one trigger every 5.333 us, that is
+every 711.11 clk_core cycles at 133.3 MHz and every 800 cycles at 150 MHz.
 A trigger that arrives while another is pending is dropped and counted in
 UNDERRUN_COUNT.
 
@@ -282,19 +308,35 @@ The macro's static IR-drop limit is 3% of the supply on each rail. It covers
 the drop inside the macro only, measured with an ideal supply along the whole
 length of every TopMetal1 strap. The drop of the chip's grid up to the straps,
 and along the straps between TopMetal2 crossings, adds to it at the macro's
-cells. The figures of run r20 (release 1.3) are listed below.
+cells. The figures of run r25 (release 1.4) at both grades are listed
+below.
 
-======  ======  ==================  =====================
-Rail    Pins    Worst drop          Share of 1.20 V
-======  ======  ==================  =====================
-VDD     28      1.13 mV             0.09%
-VSS     22      1.60 mV             0.13%
-======  ======  ==================  =====================
+======  ======  ======================  ======================
+Rail    Pins    Worst drop, 133.3 MHz   Worst drop, 150 MHz
+======  ======  ======================  ======================
+VDD     28      1.33 mV (0.11%)         1.50 mV (0.13%)
+VSS     22      1.76 mV (0.15%)         1.98 mV (0.16%)
+======  ======  ======================  ======================
 
-The power behind these figures is 47.5 mW for one instance at the workload of
-the sign-off bench (run r20, 55.2 mW up to release 1.2). Its activity comes from a simulation without
-cell delays, so glitch power is not included. The current of a monitor supplied from the
-straps in the keep-out is not included either.
+The power behind these figures is that of one instance at the workload of
+the sign-off bench, run at each grade's period: 48.0 mW at 133.3 MHz and
+54.0 mW at 150 MHz (run r25; 47.5 mW in release 1.3 and 55.2 mW up to
+release 1.2). Its activity comes from a simulation without cell delays,
+so glitch power is not included. The current of a monitor supplied from
+the straps in the keep-out is not included either.
+
+The power check evaluates each SRAM's access energy from independent pin
+duties, although A_REN is the inverse of A_WEN. The project's estimate
+from the Liberty's access states with the measured read and write counts
+is given beside the check's figure below (``make breakdown``, run r25); it
+was not run as a power check.
+
+=========  ===================  =====================================
+Grade      Power check          With the SRAM access-state estimate
+=========  ===================  =====================================
+133.3 MHz  48.0 mW              52.0 mW (SRAM clock pins +4.0 mW), above the 49.6 mW bar
+150 MHz    54.0 mW              58.5 mW (SRAM clock pins +4.5 mW), above the 55.8 mW bar
+=========  ===================  =====================================
 
 6 Scan
 ======
@@ -311,7 +353,8 @@ The views are timed in the two modes listed below.
 =====  =========  =======  =====================  ===================================
 Mode   test_mode  scan_en  Clocks                 Constraints
 =====  =========  =======  =====================  ===================================
-func   low        low      7.5 ns and 15.0 ns     constraints/tgen_func.sdc
+func   low        low      7.5 and 15.0 ns, or    constraints/tgen_func.sdc
+                           6.667 and 13.334 ns
 shift  high       high     both 40 ns (25 MHz)    constraints/tgen_shift.sdc
 =====  =========  =======  =====================  ===================================
 
@@ -354,15 +397,22 @@ rebuilds the layout with the new clock tree and the gated SRAM reads, and
 its views are written and checked by the same scripts
 (runs/r20_release.rst). A chip that used the views of 1.1 or 1.2 must take
 the new ones, since the insertion delays, the clock-to-output and the
-clk_core pin capacitance have changed.
+clk_core pin capacitance have changed. Release 1.4 (run r25) rebuilds the
+layout with the butterfly's late-carry adders and closes it at 150 MHz,
+and its views are written for each grade by the same scripts. A chip that
+used the views of 1.3 must take those of 1.4 for the same reason.
 
 8.2 Files
 ---------
 
-``make views`` builds the hand-off views into build/views/ from the final
-database, and ``make check-views`` checks them. ``make signoff`` runs both.
-MODE is func or shift and CORNER slow or fast, so each timing file comes four
-times.
+``make views TGEN_CONFIG=CONFIG`` builds the hand-off views of one grade
+into build/views/CONFIG/ from the final database, and ``make check-views
+TGEN_CONFIG=CONFIG`` checks them; CONFIG is tgen (133.3 MHz, the default)
+or tgen_150 (150 MHz). ``make signoff`` runs both for both grades. The
+GDS, LEF, netlist and SPEF of the two folders are the same files of the
+one layout; the timing files differ by the periods of the functional mode
+and its reset bound. MODE is func or shift and CORNER slow or fast, so each
+timing file comes four times for each grade.
 
 ==================================  ===============================================
 File                                Contents
@@ -443,11 +493,12 @@ the macro is timed with propagated clocks. The two clock pins of an instance
 must arrive within the 150 ps of section 2.1.
 
 In func, sign-off bounds the reset inputs by ``set_max_delay 7.5
--ignore_clock_latency`` from the pins to the registers instead of a clock
-check, and the setup arcs of rst_core_n and rst_cfg_n in the func models are
-written for that bound at the pin. The chip's STA therefore constrains the
-paths to the two pins of each instance the same way, for example
-``set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_tgen/rst_core_n
+-ignore_clock_latency`` (6.667 at 150 MHz, one core period) from the pins
+to the registers instead of a clock check, and the setup arcs of
+rst_core_n and rst_cfg_n in each grade's func models are written for that
+grade's bound at the pin. The chip's STA therefore constrains the paths to
+the two pins of each instance the same way, for example ``set_max_delay
+7.5 -ignore_clock_latency -to [get_pins {u_tgen/rst_core_n
 u_tgen/rst_cfg_n}]``. Timed against the clock instead, the period and the
 setup uncertainty of the clock apply: in the view check's top of run r17
 (func, slow) with the hand-off SDC's set_max_delay left out, rst_cfg_n read
@@ -483,7 +534,11 @@ SDC. The same check fails on the release 1.0 views, optimistic by up to
 
 The check also links two instances from the views under the hand-off SDC,
 each clock pin driven as at sign-off. The worst slacks of that pair in run
-r17 are listed below.
+r17 are listed below. In run r25 the views of both grades passed the check,
+within 0.1 ps of flat sign-off timing at every port, and the pair's worst
+func setup at the slow corner was +0.855 ns at 133.3 MHz and +0.047 ns at
+150 MHz, both at dac_ready; its worst hold was +0.191 ns (slow) and
++0.046 ns (fast) at both grades.
 
 =====  ======  ==================================  ==================================
 Mode   Corner  Worst setup (ns)                    Worst hold (ns)

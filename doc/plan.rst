@@ -979,6 +979,17 @@ locked testbench passes unchanged on the RTL at both periods, and coverage
 (95.6% of lines, 91.9% of branches), the mutant draw (all caught) and the
 six faults hold.
 
+The structure does not survive synthesis whole. In the mapped netlist of
+release 1.4 the worst path of the grade (run r24's census on sign-off's
+extraction, +0.033 ns at 150 MHz) still runs from product_sum through 17
+cells of the low adder and then about 17 cells of the product adder before
+the output adder, so the low carry does not enter the product adder in one
+level as planned. The synthesis script maps each adder instance on its own
+for area, which does not keep the carry-in late. The grade closes with the
+change, and its gain over release 1.3's RTL was measured at placement (run
+r22: the butterfly class from -0.453 to -0.330 ns), not derived from the
+structure.
+
 The FIFO and placer changes of section 12.3 were not needed: after the
 tree their classes meet the grade with the RTL unchanged.
 
@@ -1070,7 +1081,10 @@ Frame interval                         680 cycles    680 max       680 max
 =====================================  ============  ============  ============
 
 Every other check, fault and own script of release 1.3 passes at both
-grades. If the grade is still missed after three different attempts (RTL
+grades. Run r25 (make signoff from a clean checkout of release 1.4) met
+every target: setup +0.841 and +0.033 ns, hold +0.023 ns at both grades,
+48.03 and 54.02 mW, spread 0.193 ns, mean insertion 1.928 ns, every SRAM
+lead in its window and 680 cycles a frame. If the grade is still missed after three different attempts (RTL
 structure, skew plan or placement), or its layout loses any 133.3 MHz target,
 the default build stays that of release 1.3, and the grade's best build is
 judged by ``signoff/tgen_150.toml`` with its misses listed as pending under

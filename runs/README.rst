@@ -61,6 +61,7 @@ r23    (i)        final       +0.015    0.000      +0.030    0         0      16
 r24    (j)        clock tree  -0.007    -0.018     +0.030    .         .      1667.04 x 1190.70    700,248
 r24    (j)        global rt.  -0.503    -26.613    +0.011    0         .      1667.04 x 1190.70    721,405
 r24    (j)        sign-off    +0.033    .          +0.023    0         0      1667.04 x 1190.70    724,176
+r25    87736a1    sign-off    +0.033    .          +0.023    0         0      1667.04 x 1190.70    724,176
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -141,12 +142,16 @@ The records are:
   failed.
 * r24_candidate.rst: the release candidate at the frozen outline, the
   balance pad on a launch path, and the record runs of both configurations.
+* r25_release.rst: make signoff from a clean checkout and the release runs
+  of tgen 1.4 at both grades, with the breakdown of 1.4 beside that of 1.3
+  and the grade's worst paths.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.
-tgen_final.png and tgen_units.png are the routed layout of the release run,
-drawn by scripts/flow_picture.py from its GDS and by scripts/unit_boxes.py
-and scripts/unit_picture.py from its database, coloured by unit.
+tgen_final.png and tgen_units.png are the routed layout of the release run
+(r25), drawn by scripts/flow_picture.py from its GDS and by
+scripts/unit_boxes.py and scripts/unit_picture.py from its database,
+coloured by unit.
 tgen_clock.png and tgen_clock_r18.png draw clk_core's register arrivals of
 releases 1.3 and 1.2 over the floorplan, by scripts/clock_picture.py from
 the sinks that make clock-spread writes.

@@ -9,9 +9,9 @@ TGEN_CONFIG       ?= tgen
 BREAKDOWN_WORK    ?= $(abspath $(BREAKDOWN_FROM))/breakdown/$(TGEN_CONFIG)
 BREAKDOWN_THREADS ?= 4
 
-BREAKDOWN_SIGNOFF  = $(BREAKDOWN_FROM)/signoff/$(TGEN_CONFIG)
+BREAKDOWN_SIGNOFF  = $(abspath $(BREAKDOWN_FROM))/signoff/$(TGEN_CONFIG)
 BREAKDOWN_TIMING   = $(BREAKDOWN_SIGNOFF)/timing/func
-BREAKDOWN_DATABASE = $(BREAKDOWN_FROM)/flow/results/ihp-sg13g2/tgen/base/6_final.odb
+BREAKDOWN_DATABASE = $(abspath $(BREAKDOWN_FROM))/flow/results/ihp-sg13g2/tgen/base/6_final.odb
 BREAKDOWN_OPENROAD = openroad -no_splash -no_init -threads $(BREAKDOWN_THREADS) -exit
 BREAKDOWN_CORNERS  = slow_1p08V_125C fast_1p32V_m40C
 
@@ -49,3 +49,13 @@ $(BREAKDOWN_WORK)/tables.txt: $(BREAKDOWN_WORK)/clock_pins.tsv $(BREAKDOWN_WORK)
 	python3 $(BREAKDOWN_ROOT)/scripts/power_breakdown.py --build $(BREAKDOWN_FROM) --config $(TGEN_CONFIG) --work $(BREAKDOWN_WORK) \
 		--tables $@.part > $(BREAKDOWN_WORK)/breakdown.log 2>&1; status=$$?; tail -1 $(BREAKDOWN_WORK)/breakdown.log; \
 		test $$status -eq 0 && mv $@.part $@
+
+# Logic cells that the flow resized after synthesis (scripts/resized_cells.py)
+.PHONY: resized-cells
+resized-cells:
+	mkdir -p $(BREAKDOWN_WORK)
+	python3 $(BREAKDOWN_ROOT)/scripts/resized_cells.py \
+		--synth $(abspath $(BREAKDOWN_FROM))/flow/results/ihp-sg13g2/tgen/base/1_2_yosys.v \
+		--final $(abspath $(BREAKDOWN_FROM))/views/$(TGEN_CONFIG)/tgen.v \
+		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		| tee $(BREAKDOWN_WORK)/resized.txt

@@ -4,36 +4,109 @@ Rolleston-TGEN is the readout-tone synthesizer macro `tgen` on IHP SG13G2. It
 advances up to 64 tones, places each one in the nearest of 256 bins, runs a
 256-point inverse FFT in two butterfly lanes and windows and overlap-adds the
 result, giving 128 complex samples to the DAC interface every 680 cycles of
-clk_core (133.3 MHz). Seven 64x64 SRAMs hold the tone context, the two IFFT
-buffer sets and the overlap tail. The macro is implemented flat as one level,
-so its flat timing is the level's own timing. A chip holds two instances, one
-per resonator feedline (doc/integration.rst).
+clk_core. One layout is signed off at two speed grades, clk_core at
+133.3 MHz and at 150 MHz. Seven 64x64 SRAMs hold the tone context, the two
+IFFT buffer sets and the overlap tail. The macro is implemented flat as one
+level, so its flat timing is the level's own timing. A chip holds two
+instances, one per resonator feedline (doc/integration.rst).
 
-![tgen placed and routed, coloured by unit, run r20](runs/tgen_units.png)
+![tgen placed and routed, coloured by unit, run r25](runs/tgen_units.png)
 
-The picture shows the routed database of release 1.3 (run r20) coloured by
+The picture shows the routed database of release 1.4 (run r25) coloured by
 unit, with the six SRAM strips standing upright along the north edge, the
 tail memory along the south edge and the monitor keep-out hatched at the
 north-east corner. runs/tgen_final.png is the same layout drawn from its
-GDS, and runs/tgen_clock.png its clk_core register arrivals.
+GDS. runs/tgen_clock.png draws the clk_core register arrivals of release
+1.3 (run r20).
 
-## Work after release 1.3
+## Release 1.4
 
-Release 1.3, commit cdcf404 (run r20), is the signed-off release of tgen.
-The commits after it on main build release 1.4, one layout signed off at
-two speed grades, clk_core at 133.3 MHz (signoff/tgen.toml) and at 150 MHz
-(signoff/tgen_150.toml, specification section 12). They are not signed off
-until `make signoff` from a clean checkout of the release commit ends
-SIGNOFF PASS for both configurations with every own check passing. Their
-release candidate (run r24, runs/r24_candidate.rst) passed the record runs
-of both configurations:
+Release 1.4 of tgen is commit 87736a1, built from a clean checkout and
+judged in run r25 (runs/r25_release.rst). One layout is signed off at two
+speed grades: clk_core at 133.3 MHz by signoff/tgen.toml, whose limits and
+goals are those of release 1.3, and at 150 MHz by signoff/tgen_150.toml
+(specification, section 12). The GDS, netlist and LEF serve both grades,
+and each grade has its own timing views, clock files and hand-off SDC in
+build/views/tgen and build/views/tgen_150. The record runs on the
+candidate built as the default build of that commit (run r24) renewed
+runs/signoff.csv in it. `make signoff` from a clean checkout of 87736a1
+then took 79.5 minutes on 8 threads and ended as below for the two
+configurations, with every one of the project's own checks and the view
+check of each grade passing, and the release runs `signoff run
+signoff/CONFIG.toml -j 7 --release`, side by side in the same checkout,
+ended the same way in 9.5 minutes, with record 16 of 16 items within 2%
+in each.
 
-    SIGNOFF PASS tgen: 30 passed; not applicable: frozen, rebuilt, levels, record
-    SIGNOFF PASS tgen_150: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS tgen: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tgen_150: 31 passed; not applicable: frozen, rebuilt, levels
 
-A clean checkout of cdcf404 now fails sign-off's lock check, because the
-150 MHz grade's limits file was added to the lock after that release and
-cdcf404 does not hold it. Run r20's verdict on cdcf404 stands.
+The figures of sign-off, of the project's checks and of `make breakdown`
+are listed below against release 1.3. Spread and insertion are clk_core's
+register arrivals at the slow corner with sign-off's derates, SRAM clock
+pins and gates left out, and belong to the layout, so both grades read the
+same.
+
+| Figure | Release 1.3 (r20, 133.3 MHz) | Release 1.4, tgen (133.3 MHz) | Release 1.4, tgen_150 (150 MHz) |
+|---|---|---|---|
+| Setup slack, worst | +0.213 ns | +0.841 ns | +0.033 ns |
+| Hold slack, worst | +0.020 ns | +0.023 ns | +0.023 ns |
+| Workload power, sign-off's power check | 47.48 mW | 48.03 mW (bar 49.6 mW) | 54.02 mW (bar 55.8 mW) |
+| Clock network power (tree and gates) | 7.52 mW | 7.83 mW | 8.81 mW |
+| Register arrival spread, late to late | 0.170 ns | 0.193 ns | 0.193 ns |
+| Register arrival spread, early to late | 0.347 ns | 0.368 ns | 0.368 ns |
+| Mean late register insertion | 1.931 ns | 1.928 ns | 1.928 ns |
+| SRAM clock leads, slow corner | 0.32 to 0.54 ns | 0.104 to 0.249 ns, each in its window | the same |
+| Clock-network cells (tree, gates) | 1,587, 39 | 1,788, 39 | the same |
+| Setup and slew repair buffers | 3,931 (30,683 um2) | 4,308 (34,664 um2) | the same |
+| Logic cells upsized by repair | not measured | 96 (+381 um2) | the same |
+| Hold buffers | 541 | 554 | the same |
+| Cell area | 717,477 um2 | 724,176 um2 | the same |
+| Checks passed | 31 | 31 | 31 |
+
+The grade's worst setup paths at 150 MHz on sign-off's extraction, slow
+corner (run r24's census of the same layout, runs/r25_release.rst):
+
+| Slack | From | To | Class |
+|---|---|---|---|
+| +0.033 ns | u_ifft/u_lane0/product_sum[1][2] | u_ifft/u_lane0/y1_im[5] | butterfly |
+| +0.046 ns | dac_ready | u_fifo/g_entry[5].u_gate | port (DAC budget 3.75 ns) |
+| +0.065 ns | u_ifft/u_lane0/multiply_w_re[9] | u_ifft/u_lane0/product_sum[1][24] | multiplier |
+| +0.087 ns | u_ifft/u_lane1/product_sum[1][1] | u_ifft/u_lane1/y1_im[9] | butterfly |
+| +0.246 ns | u_seq/ifft_step[2] | u_x1/u_macro A_MEN | SRAM enable (word-valid lookup) |
+| +0.830 ns | u_y1/u_macro A_DOUT | u_ifft/g_read_reg[3].word[47] | SRAM read |
+
+What 1.4 changed:
+
+* Grade: the flow closes at 150 MHz by default (flow/grade.mk;
+  `TGEN_GRADE=133` builds release 1.3's closure in build/grade_133), and
+  `make signoff` runs both configurations on the one final database, each
+  with its own folder under build/signoff, then every own check, and the
+  views and view check of each grade.
+* Constraints: one functional SDC for both grades, with the periods set by
+  each configuration's mode; the port budgets stay in nanoseconds, so the
+  macro's share of a core port path is 0.81 ns shorter at 150 MHz.
+* RTL: the butterfly's product and output adders take the low adder's carry
+  last (rtl/tgen_booth_mult.sv, tgen_late_carry_adder), proved equal to
+  release 1.3's butterfly register for register (tests/equiv/late_carry.sh).
+  The mapped netlist keeps less of that structure than planned
+  (specification, section 12.5).
+* Clock: each SRAM's clock lead is held in a window set from its worst
+  input slack, at the tree and again after routing (0.104 to 0.249 ns,
+  against 0.32 to 0.54 ns in release 1.3), and the balance after routing
+  takes out a pad that leaves a launch path under the repair margin.
+* Post-route repair: removes chains of rebuffer cells that the repair at
+  global route strung on side paths, and sizes up clock drivers over the
+  slew limit.
+* Floorplan: the outline frozen at RTL freeze is built as such; the
+  derivation from the netlist is only printed.
+* Review: the grade's plan and the balance after routing were reviewed
+  before the build (doc/design_review.rst, section 3). The three post-route
+  steps above came after that review and have not been reviewed.
+
+A clean checkout of release 1.3's commit cdcf404 now fails sign-off's lock
+check, because the 150 MHz grade's limits file was added to the lock after
+that release and cdcf404 does not hold it. Run r20's verdict on cdcf404
+stands.
 
 ## Release 1.3
 
@@ -198,38 +271,41 @@ corner), which release 1.1 corrects.
 
 ## Targets
 
-The targets below come from run r20 (release 1.3).
+The targets below come from run r25 (release 1.4). Where the grades
+differ, the figure at 133.3 MHz (tgen) comes first and that at 150 MHz
+(tgen_150) second.
 
-| Target | Specification | Measured in r20 | Source |
+| Target | Specification | Measured in r25 | Source |
 |---|---|---|---|
-| clk_core period, slow corner with OCV | 7.5 ns, setup WNS >= 0 | +0.213 ns | signoff slack |
-| Hold, both modes, every corner | >= 0 | +0.020 ns (fast corner) | signoff slack |
-| Frame interval, sustained run | at most 680 cycles | 680 cycles | signoff bench |
-| Bit-exact output against the model | every run | every run, RTL and final netlist (14 cases in 12 runs) | signoff bench, gatesim |
+| clk_core period, slow corner with OCV | 7.5 ns and 6.667 ns, setup WNS >= 0 | +0.841 ns, +0.033 ns | signoff slack |
+| Hold, both modes, every corner | >= 0 | +0.023 ns (fast corner), both grades | signoff slack |
+| Frame interval, sustained run | at most 680 cycles | 680 cycles at both periods | signoff bench |
+| Bit-exact output against the model | every run | every run, RTL and final netlist (14 cases in 12 runs), at both periods | signoff bench, gatesim |
 | Coverage (lines, branches) | 90%, 90% | 95.6%, 91.9% | signoff coverage |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | signoff mutants |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | signoff mutants |
 | Register-block faults | each fails a check | 6 of 6 fail the bench | signoff faults |
-| Cells | about 50,000 (limit 96,000) | 50,006 logic cells, 59,943 placed | signoff size, placement |
+| Cells | about 50,000 (limit 96,000) | 50,098 logic cells, 60,601 placed | signoff size, placement |
 | Outline | 1.4:1, fixed at RTL freeze | 1667.04 x 1190.70 um, 1,984,944.5 um2 | signoff goals |
-| Starting utilization | 54% | 53.7% | floorplan and scan target check |
+| Starting utilization | 54% | 53.8% | floorplan and scan target check |
 | Keep-out, north-east | side H/5 | 238.14 um, no cell, no Metal1-5 shape | floorplan and scan target check |
 | Scan | 8 balanced chains | 8 chains of 426 and 427 flip-flops, shifted intact | scan shift simulation |
-| Power, workload | at most 49.6 mW (from release 1.3) | 47.48 mW (55.17 mW in release 1.2) | signoff power and goals |
-| clk_core register spread, late to late, slow | at most 0.30 ns | 0.170 ns (early to late 0.347 ns) | make clock-spread |
-| clk_core mean late register insertion, slow | at most 1.958 ns | 1.931 ns | make clock-spread |
+| Power, workload | at most 49.6 mW at 133.3 MHz, 55.8 mW at 150 MHz | 48.03 mW, 54.02 mW (47.48 mW in release 1.3) | signoff power and goals |
+| clk_core register spread, late to late, slow | at most 0.30 ns | 0.193 ns (early to late 0.368 ns) | make clock-spread |
+| clk_core mean late register insertion, slow | at most 1.958 ns | 1.928 ns | make clock-spread |
+| SRAM clock leads, slow | X, Y 0.05 to 0.20 ns; TC0, TC1, tail 0.10 to 0.30 ns | 0.104 to 0.200 ns; 0.169 to 0.249 ns | make clock-spread |
 | SRAM reads per frame | X, Y at most 1 above writes; TC0, TC1, tail at most 65 | 0.0 above writes; 64 | make sram-reads |
-| Insertion delay, clk_cfg minus clk_core | within the 150 ps pin allowance | -0.048 ns slow, -0.009 ns fast | clock report |
-| SRAM clock ahead of its capture registers | lead >= 0 | +0.324 to +0.540 ns slow, +0.136 to +0.225 ns fast | clock report |
-| Tie cells | shared among nearby pins | 1,696, every tied pin at its constant | tie check |
+| Insertion delay, clk_cfg minus clk_core | within the 150 ps pin allowance | -0.030 ns slow, -0.002 ns fast | clock report |
+| SRAM clock ahead of its capture registers | lead >= 0 | +0.104 to +0.249 ns slow, +0.041 to +0.109 ns fast | clock report |
+| Tie cells | shared among nearby pins | 1,700, every tied pin at its constant | tie check |
 | Routing | no violation | 0 router violations, 0 antenna violations | signoff routing, antenna |
 | DRC, LVS | clean | 0 violations, LVS clean (SRAM as black box) | signoff drc, lvs |
-| Static IR drop | at most 3% | 0.13% (1.60 mV) | signoff ir |
+| Static IR drop | at most 3% | 0.15% (1.76 mV), 0.16% (1.98 mV) | signoff ir |
 | Electrical limits | none over | none over | signoff electrical |
 | RTL against the final netlist | proved or matched | matched; 36 of 12,282 points rest on random cycles | signoff rtl |
-| Hand-off views | within 5 ps of flat sign-off timing at every port, bit by bit | all passed | view check |
-| Recorded figures | within 2% of runs/signoff.csv | 16 of 16 items within 2% | signoff record |
+| Hand-off views | within 5 ps of flat sign-off timing at every port, bit by bit | all passed, both grades | view check |
+| Recorded figures | within 2% of runs/signoff.csv | 16 of 16 items within 2% in each configuration | signoff record |
 
-The design holds about 50,000 logic cells (50,006 in r20), against the
+The design holds about 50,000 logic cells (50,098 in r25), against the
 32,000 that the plan first estimated: three Booth multiplies in each of two
 butterfly lanes and the window and scale multiplies dominate. The locked
 limits now plan about 50,000, with a ceiling of 96,000.
@@ -247,7 +323,9 @@ configuration-reset bench cases, (release 1.1) timing views and a
 hand-off SDC that agree with flat sign-off timing at every port, and
 (release 1.2) AXI responses held back by the master, with resets while they
 wait, and (release 1.3) a clock tree sized to its loads with its branches
-balanced, and no SRAM read whose data is replaced by zero.
+balanced, and no SRAM read whose data is replaced by zero, and (release
+1.4) the 150 MHz grade on the same layout, with the SRAM clock leads held
+in their windows after routing and the balance after routing reviewed.
 
 Open, and listed where they are measured:
 
@@ -257,12 +335,13 @@ Open, and listed where they are measured:
   loads, so a chip's driver or load away from those is covered only as far as
   the tables carry it (doc/integration.rst, section 8.3).
 * In func the resets' setup arcs are written for sign-off's set_max_delay of
-  7.5 ns at the pin; a chip's STA that times those pins against the clock
-  instead reads rst_cfg_n 7.06 ns optimistic (doc/integration.rst, section
-  8.4).
+  one core period (7.5 ns, or 6.667 ns at 150 MHz) at the pin; a chip's STA
+  that times those pins against the clock instead reads rst_cfg_n 7.06 ns
+  optimistic at 133.3 MHz (doc/integration.rst, section 8.4).
 * The models count from a clock pin driven into its lumped pin capacitance.
-  clk_core's port net holds 104 fF of wire and pins in release 1.3 (93 fF
-  before), so a chip's clock driver sees that much load at the pin.
+  clk_core's port net holds 99 fF of wire and pins in release 1.4 (104 fF
+  in release 1.3, 93 fF before), so a chip's clock driver sees that much
+  load at the pin.
 * The sine window's hop-rate ripple of 2.97 dB (review finding R3) is a
   property of the specified window that the chip sees.
 * The macro's TopMetal1 supply straps cross the monitor keep-out, which is
@@ -273,18 +352,27 @@ Open, and listed where they are measured:
   B response through a core reset (doc/verification.rst, section 5).
 * The power check evaluates the SRAMs' access energy from independent pin
   duties, although A_REN is the inverse of A_WEN. With the measured read and
-  write counts the SRAM clock pins take 21.06 mW instead of 17.05 mW, so the
-  workload power of release 1.3 is about 4.0 mW above the signed-off
-  47.48 mW (4.1 mW above 55.17 mW in release 1.2). This is an estimate from
-  the typical Liberty and the activity file; the power check was not run
-  with the states joined (runs/r20_release.rst, section 5.4).
+  write counts the SRAM clock pins of release 1.4 take 4.0 mW more at
+  133.3 MHz and 4.5 mW more at 150 MHz, so its workload power would be
+  about 52.0 and 58.5 mW, above both bars (49.6 and 55.8 mW), as release
+  1.3's was about 51.5 mW. This is an estimate from the typical Liberty and
+  the activity file; the power check was not run with the states joined
+  (runs/r25_release.rst, section 4.4).
 * The clock tree is balanced at the slow corner only. Its pads scale by more
   than buffers between the corners, and the flow's hold repair covers what
-  that leaves at the fast corner (review finding R13-2). The SRAM clock leads
-  end at 0.32 to 0.54 ns at the slow corner after the balance after routing,
-  above the window of 0.10 to 0.30 ns that the tree step holds, and the
-  balance after routing was added after the review of the plan and has not
-  been reviewed on its own (runs/r20_release.rst, section 7).
+  that leaves at the fast corner (review finding R13-2).
+* Three steps of the post-route repair came after the review of release
+  1.4's plan and have not been reviewed: removing chains of rebuffer cells,
+  sizing up clock drivers over the slew limit, and taking out balance pads
+  on failing launch paths (runs/r23_grade_candidate.rst,
+  runs/r24_candidate.rst).
+* The butterfly's late-carry adders do not keep their structure through
+  synthesis: the grade's worst path still passes about 17 cells of the
+  product adder after the low adder's carry (specification, section 12.5).
+  The grade closes at +0.033 ns with it.
+* The locked bench drains the DAC side in clk_core cycles, so its 24 MS/s
+  buffer case (review finding DR7) runs at 133.3 MHz only and is unchecked
+  at 150 MHz (doc/verification.rst, section 1.4).
 * Placement estimates read the tree's spread 0.27 ns narrower than sign-off's
   extraction in run r19, which the balance after routing corrects. A tree
   change must therefore be judged after routing, not at the tree stage
@@ -296,11 +384,15 @@ Open, and listed where they are measured:
 
 ## Hand-off views
 
-`make views` builds the views below into build/views/ from the final
-database in about two minutes on 8 threads (run r17), and `make check-views` checks
-them; `make signoff` runs both. None is committed. doc/integration.rst says
-how the chip places, connects, times and tests the macro with them. MODE is
-func or shift, CORNER slow (1.08 V, 125 C) or fast (1.32 V, -40 C).
+`make views TGEN_CONFIG=CONFIG` builds the views below for one grade into
+build/views/CONFIG/ from the final database in about two minutes on 8
+threads, and `make check-views TGEN_CONFIG=CONFIG` checks them; CONFIG is
+tgen (133.3 MHz, the default) or tgen_150 (150 MHz), and `make signoff`
+runs both for both grades. The GDS, LEF, netlist and SPEF are the same for
+both grades; the timing files differ. None is committed.
+doc/integration.rst says how the chip places, connects, times and tests the
+macro with them. MODE is func or shift, CORNER slow (1.08 V, 125 C) or fast
+(1.32 V, -40 C).
 
 | View | File | Contents |
 |---|---|---|
@@ -336,15 +428,15 @@ signed off. `make deps` installs pytest from PyPI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database; 549 s on a clean clone of 2ef66bf |
+| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the bench at 150 MHz (`make function-150`), the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database; 613 s on a clean clone of 87736a1 |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
-| `make signoff` | full rebuild to GDS, every sign-off check, the project's own checks and the hand-off views, in 54.8 minutes on 8 threads from a clean checkout (run r20; 82.0 minutes in r18); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own (the command refuses both in one run) |
+| `make signoff` | full rebuild to GDS, then sign-off of both grades' configurations (signoff/tgen.toml, signoff/tgen_150.toml) on the one final database, each in build/signoff/CONFIG, the project's own checks and each grade's hand-off views and view check, in 79.5 minutes on 8 threads from a clean checkout (run r25; 54.8 minutes for one configuration in r20); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, one configuration after the other (the command refuses both flags in one run); `TGEN_GRADE=133` builds release 1.3's closure in build/grade_133 and judges it with signoff/tgen.toml alone |
 | `make views`, `make check-views` | the hand-off views and their check, from the final database |
 | `make scan-shift`, `make xcheck`, `make check-floorplan`, `make check-ties`, `make clock-report` | the project's own checks of the layout |
-| `make clock-spread`, `make sram-reads` | clk_core's register spread and insertion, and the SRAM reads per frame, of a sign-off run (`SIGNOFF`, default build/signoff/tgen); `CLOCK_SINKS=FILE` also writes the sinks for scripts/clock_picture.py |
+| `make clock-spread`, `make sram-reads` | clk_core's register spread, insertion and SRAM clock leads, and the SRAM reads per frame, of one configuration's sign-off run (`TGEN_CONFIG`, default tgen); `CLOCK_SINKS=FILE` also writes the sinks for scripts/clock_picture.py |
 | `make unit-picture` | the placement coloured by unit, of any database |
-| `make breakdown` | power by part, cells by kind, clk_core branches, hold buffers and SRAM accesses of a signed-off build (`BREAKDOWN_FROM`, default build) |
+| `make breakdown`, `make resized-cells` | power by part, cells by kind, clk_core branches, hold buffers and SRAM accesses of a signed-off build at one configuration's power run (`BREAKDOWN_FROM`, default build; `TGEN_CONFIG`, default tgen), and the logic cells that the flow resized after synthesis |
 | `make cases` | regenerates tests/cases from the reference model |
 
 build/ is a link to a folder under /var/cache, made by hand and not committed.
