@@ -112,7 +112,7 @@ export SLEW_MARGIN            = 30
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TGEN_FLOW)/hooks/pre_place.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TGEN_FLOW)/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TGEN_FLOW)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(TGEN_FLOW)/hooks/post_detail_place.tcl
 
 export TGEN_SCAN_CHAINS       = 8
@@ -120,6 +120,17 @@ export TGEN_SCAN_LOCKUP       = sg13g2_dllrq_1
 # Synchronizer stages, each group in its own order. A chain passes through a
 # group from its first stage to its last and never ends inside it.
 export TGEN_SCAN_SYNCHRONIZERS ?= u_rst_core[./]* u_rst_cfg[./]*
+
+# Spare groups after global placement (specification, section 13). The grid
+# keeps every grid cell's corners within the reach less an allowance for
+# snapping a group's centre to rows and sites.
+export TGEN_SPARE_REACH        = 200
+export TGEN_SPARE_ALLOWANCE    = 5
+export TGEN_SPARE_SRAM_MARGIN  = 10
+export TGEN_SPARE_SPACING      = 10
+export TGEN_SPARE_SEARCH       = 100
+export TGEN_SPARE_UNITS        = u_regs/* u_seq/* u_queue/* u_fifo/* u_ifft/*
+export TGEN_SPARE_UNITS_EXCEPT = u_ifft/u_lane*
 
 # ------------------------------------------------------------------------------
 # Clock tree

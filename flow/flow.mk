@@ -50,6 +50,7 @@ PNR_IN_synth     = $(PNR_COMMON) $(PNR_DESIGN_JSON) $(PNR_RTL) $(PNR_INC) $(PNR_
 PNR_IN_floorplan = $(PNR_COMMON) $(PNR_STAMPS)/synth $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/pdn.tcl \
                    $(addprefix $(PNR_ROOT)/flow/hooks/,post_floorplan.tcl tracks.tcl fastroute.tcl)
 PNR_IN_place     = $(PNR_COMMON) $(PNR_STAMPS)/floorplan $(PNR_ROOT)/flow/hooks/scan_stitch.tcl \
+                   $(PNR_ROOT)/flow/hooks/post_global_place.tcl $(PNR_ROOT)/flow/spare_cells.tcl \
                    $(PNR_ROOT)/scripts/sram_rotated_view.py $(PNR_ROOT)/flow/sram_upright.tcl \
                    $(addprefix $(PNR_ROOT)/flow/hooks/,pre_place.tcl post_detail_place.tcl tie_share.tcl)
 PNR_IN_cts       = $(PNR_COMMON) $(PNR_STAMPS)/place $(PNR_ROOT)/flow/hooks/post_cts.tcl $(PNR_ROOT)/flow/clock_tree.tcl \
@@ -240,3 +241,29 @@ clock-report:
 .PHONY: flow-summary
 flow-summary:
 	python3 $(PNR_ROOT)/scripts/flow_summary.py --build $(PNR_BUILD) --out $(PNR_BUILD)/run_summary.txt
+
+# One spare group in a placed database without spares, such as release 1.4's
+# 3_place.odb, judged by sign-off's early run
+PNR_TRIAL_AT ?= 485.76 687.96
+
+.PHONY: spare-trial
+spare-trial:
+	test -n "$(PNR_TRIAL_DATABASE)" || { echo "spare-trial: set PNR_TRIAL_DATABASE"; exit 1; }
+	mkdir -p $(PNR_BUILD)/spare_trial
+	TGEN_FLOW=$(PNR_ROOT)/flow TGEN_DATABASE=$(abspath $(PNR_TRIAL_DATABASE)) \
+	    TGEN_TRIAL_DATABASE=$(PNR_BUILD)/spare_trial/trial.odb TGEN_SPARE_TRIAL_AT="$(PNR_TRIAL_AT)" \
+	    $(shell sed -n 's/^export \(TGEN_SPARE_[A-Z_]*\) *= *\(.*\)/\1="\2"/p' $(PNR_ROOT)/flow/config.mk) \
+	    $(PNR_OPENROAD) $(PNR_ROOT)/flow/spare_trial.tcl > $(PNR_BUILD)/spare_trial/trial.log 2>&1
+	grep "^spare_trial" $(PNR_BUILD)/spare_trial/trial.log
+	for config in $(TGEN_CONFIGS); do \
+	    signoff run signoff/$$config.toml --early $(PNR_BUILD)/spare_trial/trial.odb -j 4 \
+	        --out $(PNR_ROOT)/$(TGEN_BUILD_ROOT)/signoff/spare_trial_$$config || exit 1; \
+	done
+
+# Spare group table of the integration notes, from the final database
+PNR_INVENTORY_RUN ?= $(shell git -C $(PNR_ROOT) describe --always --dirty 2>/dev/null || echo unknown)
+
+.PHONY: spare-inventory
+spare-inventory:
+	$(PNR_OPENROAD) -python $(PNR_ROOT)/scripts/spare_inventory.py --odb $(PNR_RESULTS)/6_final.odb \
+	    --report $(PNR_REPORTS)/spare_cells.txt --run "$(PNR_INVENTORY_RUN)" --out $(PNR_ROOT)/doc/spare_inventory.rst

@@ -77,9 +77,14 @@ def check_outline(block, start, dbu):
     core = first.getCoreArea()
     cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                 for inst in first.getInsts())
-    utilization = 100.0 * cells / (core.dx() * core.dy())
+
+    # Spare groups join after global placement and count as start cells
+    spares = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                 for inst in block.getInsts() if inst.getName().startswith("spare_"))
+    utilization = 100.0 * (cells + spares) / (core.dx() * core.dy())
     check(abs(utilization - UTILIZATION[0]) <= UTILIZATION[1],
-          f"starting utilization {utilization:.1f}%, target {UTILIZATION[0]:.0f} +- {UTILIZATION[1]:.0f}")
+          f"starting utilization {utilization:.1f}% with {spares / dbu / dbu:.0f} um2 of spare cells, "
+          f"target {UTILIZATION[0]:.0f} +- {UTILIZATION[1]:.0f}")
     return die, height
 
 
@@ -305,7 +310,10 @@ def check_scan(block, values):
     chains = int(values.get("TGEN_SCAN_CHAINS", "0"))
     lockup = values.get("TGEN_SCAN_LOCKUP", "")
     groups = values.get("TGEN_SCAN_SYNCHRONIZERS", "").split()
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    # Spare flip-flops stay off the chains until a fix stitches one in
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")
+             and not inst.getName().startswith("spare_")]
     plain = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_df")]
     check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} plain)")
     check(chains == 8, f"TGEN_SCAN_CHAINS is {chains}")
@@ -357,6 +365,10 @@ def check_scan(block, values):
           f"{sum(lengths)} of {len(flops)} flip-flops in {len(lengths)} chains")
     if lengths:
         check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
+    chained = sorted(name for name in seen if name.startswith("spare_"))
+    spare_flops = sum(1 for inst in spares if inst.getMaster().getName().startswith("sg13g2_sdf"))
+    check(not chained, f"{len(chained)} of {spare_flops} spare flip-flops on a chain"
+          + (f" (first {chained[0]})" if chained else ""))
 
 
 # ------------------------------------------------------------------------------

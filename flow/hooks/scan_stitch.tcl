@@ -98,6 +98,7 @@ set stripe [expr {30 * [$block getDbUnitsPerMicron]}]
 
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend flops $inst }
 }
 if {![llength $flops]} { error "scan_stitch: no scan flip-flops" }

@@ -38,7 +38,7 @@ set ties  {}
 set cells [dict create sg13g2_tiehi 0 sg13g2_tielo 0]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $cells $master]} continue
+    if {![dict exists $cells $master] || [string match spare_* [$inst getName]]} continue
     dict incr cells $master
     set output [tgen_tie_output $inst]
     set net [$output getNet]

@@ -167,7 +167,8 @@ def trace(block, count):
             net = item.findITerm("Q").getNet()
         chain["inverted"] = bool(parity)
 
-    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(master(inst))]
+    flops = [inst for inst in block.getInsts()
+             if SCAN_FLOP.match(master(inst)) and not inst.getName().startswith("spare_")]
     missing = [inst.getName() for inst in flops if inst.getId() not in on_chain]
     if missing:
         problems.append(f"{len(missing)} scan flip-flops on no chain, first {missing[0]}")
