@@ -510,3 +510,190 @@ corner (run r23), and taking out a balance pad that leaves a launch path
 under the repair's setup margin (run r24). They were not reviewed. Sign-off
 of both grades (run r25) and the clock-spread check judge their result,
 not the steps themselves.
+
+4 Release 1.5 review
+====================
+
+Release 1.5 puts spare cells into the base layers (specification, section
+13). Its plan was read against the requirements, the release 1.4
+specification, flow scripts and figures, the kit's Liberty and LEF and the
+sign-off command's notes before it was issued (S1 to S5 and four minor
+items, M5-1 to M5-4). Before the build, the spare section of the
+specification, the spare scripts and the exclusions by name, together with
+the three post-route steps that release 1.4 added after its review, were
+worked through case by case by a reviewer with no part in them, on release
+1.4's build and on a placed database with one trial group (R15-1 to R15-12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Scan stitching collects every sg13g2_sdf* after global placement. A
+       spare flip-flop's clock walk ends at a tie cell and stops the step,
+       and once skipped, the floorplan and scan check counts it as a
+       flip-flop missing from the chains.
+     - serious
+     - The groups are created after stitching, and every step and check
+       that selects by master leaves ``spare_*`` out by name. A fix stitches
+       a spare flip-flop in metal (specification, 13.3 and 13.4).
+     - floorplan and scan check, scan shift simulation on the spare build
+   * - S2
+     - Tie sharing skips only do-not-touch ties and nets, so it would
+       regroup the spare inputs with function pins and move the spare ties.
+     - serious
+     - The ties, gates and tie nets of a group are do-not-touch, the
+       flip-flops are not (ODB-0370) and are skipped by name.
+     - spare check: every input on a tie of its own group, every spare fixed
+   * - S3
+     - Group area, count and reach did not add up, and counting reach to a
+       group's farthest cell needed 58 groups, over the plan's 2%.
+     - serious
+     - Reach is counted to a group's centre, the grid is laid out region by
+       region, and the bar is 2.5% of the cell area.
+     - spare check: reach and area figures
+   * - S4
+     - A register joined to the nearest leaf may sit on another clock gate
+       and advance while the stall holds its neighbours, a leaf may already
+       drive eight sinks, and one multiplexer a group holds one register
+       with an enable.
+     - serious
+     - A fix joins a leaf of its registers' own gate with fewer than eight
+       sinks and room for the load, the spare check lists such gates for
+       each group, and each group has two multiplexers.
+     - spare check: gates per group
+   * - S5
+     - Spares in the RTL are removed at the floorplan, which drops cells
+       that drive nothing and gives each tied pin its own tie.
+     - serious
+     - The groups are created in the placement database by a script after
+       global placement.
+     - spare check on the placed database in CI
+   * - M5-1
+     - Sign-off may read a tied clock pin as unclocked or an open output as
+       a fault.
+     - minor
+     - One group was tried with ``signoff run --early`` before the grid.
+     - run r26
+   * - M5-2
+     - "Beside the sequencer and update queue" named two regions about
+       380 um apart.
+     - minor
+     - Each gets a group.
+     - spare_cells.txt of the build
+   * - M5-3
+     - A metal-only fix release cannot use the post-route repair round,
+       which adds and moves base-layer cells.
+     - minor
+     - Stated for the fix release (specification, 13.4).
+     - none needed
+   * - M5-4
+     - The lowest signal layer is Metal2.
+     - minor
+     - The router wires the tie nets from Metal2 up.
+     - LVS and DRC of the spare build
+   * - R15-1
+     - flow/check_place.tcl failed on any output of check_setup, and on the
+       trial database it reported the two spare CLK pins as unclocked, so
+       the CI step check-place would fail with 100 such pins.
+     - serious
+     - A register clock pin without a clock passes only where it is held at
+       a constant, as sign-off reads it, and any other one fails.
+     - check-place on the placed spare build, and a copy with a spare CLK on
+       an undriven net, which fails
+   * - R15-2
+     - The clock-driver sizing ran after the balance, so a sized leaf could
+       move registers that the balance and the launch guard had already
+       measured, and nothing measured them again.
+     - minor
+     - The sizing runs ahead of the balance, and again after it on the
+       balance's own pads only.
+     - eco log of the build, clock-spread check
+   * - R15-3
+     - Drivers that the sizing cannot size (clock gates, delay cells,
+       sg13g2_buf_16) were only reported.
+     - minor
+     - Left as they are, and now counted in the eco log. Sign-off's clock
+       slew limit judges them.
+     - sign-off clocks and electrical checks
+   * - R15-4
+     - The launch guard removes a pad without asking for hold, and the
+       registers below then launch earlier.
+     - minor
+     - Not changed. The hold repair of the same round follows the guard, and
+       sign-off judges hold at both corners.
+     - sign-off hold
+   * - R15-5
+     - A cell below a pad without a CLK pin (a diode, a latch) would stop
+       the guard with a Tcl error. None was present in release 1.4.
+     - minor
+     - Such cells are skipped.
+     - eco log of the build
+   * - R15-6
+     - tgen_drop_buffer moved a buffer's loads before it checked for a
+       port, leaving a half-edited database on error.
+     - minor
+     - The port check comes first.
+     - none on this layout (no rebuffer drove a port in release 1.4)
+   * - R15-7
+     - The last cell of a rebuffer chain can fan out widely, and removing
+       it moved every load onto the first driver. An antenna diode on a
+       link split a chain.
+     - minor
+     - Every cell of a chain but the last goes, and antenna cells do not
+       count as loads.
+     - eco log of the build
+   * - R15-8
+     - The slew sizing was said to read clock drivers only, while it also
+       reads the spare CLK pins on their tie nets.
+     - minor
+     - Corrected (specification, 13.3).
+     - none needed
+   * - R15-9
+     - The room for about 32 fF on a leaf was not checked, and of release
+       1.4's 767 leaves 708 have fewer than eight sinks, many driven by
+       sg13g2_buf_2 or by balance pads.
+     - minor
+     - The spare check lists each leaf with its load and headroom and
+       leaves out leaves driven by balance pads.
+     - spare check report
+   * - R15-10
+     - "The shortest chain" ignored the clock domain, and with one spare in
+       use the scan checks and the spare check fail by construction.
+     - minor
+     - A fix stitches next to a flip-flop on the same clock, and a fix
+       release must give its checks the list of spares in use
+       (specification, 13.4).
+     - none in this release
+   * - R15-11
+     - The targets said about 48 groups while the grid gives 50, and the
+       spare check did not count the groups.
+     - minor
+     - 50 groups are stated, and the spare check compares the count.
+     - spare check
+   * - R15-12
+     - The site search aligned its x to the origin, not to the row's first
+       site.
+     - minor
+     - It aligns to the row.
+     - spare_cells.txt of the build, unchanged
+
+The reviewer found sound the group's cells and ties (loads of 7, 8, 8, 4
+and 8 pins, the longest tie wire 28.3 um, supply pins joined before
+do-not-touch is set), the grid against the specification's table, the
+keep-out split, the reach at global placement (185.41 um), the legalization
+around a group (7.6 um at most), the starting utilization with spares
+(54.57%), every step that selects by master or walks the tree, and a chain
+of exactly four rebuffer cells. The reviewer did not check the ODB-0370
+behaviour, whether mirroring and antenna repair leave FIRM and do-not-touch
+cells alone, power and the scan shift simulation with spares, the timing of
+nets rewired after the extraction was read, why release 1.4's eco log
+counts 521 changed nets and 0 destroyed wires, or reset recovery for a
+spare joined to a reset tree. Of these, the build's sign-off run and own
+checks cover the mirroring, antenna, power and scan shift results, not the
+steps themselves.

@@ -15,13 +15,13 @@ proc tgen_drop_buffer {inst} {
         if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
     }
     if {$input eq "" || $output eq ""} { error "tgen_drop_buffer: [$inst getName] is not a connected buffer" }
+    foreach bterm [$output getBTerms] {
+        error "tgen_drop_buffer: [$inst getName] drives port [$bterm getName]"
+    }
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $inst} continue
         $iterm disconnect
         $iterm connect $input
-    }
-    foreach bterm [$output getBTerms] {
-        error "tgen_drop_buffer: [$inst getName] drives port [$bterm getName]"
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }

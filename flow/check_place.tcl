@@ -27,11 +27,30 @@ unset -nocomplain ::env(TGEN_SCAN_FREE)
 read_sdc $root/constraints/tgen_$mode.sdc
 estimate_parasitics -placement
 
-with_output_to_variable setup { check_setup -verbose }
+with_output_to_variable setup {
+    check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+        -loops -generated_clocks
+}
 if {[string trim $setup] ne ""} {
     puts $setup
     lappend failures "check_setup reports problems in $mode mode"
 }
+
+# A clock pin held at a constant, as on a spare flip-flop, is unclocked by
+# design. Sign-off passes such pins too, and every other one fails.
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set constant 0
+foreach line [split $unclocked \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr constant
+    } else {
+        puts "unclocked: $name"
+        lappend failures "$name has no clock in $mode mode"
+    }
+}
+puts "check_place: $constant register clock pins held constant in $mode mode"
 
 # Slack for the record, not judged here
 foreach corner {slow fast} {

@@ -221,7 +221,9 @@ proc tgen_balance_launch_guard {prefix margin bar} {
                         if {[[$inst getMaster] isBlock]} { set fits 0; break }
                         set slack [tgen_pin_slack $inst input]
                         if {$slack ne "" && $slack < $delay + $margin} { set fits 0; break }
-                        set late [tgen_tree_late [get_pins [$inst getName]/CLK]]
+                        set clock_pin [get_pins -quiet [$inst getName]/CLK]
+                        if {$clock_pin eq ""} continue
+                        set late [tgen_tree_late $clock_pin]
                         if {$late ne "" && $late - $delay < $latest - ($bar - $margin)} { set fits 0; break }
                     }
                     if {$fits} {

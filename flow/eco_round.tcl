@@ -87,6 +87,55 @@ tgen_sram_twin_in
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Clock leaves over the slew limit
+# ------------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 150 ps at the typical corner, which the flow
+# does not load, and the repairs leave clock nets alone. A sg13g2_buf_2 pad
+# of the tree ended 290 um from one of its three registers, which the
+# repairs had moved, and gave 274 ps at the slow corner and 163 ps at the
+# typical one (run r23). A clock driver whose registers see more than
+# 0.22 ns at the slow corner, about 130 ps typical, takes the next size. It
+# runs ahead of the balance, which then measures the sized drivers, and
+# again after it on the balance's own pads only.
+proc tgen_eco_size_clock_drivers {pattern} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    set left {}
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property $pin slew_max] <= 0.22} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            foreach iterm [$net getITerms] {
+                set name [[$iterm getInst] getName]
+                if {[$iterm isOutputSignal] && [string match $pattern $name]} { dict set drivers $name [$iterm getInst] }
+            }
+        }
+        dict for {name inst} $drivers {
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $sizes] - 1} {
+                if {$name ni $left} { lappend left $name }
+                dict unset drivers $name
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr resized
+        }
+        if {![dict size $drivers]} break
+        sta::worst_slack_cmd max
+    }
+    foreach name $left {
+        puts "eco: clock driver $name ([[[ord::get_db_block] findInst $name] getMaster] getName]) over the slew limit, left as it is"
+    }
+    puts "eco: $resized clock drivers matching $pattern resized for slew, [llength $left] left"
+}
+
+if {$mode eq "func"} {
+    tgen_eco_size_clock_drivers *
+}
+
+# ------------------------------------------------------------------------------
 # clk_cfg delay chain
 # ------------------------------------------------------------------------------
 
@@ -102,6 +151,7 @@ if {$mode eq "func"} {
         tgen_sram_pad_leads slow tgen_route_sram_ {sta::worst_slack_cmd max} clock_balance
     }
     tgen_balance_cfg_chain $::env(TGEN_CLOCK_ROUTE_STEPS)
+    tgen_eco_size_clock_drivers *tgen_route_*
 }
 
 # ------------------------------------------------------------------------------
@@ -111,8 +161,8 @@ if {$mode eq "func"} {
 # The repair at global route times on the router's estimate, which read
 # about 0.5 ns pessimistic at 150 MHz (run r23), and strung chains of up to
 # 48 single-fanout rebuffer cells on side paths, one of them into a scan
-# input that then missed setup. Chains of four or more go, and the repair
-# below times what is left on the extraction.
+# input that then missed setup. Of a chain of four or more, every cell but
+# the last goes, and the repair below times what is left.
 if {$mode eq "func"} {
     set rebuffers {}
     foreach inst [$block getInsts] {
@@ -125,7 +175,9 @@ if {$mode eq "func"} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal]} { lappend loads [[$load getInst] getName] }
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                    lappend loads [[$load getInst] getName]
+                }
             }
         }
         if {[llength $loads] == 1 && [dict exists $rebuffers [lindex $loads 0]]} {
@@ -140,48 +192,12 @@ if {$mode eq "func"} {
         while {[dict exists $next [lindex $chain end]] && [llength $chain] <= [dict size $rebuffers]} {
             lappend chain [dict get $next [lindex $chain end]]
         }
-        if {[llength $chain] >= 4} { lappend chained {*}$chain }
+        # The last cell keeps its fan-out buffered
+        if {[llength $chain] >= 4} { lappend chained {*}[lrange $chain 0 end-1] }
     }
     source $::env(TGEN_FLOW)/buffer_drop.tcl
     foreach name $chained { tgen_drop_buffer [$block findInst $name] }
     puts "eco $mode: [llength $chained] chained rebuffer cells removed"
-}
-
-# ------------------------------------------------------------------------------
-# Clock leaves over the slew limit
-# ------------------------------------------------------------------------------
-
-# Sign-off holds clock pins to 150 ps at the typical corner, which the flow
-# does not load, and the repairs leave clock nets alone. A sg13g2_buf_2 pad
-# of the tree ended 290 um from one of its three registers, which the
-# repairs had moved, and gave 274 ps at the slow corner and 163 ps at the
-# typical one (run r23). A clock driver whose registers see more than
-# 0.22 ns at the slow corner, about 130 ps typical, takes the next size.
-if {$mode eq "func"} {
-    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    set resized 0
-    for {set round 0} {$round < 3} {incr round} {
-        set drivers {}
-        foreach pin [all_registers -clock_pins] {
-            if {[get_property $pin slew_max] <= 0.22} continue
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
-            }
-        }
-        if {![dict size $drivers]} break
-        dict for {name inst} $drivers {
-            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-            if {$index < 0 || $index == [llength $sizes] - 1} {
-                puts "eco $mode: clock driver $name ([[$inst getMaster] getName]) left as it is"
-                continue
-            }
-            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-            incr resized
-        }
-        sta::worst_slack_cmd max
-    }
-    puts "eco $mode: $resized clock drivers resized for slew"
 }
 
 # ------------------------------------------------------------------------------
