@@ -12,3 +12,9 @@
 memory_collect
 memory_map r:WR_PORTS>0
 opt_clean
+
+# The late-carry adders keep their prefix outputs as nets. Mapped whole, ABC
+# folded the carry-in into the prefix tree, so it rippled through about 17
+# cells of the product adder (specification, section 12.5).
+select -assert-count 24 tgen_late_carry_adder*/w:group_generate tgen_late_carry_adder*/w:group_propagate
+setattr -set keep 1 tgen_late_carry_adder*/w:group_generate tgen_late_carry_adder*/w:group_propagate
