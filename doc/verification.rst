@@ -462,10 +462,12 @@ make clock-spread     clk_core's register arrivals at sign-off's slow corner,   
 make clock-spread     with the 150 MHz grade's closure, also each SRAM's clock     the build of release 1.3 (run r20), whose
 (grade 150)           lead at sign-off's slow corner against its window           leads of 0.32 to 0.54 ns lie outside every
                       (specification, 12.4)                                       window
-tests/equiv/          SAT proof that the late-carry adder equals augend +         a butterfly whose output adders also take
-late_carry.sh         addend + carry_in, and equivalence of the butterfly with    the carry at bit 0 of the addend (65
-                      release 1.3's, register for register                        points unproven), and a proof target
-                                                                                  without the carry-in
+make late-carry       runs tests/equiv/late_carry.sh, a SAT proof that the        a butterfly whose output adders also take
+                      late-carry adder equals augend + addend + carry_in, and     the carry at bit 0 of the addend (65
+                      equivalence of the butterfly with release 1.3's, register   points unproven), a proof target without
+                      for register: both must close, with at least one            the carry-in, a run without Yosys, and a
+                      equivalence point and none unproven                         butterfly proof without equivalence
+                                                                                  points, which the script alone passes
 make sram-reads       reads and writes a frame of every SRAM on the sign-off      the build of release 1.2 (run r18), with
                       workload, from the A_MEN and A_WEN duties of the power      32.0 extra reads a frame on each X and Y
                       activity: an X or Y memory may read at most one word a      memory, and a build folder without the

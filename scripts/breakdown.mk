@@ -42,11 +42,24 @@ $(BREAKDOWN_WORK)/sinks_%.tsv: $(BREAKDOWN_TIMING)/%/sta.tcl $(BREAKDOWN_TIMING)
 		$(BREAKDOWN_OPENROAD) $(BREAKDOWN_ROOT)/scripts/clock_branches.tcl > branches_$*.log 2>&1; \
 		status=$$?; tail -3 branches_$*.log; test $$status -eq 0 && grep -q '^clock branches complete' branches_$*.log
 
+# Baseline beside the power and cell tables (BREAKDOWN_BASELINE=FOLDER, a
+# breakdown folder of another build). Its name is kept in a file that is
+# written only when it changes, so that a new baseline writes the tables again.
+BREAKDOWN_BASELINE       ?=
+BREAKDOWN_BASELINE_FOLDER = $(if $(BREAKDOWN_BASELINE),$(abspath $(BREAKDOWN_BASELINE)))
+BREAKDOWN_BASELINE_FILES  = $(addprefix $(BREAKDOWN_BASELINE_FOLDER)/,$(if $(BREAKDOWN_BASELINE),tables.txt cells.tsv workload.tsv))
+
+.PHONY: breakdown-baseline-name
+$(BREAKDOWN_WORK)/baseline.txt: breakdown-baseline-name
+	@mkdir -p $(@D)
+	@echo "$(BREAKDOWN_BASELINE_FOLDER)" > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 $(BREAKDOWN_WORK)/tables.txt: $(BREAKDOWN_WORK)/clock_pins.tsv $(BREAKDOWN_WORK)/cells.tsv \
 		$(foreach corner,$(BREAKDOWN_CORNERS),$(BREAKDOWN_WORK)/sinks_$(corner).tsv) \
 		$(BREAKDOWN_SIGNOFF)/power/instances.tsv $(BREAKDOWN_SIGNOFF)/report.json \
-		$(BREAKDOWN_ROOT)/scripts/power_breakdown.py
+		$(BREAKDOWN_ROOT)/scripts/power_breakdown.py $(BREAKDOWN_WORK)/baseline.txt $(BREAKDOWN_BASELINE_FILES)
 	python3 $(BREAKDOWN_ROOT)/scripts/power_breakdown.py --build $(BREAKDOWN_FROM) --config $(TGEN_CONFIG) --work $(BREAKDOWN_WORK) \
+		$(if $(BREAKDOWN_BASELINE),--baseline $(BREAKDOWN_BASELINE_FOLDER)) \
 		--tables $@.part > $(BREAKDOWN_WORK)/breakdown.log 2>&1; status=$$?; tail -1 $(BREAKDOWN_WORK)/breakdown.log; \
 		test $$status -eq 0 && mv $@.part $@
 

@@ -21,6 +21,8 @@ SRAMS = ["u_tc0", "u_tc1", "u_x0", "u_x1", "u_y0", "u_y1", "u_tail"]
 BANKS = ["u_x0", "u_x1", "u_y0", "u_y1"]
 CLEARING = 64          # cycles that write every memory after a core reset
 TONES = 64
+SPARE = "spare cells"
+SPARE_RULE = "name spare_*"
 
 
 class Failure(Exception):
@@ -65,6 +67,10 @@ def number(text, where):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def is_spare(instance):
+    return plain(instance).startswith("spare_")
 
 
 def unit_of(instance):
@@ -194,6 +200,49 @@ def format_cell(value, spec):
     return format(value, spec)
 
 
+def beside(header, rows, formats, baseline):
+    """Each figure followed by the baseline's. A row that one side lacks is zero there."""
+    figures = [index for index, spec in enumerate(formats) if spec != "s"]
+    names = {row[0] for row in rows}
+    extra = [name for name in baseline if name not in names]
+    rows = rows[:-1] + [tuple(name if index == 0 else 0 if index in figures else "" for index in range(len(header)))
+                        for name in extra] + rows[-1:]
+    wide_header, wide_formats, wide_rows = [], [], [[] for _ in rows]
+    for index, name in enumerate(header):
+        wide_header.append(name)
+        wide_formats.append(formats[index])
+        for row, wide in zip(rows, wide_rows):
+            wide.append(row[index])
+        if index not in figures:
+            continue
+        wide_header.append("baseline")
+        wide_formats.append(formats[index])
+        for row, wide in zip(rows, wide_rows):
+            wide.append(baseline.get(row[0], [0] * len(header))[figures.index(index)])
+    return wide_header, wide_rows, wide_formats
+
+
+def read_listed(path, title):
+    """Figures by row name of a table in a tables.txt, the table found by its title."""
+    with open(need(path)) as handle:
+        lines = handle.read().split("\n")
+    start = next((index for index, line in enumerate(lines) if line.startswith(title)), None)
+    if start is None or len(lines) < start + 5 or not lines[start + 2].startswith("="):
+        raise Failure("%s has no table %r" % (path, title))
+    rule = lines[start + 2]
+    spans = [(match.start(), match.end()) for match in re.finditer(r"=+", rule)]
+    listed = collections.OrderedDict()
+    for line in lines[start + 5:]:
+        if line == rule:
+            return listed
+        if not line.strip():
+            break
+        fields = [line[begin:end if index < len(spans) - 1 else None].strip()
+                  for index, (begin, end) in enumerate(spans)]
+        listed[fields[0]] = [None if field == "." else number(field.replace(",", ""), path) for field in fields[1:]]
+    raise Failure("%s: table %r has no closing rule" % (path, title))
+
+
 # ==============================================================================
 # Power
 # ==============================================================================
@@ -211,11 +260,15 @@ def power_parts(power, clock_pins, groups):
 
     units = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
     clock_detail = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    # Spare row also in a build without spares
+    add(SPARE, 0.0, 0.0, 0.0)
     for name, (cell, internal, switching, leakage) in power.items():
         if name not in clock_pins:
             raise Failure("the clock-pin run has no instance %s" % name)
         pin_internal = clock_pins[name][1]
-        if cell.startswith("RM_IHPSG13"):
+        if is_spare(name):
+            add(SPARE, internal, switching, leakage)
+        elif cell.startswith("RM_IHPSG13"):
             add("SRAM A_CLK pins (access and clock)", pin_internal, 0.0, 0.0)
             add("SRAM other pins, output nets, leakage", internal - pin_internal, switching, leakage)
         elif name in registers:
@@ -254,8 +307,9 @@ def power_parts(power, clock_pins, groups):
             row[1] += switching
             row[2] += leakage
     order = ["clock tree buffers and inverters", "clock gates", "register clock pins", "SRAM A_CLK pins (access and clock)",
-             "registers, data pins, Q nets, leakage"]
-    parts = collections.OrderedDict((name, parts[name]) for name in order + [name for name in parts if name not in order])
+             "registers, data pins, Q nets, leakage", "SRAM other pins, output nets, leakage", SPARE]
+    names = [name for name in order if name in parts] + [name for name in parts if name not in order]
+    parts = collections.OrderedDict((name, parts[name]) for name in names)
     ordered = sorted(units.items(), key=lambda item: -sum(item[1]))
     for unit, row in ordered:
         add("combinational, %s" % unit, *row)
@@ -274,6 +328,8 @@ SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr|dll|dlh)")
 def cell_kind(row):
     leaf = plain(row["instance"]).split("/")[-1]
     master = row["master"]
+    if is_spare(row["instance"]):
+        return SPARE, SPARE_RULE
     if row["type"] == "BLOCK":
         return "SRAM macros", "type BLOCK"
     if row["type"] in ("CORE_SPACER", "CORE_WELLTAP") or re.match(r"sg13g2_(fill|decap)", master):
@@ -295,6 +351,30 @@ def cell_kind(row):
     if re.match(r"(input|output)\d+$", leaf):
         return "port buffers", "name input<n>, output<n>"
     return "logic", "every other cell"
+
+
+def cell_kinds(cells, power, where):
+    """Count, area and power of each kind, with each kind's rule and masters and each instance's area."""
+    kinds = collections.OrderedDict()
+    rules = {}
+    masters = collections.defaultdict(collections.Counter)
+    area_of = {}
+    for row in cells:
+        kind, rule = cell_kind(row)
+        name = plain(row["instance"])
+        if name not in power:
+            raise Failure("%s: %s has no power in the instance table" % (where, name))
+        area = number(row["area_um2"], where)
+        entry = kinds.setdefault(kind, [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += area
+        entry[2] += sum(power[name][1:])
+        rules[kind] = rule
+        masters[kind][row["master"]] += 1
+        area_of[name] = area
+    if len(area_of) != len(power):
+        raise Failure("%s lists %d instances, the instance table %d" % (where, len(area_of), len(power)))
+    return kinds, rules, masters, area_of
 
 
 # ==============================================================================
@@ -430,9 +510,11 @@ def main():
     parser.add_argument("--config", default="tgen", help="sign-off configuration whose run is read")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tables", required=True)
+    parser.add_argument("--baseline", help="breakdown folder whose figures are printed beside the power and cell tables")
     arguments = parser.parse_args()
     signoff = os.path.join(arguments.build, "signoff", arguments.config)
     work = arguments.work
+    baseline = arguments.baseline
     out = []
 
     # Sign-off figures
@@ -474,18 +556,24 @@ def main():
             for name, values in parts.items()]
     rows.append(("total of the rows", sum(r[1] for r in rows), sum(r[2] for r in rows), sum(r[3] for r in rows),
                  parts_total, 100 * parts_total / total))
-    out.append(table("Table power: workload power by part (mW), power check of %s, corner %s"
-                     % (os.path.basename(arguments.build.rstrip("/")), corner.group(1)),
-                     ["part", "internal", "switching", "leakage", "total", "share %"], rows,
-                     ["s", ".3f", ".3f", ".4f", ".3f", ".1f"]))
+    title = ("Table power: workload power by part (mW), power check of %s, corner %s"
+             % (os.path.basename(arguments.build.rstrip("/")), corner.group(1)))
+    header = ["part", "internal", "switching", "leakage", "total", "share %"]
+    formats = ["s", ".3f", ".3f", ".4f", ".3f", ".1f"]
+    if baseline:
+        title += ", beside the baseline %s" % baseline
+        header, rows, formats = beside(header, rows, formats, read_listed(os.path.join(baseline, "tables.txt"), "Table power:"))
+    out.append(table(title, header, rows, formats))
     out.append("power total %.3f mW, rows %.3f mW, residual %.2e mW, power check %.3f mW, re-run differs by at most %.1e mW per instance\n"
                % (total, parts_total, total - parts_total, report_mw, worst))
     clock_tree = sum(parts.get("clock tree buffers and inverters", [0])) + sum(parts.get("clock gates", [0]))
     registers = sum(parts["register clock pins"]) + sum(parts["registers, data pins, Q nets, leakage"])
+    spare_registers = sum(sum(power[name][1:]) for name in groups["sequential"] if is_spare(name) and name in power)
     sram = sum(parts["SRAM A_CLK pins (access and clock)"]) + sum(parts["SRAM other pins, output nets, leakage"])
     out.append("clock tree and gates %.3f mW against the power check's clock group %.3f mW; "
-               "registers %.3f mW against its sequential group %.3f mW; SRAMs %.3f mW against its macro group %.3f mW\n"
-               % (clock_tree, report_clock_mw, registers, report_sequential_mw, sram, report_macro_mw))
+               "registers %.3f mW and spare flip-flops %.3f mW against its sequential group %.3f mW; "
+               "SRAMs %.3f mW against its macro group %.3f mW\n"
+               % (clock_tree, report_clock_mw, registers, spare_registers, report_sequential_mw, sram, report_macro_mw))
 
     rows = [(name, *values, sum(values[1:])) for name, values in sorted(clock_detail.items(), key=lambda item: -sum(item[1][1:]))]
     out.append(table("Table clock_parts: clock network by part (mW)",
@@ -493,9 +581,11 @@ def main():
                      ["s", "d", ".3f", ".3f", ".4f", ".3f"]))
 
     # Register internal power, clock pin and the rest
-    reg_internal = sum(power[name][1] for name in power if name in groups["sequential"] and not power[name][0].startswith("RM_"))
-    reg_clock = sum(clock_pins[name][1] for name in power if name in groups["sequential"] and not power[name][0].startswith("RM_"))
-    reg_count = sum(1 for name in power if name in groups["sequential"] and not power[name][0].startswith("RM_"))
+    function_registers = [name for name in power if name in groups["sequential"] and not power[name][0].startswith("RM_")
+                          and not is_spare(name)]
+    reg_internal = sum(power[name][1] for name in function_registers)
+    reg_clock = sum(clock_pins[name][1] for name in function_registers)
+    reg_count = len(function_registers)
     out.append("registers %d, internal %.3f mW, clock pins %.3f mW (%.1f%%), %.2f uW per register clock pin\n"
                % (reg_count, reg_internal, reg_clock, 100 * reg_clock / reg_internal, 1e3 * reg_clock / reg_count))
 
@@ -503,33 +593,42 @@ def main():
     # Cells by kind
     # ----------------------------------------------------------------------------
 
-    cells = read_table(os.path.join(work, "cells.tsv"), ["instance", "master", "type", "area_um2", "placed", "clock_output"])
-    kinds = collections.OrderedDict()
-    rules = {}
-    masters = collections.defaultdict(collections.Counter)
-    area_of = {}
-    for row in cells:
-        kind, rule = cell_kind(row)
-        area = number(row["area_um2"], "cells.tsv")
-        entry = kinds.setdefault(kind, [0, 0.0])
-        entry[0] += 1
-        entry[1] += area
-        rules[kind] = rule
-        masters[kind][row["master"]] += 1
-        area_of[plain(row["instance"])] = area
+    columns = ["instance", "master", "type", "area_um2", "placed", "clock_output"]
+    cells = read_table(os.path.join(work, "cells.tsv"), columns)
+    kinds, rules, masters, area_of = cell_kinds(cells, power, "cells.tsv")
     order = ["logic", "registers and lockup latch", "clock tree", "clock gates", "hold buffers",
-             "setup and slew repair buffers", "port buffers", "ties", "antenna diodes", "fill, decap and tap", "SRAM macros"]
+             "setup and slew repair buffers", "port buffers", "ties", SPARE, "antenna diodes", "fill, decap and tap",
+             "SRAM macros"]
     for kind in kinds:
         if kind not in order:
             raise Failure("unplaced kind %s" % kind)
-    rows = [(kind, kinds[kind][0], kinds[kind][1], rules[kind]) for kind in order if kind in kinds]
-    rows.append(("all instances", sum(r[1] for r in rows), sum(r[2] for r in rows), ""))
-    out.append(table("Table cells: placed instances of 6_final.odb by kind", ["kind", "count", "area um2", "rule"], rows,
-                     ["s", "d", ",.1f", "s"]))
+    rows = [(kind, *kinds.get(kind, [0, 0.0, 0.0]), rules.get(kind, SPARE_RULE)) for kind in order
+            if kind in kinds or kind == SPARE]
+    rows.append(("all instances", sum(r[1] for r in rows), sum(r[2] for r in rows), sum(r[3] for r in rows), ""))
+    title = "Table cells: placed instances of 6_final.odb by kind, with their workload power"
+    header = ["kind", "count", "area um2", "power mW", "rule"]
+    formats = ["s", "d", ",.1f", ".3f", "s"]
+    if baseline:
+        # The baseline's re-run (workload.tsv) stands for its power check's
+        # instance table, which its breakdown held equal to it.
+        base_cells = read_table(os.path.join(baseline, "cells.tsv"), columns)
+        base_power = read_power(os.path.join(baseline, "workload.tsv"))
+        base_kinds = cell_kinds(base_cells, base_power, os.path.join(baseline, "cells.tsv"))[0]
+        listed = dict(base_kinds)
+        listed["all instances"] = [sum(values[index] for values in base_kinds.values()) for index in range(3)]
+        title += ", beside the baseline %s" % baseline
+        header, rows, formats = beside(header, rows, formats, listed)
+    out.append(table(title, header, rows, formats))
     clock_by_rule = kinds["clock tree"][0] + kinds.get("clock gates", [0])[0]
     out.append("clock tree and gates by the odb rules %d, power check's clock group %d\n" % (clock_by_rule, len(groups["clock"])))
     out.append("masters: " + "; ".join("%s: %s" % (kind, ", ".join("%s %d" % item for item in masters[kind].most_common(4)))
                                       for kind in ("clock tree", "hold buffers", "setup and slew repair buffers")) + "\n")
+    spares = [plain(row["instance"]) for row in cells if is_spare(row["instance"])]
+    groups_of_spares = {match.group(1) for match in (re.match(r"spare_g(\d+)_", name) for name in spares) if match}
+    out.append("spare cells %d, groups %d, area %.1f um2, power %.4f mW; masters: %s\n"
+               % (len(spares), len(groups_of_spares), sum(area_of[name] for name in spares),
+                  sum(sum(power[name][1:]) for name in spares),
+                  ", ".join("%s %d" % item for item in sorted(masters[SPARE].items())) or "none"))
 
     # ----------------------------------------------------------------------------
     # Clock branches at the slow corner
@@ -719,7 +818,7 @@ def main():
         gate_open[gate] = activity[key][0] / activity[CLOCK][0]
     unit_rows = []
     for unit in sorted({unit_of(name) for name in power if "/" in name and not power[name][0].startswith("RM_")}):
-        members = [name for name in power if unit_of(name) == unit and name not in groups["clock"]]
+        members = [name for name in power if unit_of(name) == unit and name not in groups["clock"] and not is_spare(name)]
         regs = [name for name in members if name in groups["sequential"]]
         logic = [name for name in members if name not in groups["sequential"] and name not in groups["clock"]]
         unit_sinks = [sinks[name + "/CLK"] for name in regs if name + "/CLK" in sinks]

@@ -37,13 +37,17 @@ REPAIR_NAME = re.compile(r"(place|wire|fanout|hold|rebuffer|split|input|output|"
                          r"max_cap|max_length|load_slew|repair)\d+$")
 SCAN_NAME   = re.compile(r"scan_")
 TIE_MASTER  = re.compile(r"sg13g2_tie(hi|lo)$")
+SPARE_GROUP = re.compile(r"spare_(g\d+)_")
 
 # An escaped separator belongs to the name, as in the clock buffers named
 # after a gated net (clkbuf_0_u_tone\/gclk_read).
 SEPARATOR = re.compile(r"(?<!\\)[/.]")
 
 
+# Spare cells go by name alone, since their masters also serve the function.
 def class_of(inst):
+    if inst.getName().startswith("spare_"):
+        return "spare"
     master = inst.getMaster()
     kind = master.getType()
     if master.isBlock():
@@ -100,6 +104,7 @@ for blockage in block.getBlockages():
     lines.append(f"{'keepout' if obstructed[area] else 'halo'} {area}")
 
 counts = collections.Counter()
+spare_groups = {}
 for inst in block.getInsts():
     if not inst.isPlaced():
         continue
@@ -107,11 +112,22 @@ for inst in block.getInsts():
     counts[unit] += 1
     if unit == "fill":
         continue
+    if unit == "spare":
+        group = SPARE_GROUP.match(inst.getName())
+        if not group:
+            sys.exit(f"unit_boxes: spare cell {inst.getName()} has no group in its name (spare_gNN_)")
+        box = inst.getBBox()
+        bounds = spare_groups.setdefault(group.group(1), [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+        bounds[:] = [min(bounds[0], box.xMin()), min(bounds[1], box.yMin()),
+                     max(bounds[2], box.xMax()), max(bounds[3], box.yMax())]
     if unit == "sram":
         name = SEPARATOR.split(inst.getName())[0]
         lines.append(f"sram {name} {box_text(inst.getBBox())}")
     else:
         lines.append(f"cell {unit} {box_text(inst.getBBox())}")
+
+for group, bounds in sorted(spare_groups.items()):
+    lines.append(f"spare {group} {' '.join(str(value) for value in bounds)}")
 
 if not counts["sram"] or sum(counts.values()) == counts["sram"]:
     sys.exit(f"unit_boxes: no placed cells in {args.odb}")
@@ -127,4 +143,5 @@ with open(args.out, "w") as handle:
 
 for unit in sorted(counts, key=lambda name: -counts[name]):
     print(f"{unit:<10} {counts[unit]:>7}")
+print(f"spare groups {len(spare_groups)}")
 print(f"unit_boxes: {args.out}")

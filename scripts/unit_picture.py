@@ -54,6 +54,7 @@ CLASSES = [
 BACKGROUND = "#ffffff"
 SRAM       = "#2b3a4e"
 KEEPOUT    = "#c0392b"
+SPARE      = "#ff00ff"
 
 # Layers over the cells: colour, hollow, line width, in drawing order
 OVERLAYS = [
@@ -63,6 +64,7 @@ OVERLAYS = [
     ("keepout",       KEEPOUT,    False, 1),
     ("keepout_frame", KEEPOUT,    True,  3),
     ("keepout_text",  KEEPOUT,    False, 1),
+    ("spare_frame",   SPARE,      True,  3),
     ("text",          "#1a1a1a",  False, 1),
     ("ground",        BACKGROUND, False, 1),
     ("die",           "#404040",  True,  2),
@@ -96,9 +98,9 @@ def shapes(name):
 
 units = 1000
 die = None
-keepouts, srams = [], []
+keepouts, srams, spares = [], [], []
 counts = {}
-known = {name for name, _, _ in CLASSES}
+known = {name for name, _, _ in CLASSES} | {"spare"}
 with open(input_path) as handle:
     for number, line in enumerate(handle, 1):
         fields = line.split()
@@ -121,6 +123,8 @@ with open(input_path) as handle:
             keepouts.append(box)
         elif kind == "sram":
             srams.append((fields[1], box))
+        elif kind == "spare":
+            spares.append(box)
         elif kind == "cell":
             if fields[1] not in known:
                 fail("%s:%d: unknown class %s" % (input_path, number, fields[1]))
@@ -190,13 +194,19 @@ for box in keepouts:
     label("keepout_text", "ground", "keep-out", start, box.center().y)
 shapes("die").insert(die)
 
+# Spare groups, each framed a little wide of its cells so that it shows at
+# the width of the picture
+for box in spares:
+    shapes("spare_frame").insert(box.enlarged(um(6), um(6)))
+
 # ------------------------------------------------------------------------------
 # Legend
 # ------------------------------------------------------------------------------
 
 # Below the die, in columns
 entries = [(name, words) for name, words, _ in CLASSES if name in counts or name == "light"]
-entries += [("sram", "SRAM 64x64"), ("keepout", "keep-out")]
+groups = "%d spare group%s" % (len(spares), "" if len(spares) == 1 else "s") if spares else "no spare groups"
+entries += [("spare", groups), ("sram", "SRAM 64x64"), ("keepout", "keep-out")]
 columns = 3
 rows = (len(entries) + columns - 1) // columns
 pitch_x = die.width() // columns
@@ -214,6 +224,9 @@ for index, (name, words) in enumerate(entries):
     if name == "keepout":
         shapes("keepout_frame").insert(square)
         shapes("keepout").insert(hatch(square, um(12)))
+    elif name == "spare":
+        shapes("spare_frame").insert(square)
+        shapes("spare").insert(square.enlarged(-swatch // 4, -swatch // 4))
     else:
         shapes(name).insert(square)
     label("text", "ground", words, x + swatch + um(4), y - swatch // 2)
@@ -235,6 +248,7 @@ view.max_hier()
 # Rows and small cells first, then units, then overlays
 styles = [("light", "#e6e6e6", False, 1)]
 styles += [(name, colour, False, 1) for name, _, colour in CLASSES if name != "light"]
+styles += [("spare", SPARE, False, 1)]
 styles += OVERLAYS
 view.clear_layers()
 for name, colour, hollow, line_width in styles:
