@@ -25,6 +25,7 @@ help:
 	@echo "make sram-reads   SRAM reads per frame on the sign-off workload"
 	@echo "make clock-spread  clk_core register arrival spread and insertion"
 	@echo "make breakdown power, cell and clock-tree breakdown of a signed-off build"
+	@echo "make spare-cells  spare groups of the final database"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -82,7 +83,9 @@ early: place
 # ------------------------------------------------------------------------------
 
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include scripts/breakdown.mk
+-include tests/equiv/equiv.mk
 
 # SIGNOFF_FLAGS=--release applies the release bars, and SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv; the command takes each in a run of its own. Without
@@ -109,7 +112,7 @@ signoff: final
 	    echo "=== signoff $$config"; cat $(BUILD)/signoff/$$config.log; \
 	    test "$$(cat $(BUILD)/signoff/$$config.status)" = 0 || status=1; \
 	done; \
-	for check in scan-shift xcheck check-floorplan check-ties clock-report; do \
+	for check in scan-shift xcheck check-floorplan check-ties clock-report spare-cells; do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \
@@ -127,7 +130,7 @@ signoff: final
 
 # Every landing runs these steps in order. A step that fails stops the run.
 CI_STEPS := deps model-test cases-check unit-arith unit-ctrl function-mutants function-150 \
-            place check-place check-floorplan early
+            place check-place check-floorplan spare-cells-place early
 
 ci:
 	@passed=0; \
