@@ -697,7 +697,12 @@ gates, registers and SRAMs by query.
    register gates rise this way.
 6. Balance. The builder's own delay buffers are removed, since it placed up
    to 1.2 ns of them ahead of the shortest branches. The latest gated branch
-   then sets the target insertion. A gated branch that arrives earlier than
+   then sets the target insertion, up to a cap of 1.92 ns at the slow corner
+   from release 1.5 on. A branch whose gate could not rise in step 5 stays
+   above the cap, rather than raising every other branch to it (run r27:
+   u_tone/u_gate_trig at 1.977 ns, whose 41 registers lie in the tone and
+   lane columns, would have set a mean insertion above the 1.958 ns
+   target). A gated branch that arrives earlier than
    the target by more than 40 ps is padded at its gate's clock pin. A leaf
    whose registers still arrive early is padded at its input, or at its
    registers where the leaf also drives other loads, and a leaf that arrives
@@ -724,7 +729,7 @@ gates, registers and SRAMs by query.
    On sign-off's extraction of the first routed candidate (run r19) the
    branch means lay 0.38 ns apart. The post-route repair therefore runs the
    balance of step 6 again on the extraction, against the latest gated
-   branch, before it matches clk_cfg.
+   branch up to the same cap, before it matches clk_cfg.
 9. clk_cfg, as in section 11.1, at the tree and again after routing.
 
 The spread budget of 0.30 ns is shared out as follows. Pads leave a branch
@@ -990,6 +995,31 @@ change, and its gain over release 1.3's RTL was measured at placement (run
 r22: the butterfly class from -0.453 to -0.330 ns), not derived from the
 structure.
 
+With the spare groups of release 1.5 in, the grade missed after the tree on
+this class alone (run r27: -0.080 ns at 16 endpoints, all y0_im and y1_im of
+u_lane1). The worst path ran from product_carry[1][1] through 17 cells of
+u_low and then 17 cells of u_product, as above. From release 1.5 the
+synthesis keeps the prefix outputs of every late-carry adder
+(group_generate and group_propagate) as nets (flow/hooks/canonicalize.tcl),
+so that ABC maps the prefix tree apart from the carry-in, and the carry
+enters after it as the RTL intends. The same path then passes three cells
+of u_product after the low carry, and on the same spare grid the grade
+read as below at 150 MHz, slow corner, with no other change.
+
+=========================  ===============  ===============
+Stage                      Adders mapped    Prefix kept
+                           whole            (release 1.5)
+=========================  ===============  ===============
+Placement (check-place)    -0.353 ns        +0.066 ns
+Clock tree and its repair  -0.080 ns        +0.010 ns
+Global route estimate      -0.510 ns        -0.061 ns
+Cells after the tree       58,263           59,163
+Cell area after the tree   715,119 um2      721,779 um2
+=========================  ===============  ===============
+
+The RTL is unchanged, and the final netlist's comparison with the RTL is
+sign-off's rtl and equiv checks.
+
 The FIFO and placer changes of section 12.3 were not needed: after the
 tree their classes meet the grade with the RTL unchanged.
 
@@ -1105,3 +1135,203 @@ activity of the same netlist, must lie within the allowance of section 12.7,
 before detailed routing starts. Until the release commit the grade built
 only with ``TGEN_GRADE=150``, in a folder of its own, and the default build
 stayed that of release 1.3; the release commit of 1.4 made it the default.
+
+13 Spare cells
+==============
+
+13.1 Group
+----------
+
+From release 1.5 the base layers hold groups of spare cells, so that a
+functional fix found after the base masks are fixed can be made in the metal
+layers alone. The RTL, ports, outline, SRAM array, power grid, clock plan and
+the limits of both grades are those of release 1.4. A group holds the cells
+that a fix in control logic most often needs, as listed below. The two
+multiplexers give each spare flip-flop an enable (its hold path), and the
+sg13g2_buf_4 drives a repaired net across a column.
+
+=================  =====  ==========  ========================================
+Cell               Count  Area (um2)  Use in a fix
+=================  =====  ==========  ========================================
+sg13g2_sdfrbpq_1   2      127.01      register, the design's own scan cell
+sg13g2_mux2_2      2      39.92       register enable, select
+sg13g2_nand2_2     2      21.77       gate
+sg13g2_nor2_2      2      21.77       gate
+sg13g2_inv_2       2      14.52       polarity
+sg13g2_a21oi_2     1      14.52       AND-OR term
+sg13g2_o21ai_1     1      9.07        OR-AND term
+sg13g2_xor2_1      1      14.52       compare, parity
+sg13g2_buf_4       1      14.52       long wire
+sg13g2_tielo       5      36.29       tie-off of the group's inputs
+Total              19     313.89
+=================  =====  ==========  ========================================
+
+The cells lie in three rows of one 37.44 um wide footprint, each row
+starting with a tie cell: the two flip-flops between two ties, then the
+multiplexers, NAND, NOR, AOI and OAI gates, then the inverters, XOR, buffer
+and the last tie. All 35 signal inputs, the flip-flops' CLK, D, SCD, SCE and
+RESET_B included, are tied low to the group's own sg13g2_tielo cells, the
+nearest tie first and at most eight pins to a tie (the Liberty fanout
+limit). A spare flip-flop is therefore held in reset with its clock low. It
+is off the clock tree, takes no clock power and changes no branch. Outputs
+are left open. The router wires the tie nets from Metal2 up like every
+other signal.
+
+Instances are named ``spare_gNN_KIND_I`` (for example ``spare_g07_mux2_1``),
+with NN the group, KIND the cell without its prefix and drive (sdfrbpq,
+mux2, nand2, nor2, inv, a21oi, o21ai, xor2, buf, tielo) and I the index
+within the kind. The tie nets are ``spare_gNN_lo_T``.
+
+13.2 Grid and reach
+-------------------
+
+Every standard cell of the function must lie within 200 um (Manhattan) of
+a group's centre, the centre of the bounding box of its 19 cells. The groups
+lie on a grid over each region that holds standard cells, and the regions
+are found from the placed database: the south region below the SRAM strips,
+each column between two strips standing more than a 50 um channel apart,
+and the east column, which the keep-out splits into a part below it and a
+part beside it. A region of width w and height h gets the fewest groups
+nx x ny with w / 2nx + h / 2ny at most 195 um, so that no corner of a grid
+cell lies farther than that from its centre. The 5 um allowance covers
+snapping a group's centre to rows of 3.78 um and sites of 0.48 um, which
+moved centres by at most 2.09 um from their targets. The grid by region is
+given below.
+
+=================  =====================  ==========  ====  ======  ============
+Region             Box (um)               Size (um)   Grid  Groups  Corner (um)
+=================  =====================  ==========  ====  ======  ============
+South              10.08 - 1656.96,       1646.88 x   9x2   18      186.9
+                   11.34 - 393.12         381.78
+Tone column        74.44 - 255.40,        180.96 x    1x4   4       188.8
+                   393.12 - 1179.36       786.24
+Lane column 0      399.12 - 745.68,       346.56 x    2x4   8       184.9
+                   393.12 - 1179.36       786.24
+Lane column 1      889.40 - 1235.96,      346.56 x    2x4   8       184.9
+                   393.12 - 1179.36       786.24
+East, below the    1300.32 - 1656.96,     356.64 x    2x3   6       182.4
+keep-out           393.12 - 952.56        559.44
+East, beside the   1300.32 - 1428.90,     128.58 x    1x1   1       177.7
+keep-out           952.56 - 1179.36       226.80
+=================  =====================  ==========  ====  ======  ============
+
+Five more groups lie where functional fixes land: at the register block,
+the sequencer (south region), the update queue (tone column), the output
+FIFO and the IFFT control (u_ifft without its lanes), each at the centre of
+the densest 100 um bin of the unit's cells. The plan thus has 50 groups,
+950 cells and 15,694.6 um2, which is 2.17% of release 1.4's cell area of
+724,176 um2. The bar is 2.5% of the cell area. The 18 groups of the south
+region are two more than a 195 um rule with eight columns would allow
+(102.9 + 95.4 = 198.3 um at the corners), which left no room for snapping.
+On release 1.4's global placement the grid reached every cell on a row
+within 185.4 um.
+
+13.3 Flow
+---------
+
+The groups are created by ``flow/spare_cells.tcl`` in the hook after global
+placement, once the scan chains are stitched. For each target it searches
+the rows for the free footprint whose centre lies nearest, within 100 um.
+The SRAMs with a 10 um margin for their pin-edge wiring, the placement
+blockages (the SRAM halos and the keep-out), fixed cells and earlier groups
+with 10 um around them are not free. The cells are placed FIRM, supply pins
+are joined, and then the ties, the gates and the tie nets are made
+do-not-touch (global_connect skips do-not-touch cells). The flip-flops stay
+touchable, since a do-not-touch flip-flop stops the tree builder
+(ODB-0370), and every step that selects cells by master leaves ``spare_*``
+out by name. Detailed placement then moves the function's cells off the
+groups. Every step of the flow treats the spares as listed below.
+
+=============================  =================================================
+Step                           Spares
+=============================  =================================================
+Scan stitching                 Runs before the groups exist and skips
+                               ``spare_*`` by name.
+Floorplan and scan check       Leaves spare flip-flops out of the chain count,
+                               fails if one is on a chain, and counts spare
+                               area in the starting utilization.
+Placement check                Passes a register clock pin without a clock
+                               only where it is held at a constant, as sign-off
+                               does, and fails every other one.
+Scan shift simulation          The chain tracer leaves spare flip-flops out
+                               of its list of flip-flops on no chain.
+Tie sharing                    Skips ``spare_*`` by name and every
+                               do-not-touch tie or net.
+Repairs (placement, tree,      No timed path passes a spare, because every
+global route, post-route)      input is tied and every output open, and tie
+                               nets and gates are do-not-touch.
+Legalization (every stage)     FIRM cells do not move.
+Clock tree and balance pads    A spare CLK pin lies on a tie net, which the
+                               tree builder, the leaf sizing and the balance
+                               steps never walk.
+Rebuffer chain removal         Selects cells named ``*rebuffer*`` only.
+Clock-driver slew sizing       Reads every register clock pin, the spares'
+                               too, but a spare CLK on its tie net has a slew
+                               of about 1 ps and is never over the limit.
+Filler                         Fills around the groups.
+=============================  =================================================
+
+13.4 Using a spare
+------------------
+
+A fix uses Metal2 to Metal5 only, since TopMetal1 holds the power grid. It
+cuts a spare input from its tie net and wires it to the function. A spare
+flip-flop joins a leaf of the clock gate (or the ungated leaf) that clocks
+the registers it joins, where that leaf drives fewer than eight sinks and
+has room for the added wire and pin, about 32 fF for 200 um of Metal2 to
+Metal5. A leaf of another gate would let the register advance while the
+stall holds its neighbours. RESET_B joins the synchronized reset of its
+domain (the output of u_rst_core or u_rst_cfg). It is stitched in metal
+into the shortest scan chain, next to a flip-flop of that chain on the same
+clock, SCD from that flip-flop and SCE from scan_en, because a group holds
+no lockup latch. The spare check lists, for each group, the gates with such
+a leaf within reach, with the leaf's load and its headroom. A fix release
+names the spare cells it uses and the tree cells whose load it changes under
+the except list of its frozen table, and it cannot use the post-route repair
+round, which adds and moves base-layer cells. Its floorplan and scan check,
+chain count and spare check must then read the list of spares in use, which
+the checks of this release do not have.
+
+13.5 Spare check
+----------------
+
+``make spare-cells`` reads a database and fails unless every group is
+complete, every spare input lies on a tie of its own group, every spare
+output is open, every spare is fixed, on no chain and off the clock tree,
+the reach is at most 200 um and the spare area at most 2.5% of the cell
+area. It runs in ``make signoff`` on the final database and in CI on the
+placed one.
+
+13.6 Targets of release 1.5
+---------------------------
+
+Every figure below comes from a ``make signoff`` run on a clean checkout of
+the release commit, which judges one layout with both configurations.
+
+===================================  =============  =============  =============
+Figure                               Release 1.4    1.5, tgen      1.5, tgen_150
+                                     (r25)          (133.3 MHz)    (150 MHz)
+===================================  =============  =============  =============
+Setup slack, every mode and corner   +0.841,        0 min          0 min
+                                     +0.033 ns
+Hold slack, every mode and corner    +0.023 ns      0 min          0 min
+Workload power, sign-off's check     48.03,         49.6 mW max    55.8 mW max
+                                     54.02 mW
+clk_core register spread, late       0.193 ns       0.30 ns max    0.30 ns max
+clk_core mean late insertion         1.928 ns       1.958 ns max   1.958 ns max
+SRAM leads                           in windows     in windows     in windows
+Spare groups, complete               none           50             the same
+Reach to the nearest group           none           200 um max     the same
+Spare area                           none           2.5% max       the same
+Scan chains                          8, 426 and     8, 426 and     the same
+                                     427            427, no spare
+===================================  =============  =============  =============
+
+Every other check, fault and own script of release 1.4 passes at both
+grades. Each grade is judged at placement and after the tree as in section
+12.9, and detailed routing starts only with timing in reach. Spares are
+never dropped or thinned to close timing. A group may move off a critical
+region where the reach bar still holds. If a target of release 1.4 is lost
+after three different attempts (group sites, the adder's mapping, a repair
+plan), the default build stays that of release 1.4 and the spare build is
+judged apart, with its misses listed as pending.

@@ -129,13 +129,14 @@ proc tgen_balance_cfg_chain {{add 0}} {
 # slow corner, with derates), since branches with long trunk wires had read
 # late and taken no pads. The same balance runs again on the extraction:
 # every branch is padded towards the latest one.
-proc tgen_balance_core_branches {tolerance} {
+proc tgen_balance_core_branches {tolerance cap} {
     source $::env(TGEN_FLOW)/clock_pads.tcl
     sta::worst_slack_cmd max
     set target 0.0
     dict for {branch sinks} [tgen_tree_branches] {
         if {$branch ne "ungated"} { set target [expr {max($target, [tgen_tree_mean $sinks])}] }
     }
+    set target [expr {min($target, $cap)}]
     puts [format "clock_balance: clk_core target insertion %.3f ns at the slow corner" $target]
     tgen_tree_balance $target $tolerance tgen_route_pad_ {sta::worst_slack_cmd max} clock_balance
 }

@@ -246,9 +246,11 @@ for {set step 0} {$step < 60} {incr step} {
 # Branch balance
 # ------------------------------------------------------------------------------
 
-# The target is the latest gated branch's mean. A pad goes in where a branch
-# or a leaf is early by more than the tolerance, in rounds, since each pad
-# moves the branches that share its net.
+# The target is the latest gated branch's mean, up to the cap. A branch whose
+# gate could not rise stays above it, so that one late branch does not raise
+# the insertion of every other one (run r27: 1.977 ns). A pad goes in where
+# a branch or a leaf is early by more than the tolerance, in rounds, since
+# each pad moves the branches that share its net.
 set tolerance $::env(TGEN_CLOCK_TOLERANCE)
 set branches [tgen_tree_branches]
 set target 0.0
@@ -257,6 +259,7 @@ dict for {branch sinks} $branches {
     puts [format "clock_tree: %-44s %4d registers, mean %.3f ns" $branch [llength $sinks] $mean]
     if {$branch ne "ungated"} { set target [expr {max($target, $mean)}] }
 }
+set target [expr {min($target, $::env(TGEN_CLOCK_CAP))}]
 puts [format "clock_tree: target insertion %.3f ns at the slow corner" $target]
 
 set pads 0

@@ -150,6 +150,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TGEN_CLOCK_TARGET      = 1.90
 export TGEN_CLOCK_TOLERANCE   = 0.04
 export TGEN_CLOCK_LOAD_MARGIN = 0
+
+# Branches are padded up to the latest gated branch, but no further than
+# this (ns, slow corner, no derate). Sign-off's derates read the mean about
+# 0.04 ns later (run r25: 1.891 to 1.928 ns), under the 1.958 ns cap.
+export TGEN_CLOCK_CAP         = 1.92
 export POST_CTS_TCL           = $(TGEN_FLOW)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.03
 
@@ -182,6 +187,7 @@ export TGEN_ECO_CAP_MARGIN    = 10
 # clk_core branches are padded again on the extraction while they arrive
 # earlier than the latest branch by more than this (ns, slow corner).
 export TGEN_ECO_CLOCK_TOLERANCE = 0.04
+export TGEN_ECO_CLOCK_CAP       = 1.92
 
 # A balance pad on a failing launch path goes again only while the clk_core
 # register arrivals stay within this spread bar less the setup margin (ns,

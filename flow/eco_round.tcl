@@ -141,7 +141,7 @@ if {$mode eq "func"} {
 
 if {$mode eq "func"} {
     source $::env(TGEN_FLOW)/clock_balance.tcl
-    tgen_balance_core_branches $::env(TGEN_ECO_CLOCK_TOLERANCE)
+    tgen_balance_core_branches $::env(TGEN_ECO_CLOCK_TOLERANCE) $::env(TGEN_ECO_CLOCK_CAP)
     tgen_balance_launch_guard tgen_route_pad_ $::env(TGEN_ECO_SETUP_MARGIN) $::env(TGEN_ECO_SPREAD_BAR)
 
     # Branch pads delay the capture registers and not the SRAMs, so the
