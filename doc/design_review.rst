@@ -697,3 +697,9 @@ counts 521 changed nets and 0 destroyed wires, or reset recovery for a
 spare joined to a reset tree. Of these, the build's sign-off run and own
 checks cover the mirroring, antenna, power and scan shift results, not the
 steps themselves.
+
+Two changes came during the build, after this review: the synthesis keeps
+the prefix outputs of the late-carry adders (specification, 12.5), and the
+clock balance caps its target at 1.92 ns (specification, 11.2, step 6).
+Neither was reviewed. Sign-off of both grades, the rtl and equiv checks and
+the clock-spread check judge their result.

@@ -548,3 +548,49 @@ func   fast    +2.267 at dac_ready                 +0.0225 at scan_in[4]
 shift  slow    +20.010 at tone_ready               +0.195 at s_axi_bready
 shift  fast    +21.739 at tone_ready               +0.0225 at scan_in[4]
 =====  ======  ==================================  ==================================
+
+9 Spare cells
+=============
+
+9.1 Groups
+----------
+
+From release 1.5 the macro holds 50 groups of spare cells in its base
+layers, for a functional fix made in the metal layers alone. Each group
+holds two sg13g2_sdfrbpq_1, two each of sg13g2_mux2_2, sg13g2_nand2_2,
+sg13g2_nor2_2 and sg13g2_inv_2, one each of sg13g2_a21oi_2,
+sg13g2_o21ai_1, sg13g2_xor2_1 and sg13g2_buf_4, and five sg13g2_tielo
+(313.89 um2 in 19 cells, specification, section 13.1). Every input is tied
+low to a tie of its own group and every output is open, so a spare
+flip-flop is held in reset with its clock low and takes no clock power. The
+cells are fixed, and all but the flip-flops are do-not-touch. Instances are
+named ``spare_gNN_KIND_I`` and their tie nets ``spare_gNN_lo_T``. Every
+standard cell lies within 200 um (Manhattan) of a group's centre. The groups
+of the released layout are listed below.
+
+.. include:: spare_inventory.rst
+
+9.2 Using a spare
+-----------------
+
+A fix cuts a spare input from its tie net and wires it in Metal2 to Metal5.
+TopMetal1 carries the power grid and must not be used. The rules for a spare
+flip-flop are listed below.
+
+========  ======================================================================
+Pin       Connection
+========  ======================================================================
+CLK       A leaf of the clock gate (or the ungated leaf) that clocks the
+          registers the flip-flop joins, driving fewer than eight sinks and
+          with room for the added wire and pin (about 32 fF for 200 um)
+RESET_B   The synchronized reset of its domain, the output of u_rst_core or
+          u_rst_cfg
+SCD       Q of a flip-flop of the shortest scan chain on the same clock
+SCE       scan_en
+Q         SCD of the flip-flop that followed in that chain
+========  ======================================================================
+
+The spare check (``make spare-cells``) lists, for each group, the clock
+gates with such a leaf within reach, with the leaf's load and headroom. A
+fix release names the spare cells it uses and the tree cells whose load it
+changes, and its scan and spare checks must read that list.

@@ -1224,7 +1224,9 @@ the densest 100 um bin of the unit's cells. The plan thus has 50 groups,
 region are two more than a 195 um rule with eight columns would allow
 (102.9 + 95.4 = 198.3 um at the corners), which left no room for snapping.
 On release 1.4's global placement the grid reached every cell on a row
-within 185.4 um.
+within 185.4 um. In the release candidate (run r27) the spare check read a
+worst reach of 187.6 um on both the placed and the final database, and
+spare area of 2.26% and 2.11% of their cell areas (695,563 and 744,496 um2).
 
 13.3 Flow
 ---------

@@ -1,29 +1,29 @@
 name,figure,value
 tgen,bench_frame_cycles,680
-tgen,cell_area_um2,724176
+tgen,cell_area_um2,744495
 tgen,core_area_um2,1.92359e+06
 tgen,die_area_um2,1.98494e+06
 tgen,excepted_endpoints,4
 tgen,exceptions,4
-tgen,hold_slack_ns,0.022697
+tgen,hold_slack_ns,0.022539
 tgen,max_delays_ns,7.5
 tgen,period_ns,7.5
-tgen,power_mw,48.0318
-tgen,setup_slack_ns,0.841425
-tgen,synth_cells,53305
+tgen,power_mw,48.0186
+tgen,setup_slack_ns,0.929472
+tgen,synth_cells,54601
 tgen,timed_endpoints,15080
-tgen,wire_length_um,2.09161e+06
+tgen,wire_length_um,2.12683e+06
 tgen_150,bench_frame_cycles,680
-tgen_150,cell_area_um2,724176
+tgen_150,cell_area_um2,744495
 tgen_150,core_area_um2,1.92359e+06
 tgen_150,die_area_um2,1.98494e+06
 tgen_150,excepted_endpoints,4
 tgen_150,exceptions,4
-tgen_150,hold_slack_ns,0.022697
+tgen_150,hold_slack_ns,0.022539
 tgen_150,max_delays_ns,6.667
 tgen_150,period_ns,6.667
-tgen_150,power_mw,54.0238
-tgen_150,setup_slack_ns,0.033415
-tgen_150,synth_cells,53305
+tgen_150,power_mw,54.009
+tgen_150,setup_slack_ns,0.121462
+tgen_150,synth_cells,54601
 tgen_150,timed_endpoints,15080
-tgen_150,wire_length_um,2.09161e+06
+tgen_150,wire_length_um,2.12683e+06

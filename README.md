@@ -325,7 +325,12 @@ hand-off SDC that agree with flat sign-off timing at every port, and
 wait, and (release 1.3) a clock tree sized to its loads with its branches
 balanced, and no SRAM read whose data is replaced by zero, and (release
 1.4) the 150 MHz grade on the same layout, with the SRAM clock leads held
-in their windows after routing and the balance after routing reviewed.
+in their windows after routing. Release 1.4's review covered the balance
+after routing as planned for the grade (the branch pads, the SRAM lead
+stages and the clk_cfg chain), not the pad removal on failing launch paths
+that was added to flow/clock_balance.tcl in run r24. That removal, the
+removal of rebuffer chains and the clock-driver slew sizing were reviewed
+with release 1.5 (doc/design_review.rst, section 4).
 
 Open, and listed where they are measured:
 
@@ -361,15 +366,22 @@ Open, and listed where they are measured:
 * The clock tree is balanced at the slow corner only. Its pads scale by more
   than buffers between the corners, and the flow's hold repair covers what
   that leaves at the fast corner (review finding R13-2).
-* Three steps of the post-route repair came after the review of release
-  1.4's plan and have not been reviewed: removing chains of rebuffer cells,
-  sizing up clock drivers over the slew limit, and taking out balance pads
-  on failing launch paths (runs/r23_grade_candidate.rst,
-  runs/r24_candidate.rst).
-* The butterfly's late-carry adders do not keep their structure through
-  synthesis: the grade's worst path still passes about 17 cells of the
-  product adder after the low adder's carry (specification, section 12.5).
-  The grade closes at +0.033 ns with it.
+* Two findings of release 1.5's review are left as they are: clock drivers
+  over the slew limit that the sizing cannot size (clock gates, delay cells,
+  sg13g2_buf_16) are only counted, and the launch guard removes a pad
+  without asking for hold, leaving that to the hold repair of the same
+  round (R15-3 and R15-4, doc/design_review.rst, section 4). Sign-off
+  judges both results.
+* The synthesis change that keeps the late-carry prefix and the cap on the
+  balance target came during the release 1.5 build, after its review, and
+  were not reviewed (runs/r27_spare_build.rst).
+* A fix that uses a spare must give the floorplan and scan check, the chain
+  count and the spare check the list of spares in use. This release's checks
+  have no such list, so with one spare in use they fail by construction
+  (review finding R15-10).
+* spare_g44, beside the keep-out, has no clock leaf with room for a spare
+  flip-flop within 200 um in the candidate (the spare check's list); a fix
+  there must take a register spare from a neighbouring group.
 * The locked bench drains the DAC side in clk_core cycles, so its 24 MS/s
   buffer case (review finding DR7) runs at 133.3 MHz only and is unchecked
   at 150 MHz (doc/verification.rst, section 1.4).
