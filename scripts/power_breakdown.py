@@ -874,8 +874,12 @@ def main():
     out.append(table("Table candidates: cells behind the candidates, workload power and area",
                      ["cells", "count", "power mW", "area um2"], rows, ["s", "d", ".3f", ",.1f"]))
     worst = min((entry for entry in slow_slacks if entry[0] == "max" and entry[1] == "setup"), key=lambda entry: entry[2])
-    for label, pin in (("worst setup start", worst[4].rsplit("/", 1)[0] + "/CLK"),
-                       ("worst setup end", worst[3].rsplit("/", 1)[0] + "/CLK")):
+    for label, point in (("worst setup start", worst[4]), ("worst setup end", worst[3])):
+        # A path from or to a port has no clock pin of its own at that end
+        if "/" not in point:
+            out.append("%s %s: a port\n" % (label, point))
+            continue
+        pin = point.rsplit("/", 1)[0] + "/CLK"
         if pin not in sinks:
             raise Failure("no clock arrival at %s" % pin)
         sink = sinks[pin]

@@ -10,14 +10,71 @@ IFFT buffer sets and the overlap tail. The macro is implemented flat as one
 level, so its flat timing is the level's own timing. A chip holds two
 instances, one per resonator feedline (doc/integration.rst).
 
-![tgen placed and routed, coloured by unit, run r25](runs/tgen_units.png)
+![tgen placed and routed, coloured by unit, spare groups framed, run r28](runs/tgen_units.png)
 
-The picture shows the routed database of release 1.4 (run r25) coloured by
-unit, with the six SRAM strips standing upright along the north edge, the
+The picture shows the routed database of release 1.5 (run r28) coloured by
+unit, with the 50 spare groups framed in magenta and the six SRAM strips standing upright along the north edge, the
 tail memory along the south edge and the monitor keep-out hatched at the
 north-east corner. runs/tgen_final.png is the same layout drawn from its
 GDS. runs/tgen_clock.png draws the clk_core register arrivals of release
 1.3 (run r20).
+
+## Release 1.5
+
+Release 1.5 of tgen is commit 6f3bfd0. It adds 50 groups of spare cells to
+the base layers, so that a functional fix can later be made in the metal
+layers alone (specification, section 13; doc/integration.rst, section 9).
+The RTL, ports, outline, SRAM array, power grid, clock plan and the limits
+of both grades are those of release 1.4. The record runs on the candidate
+built as the default build of that commit (run r27) renewed
+runs/signoff.csv in it. `make signoff THREADS=14` from a clean checkout of
+6f3bfd0 then took 55 minutes and ended as below, with every own check
+(spare-cells included) and the view check of each grade passing. Its final
+database is byte for byte the candidate's (runs/r28_release.rst).
+
+    SIGNOFF PASS tgen: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tgen_150: 31 passed; not applicable: frozen, rebuilt, levels
+
+| Figure | Release 1.4 (r25) | Release 1.5, tgen (133.3 MHz) | Release 1.5, tgen_150 (150 MHz) |
+|---|---|---|---|
+| Setup slack, worst | +0.841, +0.033 ns | +0.929 ns | +0.121 ns |
+| Hold slack, worst | +0.023 ns | +0.023 ns | +0.023 ns |
+| Workload power, sign-off's power check | 48.03, 54.02 mW | 48.02 mW (bar 49.6) | 54.01 mW (bar 55.8) |
+| Spare cells in the power check | none | 0.0002 mW (leakage) | the same |
+| Register arrival spread, late to late | 0.193 ns | 0.201 ns | the same |
+| Mean late register insertion | 1.928 ns | 1.937 ns | the same |
+| SRAM clock leads, slow corner | in their windows | 0.098 to 0.272 ns, each in its window | the same |
+| Spare groups, complete | none | 50 of 50, 950 cells | the same |
+| Reach to the nearest group's centre | none | 187.6 um (bar 200) | the same |
+| Spare area | none | 15,694.6 um2, 2.11% of the cell area (bar 2.5%) | the same |
+| Scan chains | 8, 426 and 427 | 8, 426 and 427, no spare on a chain | the same |
+| Cell area | 724,176 um2 | 744,495 um2 | the same |
+| Starting utilization with spares | 54.2% | 54.9% | the same |
+
+What 1.5 changed:
+
+* Spares: flow/spare_cells.tcl creates the groups after global placement on
+  a grid by region and beside five control units, ties every input low to
+  the group's own ties and fixes them; every step and check that selects by
+  master leaves `spare_*` out by name. `make spare-cells` checks them (in
+  `make signoff` on the final database and in CI on the placed one), and
+  `make spare-cells-negative` shows it failing on a copy without spares and
+  on one with a spare removed and a tie cut. One group was tried first with
+  sign-off's early run (runs/r26_spare_trial.rst).
+* Synthesis keeps the prefix outputs of the late-carry adders as nets, so
+  the low carry passes three cells of the product adder instead of 17.
+  With the spares in and the adders mapped whole, the grade missed by
+  0.080 ns after the tree (runs/r27_spare_build.rst).
+* Clock: the branch balance pads up to the latest gated branch but no
+  further than 1.92 ns at the slow corner, at the tree and after routing.
+* Post-route repair: the clock-driver sizing runs ahead of the balance and
+  again on its pads, a rebuffer chain keeps its last cell, and
+  check-place passes only clock pins held constant (review R15-1 to R15-12).
+* Review: the spare plan and release 1.4's three post-route steps were
+  reviewed before the build (doc/design_review.rst, section 4); the
+  synthesis change and the target cap came during the build and were not.
+* `make late-carry` runs the late-carry proofs; `make breakdown` counts
+  spares as a kind of their own, beside a baseline (BREAKDOWN_BASELINE).
 
 ## Release 1.4
 
