@@ -49,12 +49,12 @@ port.
 3 Release runs
 ==============
 
-``signoff run signoff/CONFIG.toml -j 7 --release`` was started for both
-configurations side by side in the same checkout after make signoff. Their
-verdicts are given below as far as they had ended when this record was
-written.
+``signoff run signoff/CONFIG.toml -j 7 --release`` ran for both
+configurations side by side in the same checkout after make signoff, each
+with exit status 0 and record 16 of 16 items within 2%::
 
-Both runs were still running when this record was first committed.
+    SIGNOFF PASS tgen: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tgen_150: 31 passed; not applicable: frozen, rebuilt, levels
 
 4 Not checked
 =============

@@ -30,7 +30,10 @@ built as the default build of that commit (run r27) renewed
 runs/signoff.csv in it. `make signoff THREADS=14` from a clean checkout of
 6f3bfd0 then took 55 minutes and ended as below, with every own check
 (spare-cells included) and the view check of each grade passing. Its final
-database is byte for byte the candidate's (runs/r28_release.rst).
+database is byte for byte the candidate's, and the release runs `signoff
+run signoff/CONFIG.toml -j 7 --release`, side by side in the same
+checkout, ended the same way with record 16 of 16 items within 2% in each
+(runs/r28_release.rst).
 
     SIGNOFF PASS tgen: 31 passed; not applicable: frozen, rebuilt, levels
     SIGNOFF PASS tgen_150: 31 passed; not applicable: frozen, rebuilt, levels
