@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/tgen.toml
 
 # Grade of the layout, its build folder and the configurations that judge it
 include flow/grade.mk
+include flow/release.mk
 BUILD := $(TGEN_BUILD_ROOT)
 
 .PHONY: help deps model-test cases cases-check unit function function-mutants \
@@ -26,6 +27,7 @@ help:
 	@echo "make clock-spread  clk_core register arrival spread and insertion"
 	@echo "make breakdown power, cell and clock-tree breakdown of a signed-off build"
 	@echo "make spare-cells  spare groups of the final database"
+	@echo "make eco-fix   counter clear fix on release 1.5's routed database"
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -72,6 +74,7 @@ function-mutants:
 # ------------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/eco_stage.mk
 -include flow/views.mk
 
 # Constraints and taps of the placed database, at every mode and corner
@@ -86,6 +89,8 @@ early: place
 -include scripts/spares.mk
 -include scripts/breakdown.mk
 -include tests/equiv/equiv.mk
+-include eco/eco.mk
+-include scripts/masks.mk
 
 # SIGNOFF_FLAGS=--release applies the release bars, and SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv; the command takes each in a run of its own. Without
@@ -97,26 +102,33 @@ SIGNOFF_FLAGS ?=
 # at a time. The layout checks follow, then the checks that read one
 # configuration's run, so that each verdict is printed even where an earlier
 # one failed. The target fails if any fails.
-SIGNOFF_APART   = $(if $(findstring --record,$(SIGNOFF_FLAGS)),,$(word 2,$(TGEN_CONFIGS)))
+SIGNOFF_APART   = $(if $(findstring --record,$(SIGNOFF_FLAGS)),,$(word 2,$(TGEN_RELEASE_CONFIGS)))
 SIGNOFF_THREADS = $(if $(SIGNOFF_APART),$(shell echo $$(( $(THREADS) / 2 ))),$(THREADS))
 
-signoff: final
+# The release variant (flow/release.mk) selects the database, its
+# configurations and the checks that only a fix has: the base's hash and the
+# layer XOR against the base.
+SIGNOFF_NEEDS  = $(TGEN_RELEASE_STAGE) $(if $(filter eco,$(TGEN_RELEASE)),eco-copy eco-synth)
+SIGNOFF_CHECKS = scan-shift xcheck check-floorplan check-ties clock-report spare-cells \
+                 $(if $(filter eco,$(TGEN_RELEASE)),eco-base mask-diff)
+
+signoff: $(SIGNOFF_NEEDS)
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	for config in $(TGEN_CONFIGS); do \
+	for config in $(TGEN_RELEASE_CONFIGS); do \
 	    ( signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) -D flow=$(BUILD)/flow \
 	        --out $(BUILD)/signoff/$$config > $(BUILD)/signoff/$$config.log 2>&1; \
 	      echo $$? > $(BUILD)/signoff/$$config.status ) $(if $(SIGNOFF_APART),&,;) \
 	done; \
 	wait; \
-	for config in $(TGEN_CONFIGS); do \
+	for config in $(TGEN_RELEASE_CONFIGS); do \
 	    echo "=== signoff $$config"; cat $(BUILD)/signoff/$$config.log; \
 	    test "$$(cat $(BUILD)/signoff/$$config.status)" = 0 || status=1; \
 	done; \
-	for check in scan-shift xcheck check-floorplan check-ties clock-report spare-cells; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \
-	for config in $(TGEN_CONFIGS); do \
+	for config in $(TGEN_RELEASE_CONFIGS); do \
 	    for check in clock-spread sram-reads views check-views; do \
 	        echo "=== $$check $$config"; \
 	        $(MAKE) --no-print-directory $$check TGEN_CONFIG=$$config || { echo "=== $$check $$config FAILED"; status=1; }; \
@@ -130,6 +142,7 @@ signoff: final
 
 # Every landing runs these steps in order. A step that fails stops the run.
 CI_STEPS := deps model-test cases-check unit-arith unit-ctrl function-mutants function-150 \
+            eco-model-test eco-cases-check eco-unit function-eco-mutants function-150-eco \
             place check-place check-floorplan spare-cells-place early
 
 ci:

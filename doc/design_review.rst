@@ -701,5 +701,187 @@ steps themselves.
 Two changes came during the build, after this review: the synthesis keeps
 the prefix outputs of the late-carry adders (specification, 12.5), and the
 clock balance caps its target at 1.92 ns (specification, 11.2, step 6).
-Neither was reviewed. Sign-off of both grades, the rtl and equiv checks and
-the clock-spread check judge their result.
+Neither was reviewed with release 1.5. Both were worked through with the
+release 1.6 review (section 5, L1, C1 and C2).
+
+5 Release 1.6 review
+====================
+
+Release 1.6 fixes the counter clear in the metal layers of release 1.5
+(specification, section 14). Its plan was read against the requirements,
+the release 1.5 RTL, case generator, flow makefiles, spare inventory and
+run records and the sign-off command's notes on frozen, equivalence, ECOs
+and the lock before it was issued (E1 to E4 and minor items, M6-1 to
+M6-5). Before the build, section 14 of the specification and the two
+changes that release 1.5 made after its review (the late-carry prefix kept
+as nets, the 1.92 ns cap on the balance target) were worked through case by
+case by a reviewer with no part in them, on the rebuilt release 1.5
+synthesis, placed and globally routed databases, with placement estimates
+of timing (F1 to F6, L1, C1 and C2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The base was built from the new RTL: with the fix in rtl/ and
+       design.json pointing at it, CI's placement and make signoff would
+       put the new term into the base, and the frozen check would compare
+       the patch with a base that was never released.
+     - serious
+     - rtl/, the model, the cases, design.json, the flow and the two
+       grades' configurations stay those of release 1.5. The change is a
+       patch in eco/ applied to a copy and judged by tgen_eco and
+       tgen_150_eco (specification, 14.2).
+     - base hash check, frozen check
+   * - E2
+     - No hash of release 1.5's database was on record, so a change of
+       tool or kit would move the rebuilt base and the XOR reference
+       together. A GDS hash cannot serve, since the writer stamps the time.
+     - serious
+     - The SHA-256 of the base's 6_final.odb and the tool and kit versions
+       are recorded, and the ECO stage stops on any other hash.
+     - ``make eco-base``, seen failing on a changed database
+   * - E3
+     - The own checks and the views read the unpatched base, and the spare
+       check with a list of spares in use would fail CI's check on the
+       placed base.
+     - serious
+     - The list applies to the ECO database alone, and every own check of
+       release 1.6 and the views read the database of the release variant
+       (TGEN_RELEASE).
+     - make signoff of release 1.6, view check
+   * - E4
+     - The incremental router moves neighbouring wires and clock trunks
+       whatever their wire type, with 23 ps of hold and 121 ps of setup at
+       150 MHz left, and the final DEF lacks the keep-out's routing
+       blockage.
+     - serious
+     - Held route only: every other net special with its wires in a
+       session read from DEF, the blockage restored, only the patch's wires
+       copied back (specification, 14.4).
+     - frozen check, nets_rerouted goal, sign-off timing at both grades
+   * - M6-1
+     - The model and unit tests expect any write to clear.
+     - minor
+     - They are patched with the model and run on the copy.
+     - eco-model-test, eco-unit
+   * - M6-2
+     - Mutants of one term survive unless, for both counters, writes of one
+       without strobe 0 and writes of zero with strobe 0 are each followed
+       by a checked read. A write of one with the core down cannot be seen.
+     - minor
+     - The ECO's cases carry those writes and reads, and drop the case with
+       the core down.
+     - mutants on the copy
+   * - M6-3
+     - Software that writes back a value it read clears an odd counter.
+     - minor
+     - The integration notes say to write zero or leave strobe 0 low at
+       0x0C and 0x10.
+     - none needed
+   * - M6-4
+     - The reference synthesis of the copy must be the flow's own stage
+       with the same hooks, or equivalence meets undecided points in the
+       multipliers.
+     - minor
+     - ``make eco-synth`` runs the flow's synthesis stage on the copy.
+     - equiv of both ECO configurations
+   * - M6-5
+     - The targets counted 50 complete groups and left the antenna-fix net
+       out of nets_rerouted.
+     - minor
+     - 49 complete groups and spare_g45 in use, and nets_rerouted counts
+       any antenna-fix net.
+     - spare check, frozen check
+   * - F1
+     - The six register faults of the ECO configurations patch rtl/, which
+       the ECO testbench does not read, so none can be caught; remaking the
+       copy after the patch fails for one of them, whose lines shift the
+       fix's hunk; and release 1.5's rule was not planted as a fault.
+     - serious
+     - The faults are planted in the copy, and release 1.5's rule is a
+       fault of its own.
+     - faults of both ECO configurations
+   * - F2
+     - nets_rerouted at most 12 leaves no room for the antenna fix by the
+       spare buffer, which splits a net into two.
+     - minor
+     - The bar is the count of the stage's own net list. An antenna fix
+       adds its net to the list and the bar together, with its reason.
+     - frozen check against eco_nets.txt
+   * - F3
+     - The new paths were said to have two gates more than comparable AXI
+       input paths for hold. They are the shortest: +0.097 ns at the fast
+       corner from s_axi_wstrb[0] against +0.222 ns for the shortest
+       existing path, and the group has no delay cell.
+     - minor
+     - Corrected (specification, 14.3). The stage times hold at both D
+       pins and both ports before routing and stops on a miss.
+     - eco_timing reports, sign-off hold at both grades
+   * - F4
+     - The locked testbench chains counters to axi_collision and reset_cfg
+       to reset_cfg_axi by name, so three ECO folders would need 13 runs,
+       and +test=reset_cfg would still play the locked reset_cfg_axi,
+       which clears by writing 0.
+     - minor
+     - The ECO's folders join each pair in one case (specification, 14.2),
+       in 12 runs.
+     - bench of both ECO configurations
+   * - F5
+     - The views and make signoff still read release 1.5's database and
+       configurations, so the hand-off netlist would lack the fix.
+     - serious
+     - The release variant (TGEN_RELEASE=eco) selects the database of the
+       own checks and views and the configurations of make signoff.
+     - check-views on the ECO database
+   * - F6
+     - Section 13.4 said a fix release lists the spares it uses under the
+       frozen table's except list, against 14.3, and the integration notes
+       said every spare is tied.
+     - minor
+     - 13.4 lists only what the frozen check reports, and the integration
+       notes give the spares in use.
+     - none needed
+   * - L1
+     - The kept late-carry prefix does not give the structure of 12.5: in
+       all 12 adders carry_in reaches the sum through a buf_4 and up to six
+       cells, 12 of the 34 kept nets drive nothing, and 180 cells
+       (1,437 um2) feed only those nets.
+     - minor
+     - 12.5 is corrected to what the netlist shows. The dead cells are part
+       of release 1.5's base layers and stay, since the base is frozen.
+     - none in this release
+   * - C1
+     - With the cap at 1.92 ns and sign-off reading the mean 0.031 to
+       0.037 ns later, a post-route balance that reaches its target leaves
+       1 to 7 ps under the 1.958 ns bar, less than a pad's overshoot.
+     - minor
+     - None in release 1.6, whose tree is frozen. A rebuild of the base
+       must lower the cap or check the predicted mean.
+     - clock-spread on the ECO database
+   * - C2
+     - A branch above the cap is neither bounded nor reported, and 11.2
+       says a late leaf takes the next buffer size, which no script does.
+     - minor
+     - 11.2 is corrected. A bound on a stuck branch is left to the next
+       rebuild of the tree.
+     - clock-spread on the ECO database
+
+The reviewer found sound the rule's logic (the reset and core-up terms lie
+inside the old next state), the worked cases of section 6 and the
+interface's reset table, scan (with SCE high the new gates are not
+selected), the register names that synthesis gives both copies, the cells
+of spare_g45 and their reach (97.6 and 167.8 um to the flip-flops), the
+drive of the spare gates, setup at both grades (+5.56 ns and more on the
+new port paths at 150 MHz), the frozen table's keep list, the late-carry
+keep's count of 24 and its function (three adders proved equal to their
+sum), and the cap's effect on the SRAM leads. It did not check the routed
+base, the held-route script, how the sign-off command counts rerouted nets,
+the layers that the mask XOR treats as base, or the content of the ECO's
+cases.

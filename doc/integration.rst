@@ -594,3 +594,88 @@ The spare check (``make spare-cells``) lists, for each group, the clock
 gates with such a leaf within reach, with the leaf's load and headroom. A
 fix release names the spare cells it uses and the tree cells whose load it
 changes, and its scan and spare checks must read that list.
+
+From release 1.6 five cells of spare_g45 are in use (section 10.3), and the
+spare check of that release reads their list.
+
+10 Counter clear fix
+====================
+
+10.1 Register rule
+------------------
+
+From release 1.6 a write to UNDERRUN_COUNT (0x0C) or SATURATION_COUNT
+(0x10) clears the counter only when s_axi_wstrb[0] and s_axi_wdata[0] are
+both 1. Any other write to a counter is answered as before and leaves it
+unchanged. Releases 1.0 to 1.5 clear the counter on any accepted write,
+whatever its data and strobes (interface, section 5). Software written for
+release 1.6 clears a counter by writing 0x00000001 with strobe 0 set. It
+must not write back a value it has read: an odd count written back clears
+the counter. A routine that restores or initialises the register window
+must write zero at 0x0C and 0x10 or leave strobe 0 low there. Software that
+must run on both releases can clear by writing 0x00000001 with every strobe
+set, which clears on both.
+
+10.2 Masks
+----------
+
+The fix changes the metal and via layers listed below and nothing else. The
+list comes from the layer XOR of the two GDS files (``make mask-diff``),
+which found no difference on any base layer, TopVia1 or TopMetal1. A chip
+team orders these masks again for release 1.6.
+
+==========  =========  ==========  ======  ===============================================
+Layer       GDS        XOR (um2)   Shapes  Cause
+==========  =========  ==========  ======  ===============================================
+Metal1      8/0        0.028       5       via landing pads at spare and function pins
+Via1        19/0       0.358       10      pin access of the rewired pins
+Metal2      10/0       30.981      48      new and removed wires
+Via2        29/0       2.274       63      new and removed vias
+Metal3      30/0       107.281     29      new and removed wires
+Via3        49/0       0.361       10      new and removed vias
+Metal4      50/0       22.726      6       new and removed wires
+Via4        66/0       0.072       2       removed vias of the old port-net routes
+Metal5      67/0       25.210      1       removed wire of an old port-net route
+==========  =========  ==========  ======  ===============================================
+
+The new wires lie on Metal2 to Metal4. Metal5 and Via4 change only where
+the old wires of the rerouted nets are removed.
+
+10.3 Spares in use
+------------------
+
+The fix uses the five cells of spare_g45 listed below, in place, with their
+tie nets cut where they now take a function net. The list that the spare
+check reads is ``eco/spares_in_use.txt``.
+
+==================  ===============  =========================================
+Spare               Cell             Connection
+==================  ===============  =========================================
+spare_g45_nand2_0   sg13g2_nand2_2   NAND of s_axi_wstrb[0] and s_axi_wdata[0]
+spare_g45_inv_0     sg13g2_inv_2     inverse of the old underrun clear term
+spare_g45_nor2_0    sg13g2_nor2_2    D of u_regs/clear_underrun
+spare_g45_inv_1     sg13g2_inv_2     inverse of the old saturation clear term
+spare_g45_nor2_1    sg13g2_nor2_2    D of u_regs/clear_saturation
+==================  ===============  =========================================
+
+spare_g45 keeps two sg13g2_sdfrbpq_1, one sg13g2_nand2_2, two sg13g2_mux2_2,
+one each of sg13g2_a21oi_2, sg13g2_o21ai_1, sg13g2_xor2_1 and sg13g2_buf_4,
+and its five ties. The other 49 groups are complete (section 9.1).
+
+10.4 Base and tools
+-------------------
+
+The fix is drawn on release 1.5's routed database, whose SHA-256 and tool
+versions are recorded in ``eco/base.sha256``. The ECO stage stops on a base
+with any other hash. The tools that built the base and the fix are listed
+below. The kit carries no release number of its own, so its views are named
+by their SHA-256 in the record.
+
+==========  ==============================================================
+Tool        Version
+==========  ==============================================================
+OpenROAD    26Q2
+Yosys       0.69+post (git sha1 v0.69)
+KLayout     0.30.8
+Kit         IHP SG13G2 in the machine's PDK folder, views as recorded
+==========  ==============================================================

@@ -107,18 +107,27 @@ sample. The integration requirements on the DAC side follow from this
 =================
 
 The registers, their reset values and the transfer timing are given in the
-specification (section 6). The responses are listed below.
+specification (section 6). A write of one to a counter is a write with
+s_axi_wstrb[0] and s_axi_wdata[0] both 1. The responses are listed below.
 
 ================================================  =======  ============================
 Access                                            bresp,   Effect
                                                   rresp
 ================================================  =======  ============================
 write or read of offsets 0x00 to 0x08             OKAY     as the register map states
-write of 0x0C or 0x10 while the core is up        OKAY     counter cleared
+write of one to 0x0C or 0x10, core up             OKAY     counter cleared
+other write to 0x0C or 0x10, core up              OKAY     none
 read of 0x0C or 0x10 while the core is up         OKAY     counter value
 access to 0x0C or 0x10 while the core is not up   SLVERR   none, read data zero
 access to any other offset                        SLVERR   none, read data zero
 ================================================  =======  ============================
+
+The counter rule above is that of release 1.6 (write one to clear). In
+releases 1.0 to 1.5, whose RTL is frozen as the base of the fix, any write
+to 0x0C or 0x10 while the core is up clears the counter, a write with every
+strobe low included (specification, section 14.1). Software that writes
+back a value it has read must write zero at 0x0C and 0x10, or leave strobe 0
+low there, since an odd count written back clears the counter.
 
 The slave handles one write and one read at a time. The write and read
 channels are independent, so a write and a read can be accepted in the same

@@ -397,8 +397,11 @@ Offset   Name              Access  Reset        Contents
 0x10     SATURATION_COUNT  RO      0x00000000   saturation events, saturating at all ones
 =======  ================  ======  ===========  ============================================
 
-A write to either counter clears it, whatever its data and strobes. Writes to
-the RW registers honour s_axi_wstrb. Any other offset responds SLVERR and
+From release 1.6 a write to either counter clears it only when
+s_axi_wstrb[0] and s_axi_wdata[0] are both 1, and any other write to a
+counter changes nothing. In releases 1.0 to 1.5 any write to a counter clears
+it, whatever its data and strobes (section 14.1). Writes to the RW registers
+honour s_axi_wstrb. Any other offset responds SLVERR and
 reads zero. While the core domain is not up, an access to a counter responds
 SLVERR, reads zero and has no effect, where up is taken in clk_core cycle
 2k + 3 for a transfer accepted in clk_cfg cycle k + 1. The mask is sampled at
@@ -705,8 +708,9 @@ gates, registers and SRAMs by query.
    target). A gated branch that arrives earlier than
    the target by more than 40 ps is padded at its gate's clock pin. A leaf
    whose registers still arrive early is padded at its input, or at its
-   registers where the leaf also drives other loads, and a leaf that arrives
-   late takes the next buffer size. The pads are sg13g2_dlygate4sd3_1,
+   registers where the leaf also drives other loads. A late leaf or branch
+   is not sized down, and a branch above the cap is not reported by the
+   step. The pads are sg13g2_dlygate4sd3_1,
    sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_1, of about
    0.60, 0.32, 0.24 and 0.13 ns at the slow corner. Each round takes the
    longest pad that passes the target by no more than 65 ps, half the
@@ -1018,7 +1022,14 @@ Cell area after the tree   715,119 um2      721,779 um2
 =========================  ===============  ===============
 
 The RTL is unchanged, and the final netlist's comparison with the RTL is
-sign-off's rtl and equiv checks.
+sign-off's rtl and equiv checks. The kept nets do not give the carry-in a
+single level everywhere. In release 1.5's synthesis, carry_in reaches each
+adder's sum through a sg13g2_buf_4 and one to six further cells (three or
+four on the bits that u_product's callers use), 12 of each adder's 34 kept
+nets drive nothing, and 15 cells (119.8 um2) in each of the 12 adders, 180
+cells and 1,437 um2 in all, feed only those nets. The timing gain in the
+table above is measured, and the dead cells stay in release 1.5's base
+layers.
 
 The FIFO and placer changes of section 12.3 were not needed: after the
 tree their classes meet the grade with the RTL unchanged.
@@ -1288,11 +1299,12 @@ into the shortest scan chain, next to a flip-flop of that chain on the same
 clock, SCD from that flip-flop and SCE from scan_en, because a group holds
 no lockup latch. The spare check lists, for each group, the gates with such
 a leaf within reach, with the leaf's load and its headroom. A fix release
-names the spare cells it uses and the tree cells whose load it changes under
-the except list of its frozen table, and it cannot use the post-route repair
-round, which adds and moves base-layer cells. Its floorplan and scan check,
-chain count and spare check must then read the list of spares in use, which
-the checks of this release do not have.
+names the spare cells it uses, and it lists under the except list of its
+frozen table whatever the frozen check reports of them (a spare flip-flop
+added to a leaf changes the clock tree's sinks). It cannot use the
+post-route repair round, which adds and moves base-layer cells. Its
+floorplan and scan check, chain count and spare check must then read the
+list of spares in use, which the checks of this release do not have.
 
 13.5 Spare check
 ----------------
@@ -1337,3 +1349,173 @@ region where the reach bar still holds. If a target of release 1.4 is lost
 after three different attempts (group sites, the adder's mapping, a repair
 plan), the default build stays that of release 1.4 and the spare build is
 judged apart, with its misses listed as pending.
+
+14 Counter clear fix
+====================
+
+14.1 Rule
+---------
+
+From release 1.6 a write to UNDERRUN_COUNT (0x0C) or SATURATION_COUNT (0x10)
+clears that counter only when s_axi_wstrb[0] is 1 and s_axi_wdata[0] is 1
+(write one to clear). Every other write to a counter is answered as before,
+OKAY with the core up and SLVERR with it down, and changes nothing. In
+releases 1.0 to 1.5 any accepted write to a counter clears it, a write whose
+strobes are all low included, although AXI4-Lite defines such a write as one
+that updates no byte. A routine that initialises the register window by
+writing zeros therefore clears both counters on those releases. Reads, the
+other registers, the response timing, the clear's pulse of one clk_cfg
+cycle into clk_core (section 6.2) and every port are unchanged. The rule
+differs only in the next state of the two clear flip-flops of the register
+block, which becomes the old term ANDed with s_axi_wstrb[0] and
+s_axi_wdata[0]. The synchronous reset and the core-up condition lie inside
+the old term, so reset and a core that is not up keep both clears low.
+
+Software that writes back a value it has read must write zero at 0x0C and
+0x10, or leave strobe 0 low there, since an odd count written back clears
+the counter.
+
+14.2 Method
+-----------
+
+The fix is an ECO on the frozen design of release 1.5, made in the metal
+layers alone with the spare cells of section 13. The frozen design's RTL,
+model, testbench, cases, design file, flow and the configurations tgen and
+tgen_150 stay those of release 1.5, so ``make`` rebuilds release 1.5's
+database, and the RTL is locked for this release. The change to the RTL,
+the model, the case generator, the model and unit tests and the ECO's design
+files is a patch in ``eco/``, which ``make eco-copy`` applies to a copy
+under ``build/eco/src``. The copy is synthesized by the flow's own
+synthesis stage with the same hooks, the late-carry prefixes kept, and that
+netlist is the reference of sign-off's equivalence check. The fix is judged
+by configurations of its own, tgen_eco at 133.3 MHz and tgen_150_eco at
+150 MHz, which include the limits of the two grades unchanged and add a
+frozen table and the goals of section 14.5.
+
+The testbench and its cases are locked, so the ECO's versions of the cases
+that write a counter (counters, axi_collision and reset_cfg_axi) are case
+folders of their own names, written by the patched generator. The
+testbench chains axi_collision after counters and reset_cfg_axi after
+reset_cfg by name and allows twelve runs, so a folder of a new name runs
+alone. Each ECO folder therefore joins the two cases of a chain in one
+stream, as the chaining does (both resets fall at the first case's end and
+the second starts in reset on the same clk_cfg phase): counters_w1c holds
+counters and axi_collision, and reset_cfg_w1c holds reset_cfg and
+reset_cfg_axi, each in its release 1.6 version. The ECO's design files play
+them in place of +test=counters and +test=reset_cfg, so the ECO keeps twelve
+runs, and the other ten cases run from their locked folders, which the
+patched generator writes byte for byte. For both counters the joined cases
+carry clears that write one with strobe 0, writes of zero with strobe 0
+and writes of one without strobe 0, each followed by a read that the
+testbench checks. Release 1.5's clear rule is planted in the copy as a
+fault, which the ECO's testbench must fail.
+
+14.3 Netlist patch
+------------------
+
+The base is release 1.5's own routed database. Its SHA-256 and the tool
+versions are recorded (``eco/base.sha256``), and the ECO stage stops unless
+the rebuilt base has that hash. The patch gates the D input of both clear
+flip-flops with the new term, as listed below. The cells are those of
+spare_g45, the group beside the register block (centre 951.36, 54.81 um).
+No flip-flop is used, so the scan chains, the clock tree and the reset tree
+are unchanged and no spare is excused in the frozen table.
+
+==============================  ===================  ======================================
+Spare                           Cell                 Function
+==============================  ===================  ======================================
+spare_g45_nand2_0               sg13g2_nand2_2       NAND of s_axi_wstrb[0] and s_axi_wdata[0]
+spare_g45_inv_0                 sg13g2_inv_2         inverse of the old underrun clear term
+spare_g45_nor2_0                sg13g2_nor2_2        new D of the underrun clear flip-flop
+spare_g45_inv_1                 sg13g2_inv_2         inverse of the old saturation clear term
+spare_g45_nor2_1                sg13g2_nor2_2        new D of the saturation clear flip-flop
+==============================  ===================  ======================================
+
+NOR(INV(old), NAND(strobe, data)) equals old AND strobe AND data. The two
+port nets are tapped near the register block, after any hold buffer that
+their branch carries, so the hold margin of the existing loads is
+unchanged. Both new endpoints are timed at the fast and slow corners, in
+both modes and at both grades, on the patched netlist before routing, with
+placement estimates for the new nets. The new port paths have about the
+whole clk_cfg period less the input budget of 6.0 ns to spare for setup.
+For hold they are the shortest AXI input paths: on release 1.5's database
+after the tree, with placement estimates, the path from s_axi_wstrb[0]
+through the NAND read +0.097 ns at the fast corner, against +0.222 ns for
+the shortest AXI input path of the base. The group has no delay cell, so a
+hold miss there could be mended only by a longer route or by the group's
+buffer, and hold is judged on the routed fix.
+
+14.4 Routing
+------------
+
+No cell is added, removed, moved or resized, and only the nets of the patch
+are routed: the two old D nets, the five nets that the spares drive, the
+two tapped port nets, the three tie nets that lose pins and any net of an
+antenna fix. That is 12 nets, and the frozen table's bar on nets routed
+again is the count of the stage's own list (``eco_nets.txt``). An antenna
+fix by the spare buffer would split a net and add one to both. The flow's incremental router moves neighbouring wires and
+clock trunks whatever their wire type, and hold has 23 ps of margin, so
+every other net is held. In a session of its own, read from a DEF of the
+patched database, every other net, the clock nets included, is made special
+with its wires as special wires, the keep-out's routing blockage (which the
+final DEF no longer holds) is restored, and the patch's nets are routed on
+Metal2 to Metal5. Only their wires are copied back into the patched
+database. The router reaches cell pins through Via1, so Metal1 changes by
+the via landing pads alone, and Metal5 and Via4 change where the old wires
+of the rerouted nets are removed. An antenna violation on a new net is
+fixed by the choice of layers or by the group's spare buffer, never by a
+diode. The result is the
+6_1_fill.odb of the flow variant ``eco``, which the flow's final report and
+GDS steps finish. The stage's record lists every net routed with its length
+and layers.
+
+14.5 Targets of release 1.6
+---------------------------
+
+Every figure below comes from a ``make signoff`` run on a clean checkout of
+the release commit, which rebuilds the base, applies the fix and judges the
+result with both ECO configurations.
+
+===================================  ==============  ======================  ======================
+Figure                               Release 1.5     1.6, tgen_eco           1.6, tgen_150_eco
+                                     (r28)           (133.3 MHz)             (150 MHz)
+===================================  ==============  ======================  ======================
+Counter clear                        any accepted    WSTRB[0] = 1 and        the same
+                                     write           WDATA[0] = 1 only
+Base database                        released        SHA-256 of the rebuilt  the same
+                                                     6_final.odb recorded
+Frozen against the base              none            ports, pins, pin        the same
+                                                     order, outline,
+                                                     placement, base
+                                                     layers, clock tree,
+                                                     TopMetal1 and TopVia1
+Cells added or removed               none            0 each                  the same
+Cells moved or resized               none            0 each                  the same
+Nets routed again                    none            the patch's nets only   the same
+Layer XOR against the base GDS       none            no base layer differs   the same
+Equivalence                          pass            equiv with the copy's   the same
+                                                     synthesis, rtl with
+                                                     the copy's RTL
+Testbench                            12 runs         12 runs on the copy's   the same
+                                                     RTL and both netlists,
+                                                     release 1.5's rule
+                                                     fails as a fault
+Setup slack, every mode and corner   +0.929,         0 min                   0 min
+                                     +0.121 ns
+Hold slack, every mode and corner    +0.023 ns       0 min                   0 min
+Workload power, sign-off's check     48.02,          49.6 mW max             55.8 mW max
+                                     54.01 mW
+clk_core register spread, late       0.201 ns        0.30 ns max             0.30 ns max
+clk_core mean late insertion         1.937 ns        1.958 ns max            1.958 ns max
+SRAM leads                           in windows      in windows              in windows
+Spare groups                         50 complete     49 complete, spare_g45  the same
+                                                     in use as listed
+Scan chains                          8, 426 and 427  unchanged               the same
+===================================  ==============  ======================  ======================
+
+Every other check, fault and own script of release 1.5 passes. If a target
+is lost after three different attempts in metal alone (tap points and gate
+mapping, the held route's method, antenna repair by layers or by the spare
+buffer), release 1.5 stays the signed-off release and the misses of the ECO
+configurations are listed as pending with their best figures. No base-layer
+cell is added and no limit is changed to make the fix pass.

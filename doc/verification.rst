@@ -644,3 +644,453 @@ generator checks        the rready hold taken off the counter       "counter rea
                         presented three clk_cfg cycles late, the    answered in cycle d + 4", "few requests held
                         register traffic taken out of workload      back {6: 2, 7: 3}"
 ======================  ==========================================  ==============================================
+
+11 Counter clear fix (release 1.6)
+==================================
+
+11.1 Patched copy
+-----------------
+
+From release 1.6 a write to UNDERRUN_COUNT or SATURATION_COUNT clears that
+counter only when s_axi_wstrb[0] and s_axi_wdata[0] are both 1
+(Rolleston-TGEN specification, section 14.1). The frozen design of release
+1.5 stays as it is: the RTL, the model, the testbench, the existing case
+folders, the generator, the model and unit tests and both design files. The
+fix is one patch, ``eco/counter_clear.patch``, with 23 hunks over five
+files, listed below.
+
+===========================  =====================================================
+File                         Change
+===========================  =====================================================
+rtl/tgen_regs.sv             ``s_axi_wstrb[0] & s_axi_wdata[0]`` added to the
+                             next state of clear_underrun and clear_saturation
+model/tgen_model.py          the same rule in the register write, and the option
+                             ``any_write_clears`` that restores release 1.5's
+                             rule for the negative tests
+tests/gen_cases.py           release 1.6 versions of counters, axi_collision and
+                             reset_cfg_axi, and the two joined case folders of
+                             section 11.2 with their checks
+tests/model/test_model.py    the four tests that cleared by writing zero now
+                             write one; ten new tests of the rule
+tests/unit/regs_tb.sv        the expected clear follows the rule; the counter
+                             scenario adds eight writes that keep or clear, and
+                             two clears while the core is not up
+===========================  =====================================================
+
+``make eco-copy`` copies rtl/, model/, tests/gen_cases.py,
+tests/ifft_trace.py, tests/model and tests/unit to a scratch folder, applies
+the patch with ``patch -p1 --fuzz=0`` and fails on any offset, fuzz,
+reversed or rejected hunk. The result replaces build/eco/src only when its
+content differs, so the builds that read the copy keep their dates. Every
+other target of eco/eco.mk depends on it.
+
+The ECO's design files, eco/design.json and eco/design_150.json, equal
+design.json and the 150 MHz design file except that "files" and "model"
+name the copy and the runs counters and reset_cfg become counters_w1c and
+reset_cfg_w1c. The locked testbench reads them unchanged from the
+repository root.
+
+11.2 Cases
+----------
+
+The testbench is locked and chains counters to axi_collision and reset_cfg
+to reset_cfg_axi by name, and a case folder of any other name runs alone,
+so three new folders would need fourteen runs where twelve are allowed. The
+patched generator therefore joins two cases in one stream as the chaining
+does: both reset pins fall in the END cycle of the first case, dac_ready
+and both response readies return high, and the second case starts, in
+reset, nine or ten cycles later on the same clk_cfg phase. counters_w1c
+holds counters then axi_collision and reset_cfg_w1c holds reset_cfg then
+reset_cfg_axi, each in its release 1.6 version, and the ten other cases run
+from their locked folders. The generator simulates each joined stream and
+both of its cases apart, and requires the samples, handshake cycles,
+responses, lost and withdrawn responses and boundaries of the stream to
+equal those of the two cases shifted to its cycles, so a joined run checks
+what the two chained runs would. ``make eco-cases-check`` requires the
+patched generator to write each of the ten locked folders and reset_cfg
+byte for byte, so their expected values hold under the new rule.
+
+The release 1.6 versions add the following to the scenarios of section 3.
+
+=============  ==================================================================
+Case           Additions and changes
+=============  ==================================================================
+counters       After frame 0, with both counters non-zero (1 each), four writes
+               to each counter that keep it: zero and 0xFFFFFFFE with strobe 0
+               set, one with strobes 0xE and all ones with no strobe. Each is
+               read back 20 cycles later while the block is quiet. The clears
+               while stalled write 0x12345679 (all strobes) and one (strobe 0
+               alone) and are read back; the clear among the 40 triggers
+               writes one, the SATURATION_COUNT clear at f = 400 0x80000001
+               with strobes 0x9. The generator requires every read back to
+               be checked by the model and to return the count before the
+               writes, or zero after a clear.
+axi_collision  Before the collided clears, a write of zero with all strobes
+               and a write of one with strobes 0xE to each counter, each met
+               by a read in the same clk_cfg cycle and read back 20 cycles
+               later. The UNDERRUN_COUNT clear writes one, the
+               SATURATION_COUNT clear all ones with strobe 0 alone (release
+               1.5's version had no strobes). The generator requires the
+               collided and later reads to return the unchanged counts (3 and
+               5), checked, and the reads after the clears zero.
+reset_cfg_axi  In frame 3 at f = 150, a write of zero to UNDERRUN_COUNT and a
+               read accepted just before a configuration reset lose their
+               responses, and the count read after the reset equals the one
+               before, with no trigger between the two reads. The lost clear
+               at f = 300 writes one.
+=============  ==================================================================
+
+On the copy's RTL the joined runs print the tallies below. Run against the
+release 1.5 RTL by hand, counters_w1c fails at cycle 1200 (read of
+UNDERRUN_COUNT expected 1, got 0) and reset_cfg_w1c at cycle 8936; the locked
+runs counters and reset_cfg fail on the copy's RTL (cycle 1192, and cycle
+2560 of reset_cfg_axi), which is why they are not played.
+
+=============  ========  ========  =====  =========  ======  =================
+Run            Writes    Reads     Lost   Withdrawn  Waited  Requests held off
+                                                             (write, read)
+=============  ========  ========  =====  =========  ======  =================
+counters_w1c   50        65        0      0          25      32, 29
+reset_cfg_w1c  42        29        7      2          18      22, 8
+=============  ========  ========  =====  =========  ======  =================
+
+11.3 Model tests and unit bench
+-------------------------------
+
+The patched model tests (77, against 67 in release 1.5) write one in the
+four tests that clear, and add a test of eight writes to both counters once
+two frames have saturated six times and one trigger was dropped: one with
+strobe 0 alone, all ones, and 0x12345679 with strobes 0x9 clear; zero,
+0xFFFFFFFE, one with strobes 0xE, all ones with no strobe and 0x100 with
+strobe 1 keep both counts. A test runs the same check with
+``any_write_clears`` and requires it to fail, and one requires SLVERR for
+clears while the core is not up. The patched unit bench regs_tb expects the
+clear pulse only under the rule, in the directed writes and in the 3,000
+random transfers, and runs with +break as the other control benches do.
+
+11.4 Faults
+-----------
+
+The ECO configurations plant each fault in the copy, which is what their
+bench reads. The patches lie in eco/faults/, each marked as a deliberate
+test bug. The first three are new and must fail the run counters_w1c; the
+last six are release 1.5's faults of the register block, moved to the copy.
+
+=========================  =================================================  ============================
+Patch                      Bug                                                Caught by (both grades)
+=========================  =================================================  ============================
+regs_any_write_clears      release 1.5's rule: any write to a counter clears  counters_w1c, cycle 1200
+regs_clear_ignores_strobe  data bit 0 alone clears                            counters_w1c, cycle 1320
+regs_clear_ignores_data    strobe 0 alone clears                              counters_w1c, cycle 1200
+regs_bvalid_drop           s_axi_bvalid falls without s_axi_bready            workload
+regs_bresp_follow          s_axi_bresp follows the bus while a B waits        workload
+regs_rdata_reload          s_axi_rdata reloaded while an R waits              workload
+regs_rdata_core_reset      a waiting R loses its data while the core is down  reset_core
+regs_write_while_b         a write accepted while its B waits                 workload
+regs_read_while_r          a read accepted while its R waits                  workload
+=========================  =================================================  ============================
+
+11.5 Make targets
+-----------------
+
+eco/eco.mk holds the targets below. The five marked CI are steps of
+``make ci``, in this order after function-150; eco-copy runs as their
+first prerequisite. The times were measured on this machine. The first
+column is a call without earlier output: eco-copy to eco-unit in a copy of
+the work tree with an empty build folder, as CI starts, and eco-synth in
+the work tree with build/eco/synth empty. The second is a call after an
+earlier one; the signoff steps redo all their work on every call.
+
+=====================  ====  ==========  ==========  ===============================================
+Target                 CI    Fresh       Again       What it does
+=====================  ====  ==========  ==========  ===============================================
+eco-copy               no    0.2 s       0.2 s       the patched copy, as in section 11.1
+eco-model-test         yes   11.8 s      10.1 s      pytest of the patched model tests on the copy:
+                                                     77 passed
+eco-cases-check        yes   11.3 s      8.2 s       the patched generator writes every case in the
+                                                     copy; eco/cases_check.py compares the folders and
+                                                     the runs of both ECO design files: 44 passed
+eco-cases              no    not timed   8.1 s       writes the two release 1.6 folders into
+                                                     tests/cases from the copy's generator
+eco-unit               yes   38.1 s      0.3 s       the patched regs_tb by the copy's ctrl.mk, with
+                                                     +break: 64,924 checks, and the +break run fails
+function-eco-mutants   yes   not run     181, 196 s  lock, design, bench, coverage, mutants and faults
+                                                     of tgen_eco, four threads
+function-150-eco       yes   not run     13, 9 s     lock, design and bench of tgen_150_eco
+eco-synth              no    47 s        not timed   the flow's synthesis stage with its hooks on the
+                                                     copy, into build/eco/synth
+=====================  ====  ==========  ==========  ===============================================
+
+Where a step was timed twice both times are given, since the machine was
+shared with other work. The five CI steps add 250 to 270 s, four to five
+minutes, to a CI run that starts from an empty build folder. The signoff
+steps were timed in the work tree only, since the lock check reads the
+project's locked files beside it. eco-synth ran with ``PNR_THREADS=4``; it
+wrote 54,619 cells against 54,608 for the same stage on release 1.5's RTL
+(56 s), of which tgen_regs has 861 against 850.
+
+11.6 Results
+------------
+
+=============================  ============================================  ==============================
+Configuration and checks       Result                                        Time
+=============================  ============================================  ==============================
+tgen_eco: lock, design,        every check passes; 12 runs BENCH PASS;       181 and 196 s (make
+bench, coverage, mutants,      lines 95.64 % (745 of 779), branches 91.85 %  function-eco-mutants)
+faults                         (417 of 454); mutants 30 of 30 and 20 of 20;
+                               faults 9 of 9
+tgen_150_eco: lock, design,    every check passes                            13 and 9 s (make
+bench                                                                        function-150-eco)
+tgen_150_eco: coverage,        the same figures as tgen_eco; faults 9 of 9   182 s, by hand with gatesim
+mutants, faults
+gatesim, both ECO              every run passes on the copy's synthesis      56 s and 63 s
+configurations                 from three random starts and all ones; the
+                               final netlist item fails, since the ECO's
+                               routed database does not exist yet
+tgen (release 1.5): make       every check passes; the same coverage and     147 and 184 s
+function-mutants               mutant figures as tgen_eco; faults 6 of 6
+tgen_150 (release 1.5): make   every check passes                            11 and 12 s
+function-150
+=============================  ============================================  ==============================
+
+No mutant of the default draw lies on the two new terms; the three new
+faults stand for them. A review draw (``--seed 2``) on the copy left two
+survivors, mutant 18 (a constant address bit of u_ifft.read_pending) and
+mutant 107 (u_lane0.rst_n stuck at 1 at the placer's request_valid), both
+outside the register block; the same draw on release 1.5's RTL leaves the
+same two, and both bars still pass.
+
+11.7 Checks seen failing
+------------------------
+
+Each check that came with the fix was seen to fail once on a bad input, in
+copies outside the repository or with a bad patch named on the command
+line, as listed below.
+
+========================  ==========================================  ==============================================
+Check                     Bad input                                   Seen
+========================  ==========================================  ==============================================
+eco-copy                  the patch with the tgen_regs hunk moved     "Hunk #1 succeeded at 95 (offset 2 lines)",
+                          two lines, and with one context line        "Hunk #1 FAILED at 95", each ending "does not
+                          changed; a tree with a comment of that      apply exactly"; a changed input outside the
+                          hunk reworded                               patch gave "made", an unchanged tree "up to
+                                                                      date"
+eco-cases-check           a byte changed in a committed release 1.6   "FAIL counters_w1c: the patched generator's
+                          folder and in a generated release 1.5       folder equals ...", "FAIL chirp ...", "run
+                          folder; a design file with +test=counters;  counters plays counters then axi_collision, a
+                          one with a thirteenth run                   release 1.5 folder that writes a counter", "13
+                                                                      runs, at most 12"
+joined stream             the second case started 400 cycles before   "counters_w1c: DAC samples differ from the two
+                          the first's END, and dac_ready left low at  cases played apart", both times
+                          the junction
+generator checks          the copy's generator with                   "counters: write (1180, 0, 0, 0) then read
+                          ``any_write_clears`` on by default          (1200, 1, 0, 0), count 1 expected",
+                                                                      "axi_collision: counters were zero",
+                                                                      "reset_cfg_axi: clear not seen"
+model tests               the patched tests on release 1.5's model;   6 of 77 fail, the five writes that must keep
+                          a copy of the patched model that clears on  a count and the option's test; 4 of the 10
+                          data bit 1 and answers OKAY while the core  counter tests fail, two clears, one keeping
+                          is not up                                   write and the test of the core not up
+unit bench                the patched regs_tb on release 1.5's        "underrun clear in k+2 is 1, expected 0" from
+                          tgen_regs                                   cycle 744, FAIL regs_tb
+ECO bench                 release 1.5's RTL and the two faults that   each fails counters_w1c, as in section 11.4
+                          drop one new term
+========================  ==========================================  ==============================================
+
+11.8 Not run or not covered
+---------------------------
+
+* The gate-level runs on the ECO's final netlist, and every check after
+  synthesis (equivalence, structure, timing, the frozen table), wait for the
+  ECO's routed database, which was not built here.
+* Icarus runs of counters_w1c and reset_cfg_w1c.
+* ``make ci`` as a whole. Only the added steps were timed, and release 1.5's
+  function steps beside them.
+* No bench case writes a counter while the core is not up; the unit bench
+  and a model test cover the SLVERR answer and the missing clear.
+* At the junction of a joined case the testbench keeps its pseudo-random
+  pattern on idle pins, where the chaining restarts it; the reference model
+  does not read those pins.
+* eco-cases-check compares with the work tree, which in CI is the commit; in
+  a work tree it does not see whether the folders are committed.
+* The model's own notes (tgen reference model, section 1.1) are frozen and
+  do not list its new option.
+
+12 Spare check with spares in use
+=================================
+
+12.1 Operation
+--------------
+
+The spare check (``make spare-cells``) judges the 50 spare groups of a
+database as described in the specification, section 13.5. A fix in metal
+wires some spares into the function, so the check can also read a list of
+the spare pins in use, which is passed with ``SPARE_IN_USE``. Without a list
+the check is that of release 1.5 and every group must be untouched. CI runs
+it in this way on the placed base, and its report is unchanged. Release 1.6
+keeps its list in ``eco/spares_in_use.txt``. With the release variant set
+to the fix (``TGEN_RELEASE=eco``, the default), ``make spare-cells`` and
+``make signoff`` check the fix's final database with that list.
+
+12.2 List of spares in use
+--------------------------
+
+The list holds one row for each spare pin that the fix wires, with the
+instance, the pin and the net separated by blanks. A net is written as the
+database names it, or as @INSTANCE/PIN for the net that holds another pin.
+The second form is used where the fix makes a net toward a pin of the
+function, so that the function's side of the connection is checked as well.
+Text after # is a comment. The rows of release 1.6 follow the netlist patch
+of the specification, section 14.3, and are listed below.
+
+==================  =====  =============================================  =====================================
+Spare               Pin    Net                                            Signal
+==================  =====  =============================================  =====================================
+spare_g45_nand2_0   A      net7412                                        s_axi_wstrb[0] after input7413
+spare_g45_nand2_0   B      net7380                                        s_axi_wdata[0] after input7381
+spare_g45_nand2_0   Y      eco_clear_enable_n                             NAND of strobe and data
+spare_g45_inv_0     A      u_regs/_0090_                                  old underrun clear term
+spare_g45_inv_0     Y      eco_underrun_term_n                            its inverse
+spare_g45_nor2_0    A      eco_underrun_term_n
+spare_g45_nor2_0    B      eco_clear_enable_n
+spare_g45_nor2_0    Y      @u_regs/clear_underrun$_SDFF_PN0_/D            new D of the underrun clear
+spare_g45_inv_1     A      u_regs/_0091_                                  old saturation clear term
+spare_g45_inv_1     Y      eco_saturation_term_n                          its inverse
+spare_g45_nor2_1    A      eco_saturation_term_n
+spare_g45_nor2_1    B      eco_clear_enable_n
+spare_g45_nor2_1    Y      @u_regs/clear_saturation$_SDFF_PN0_/D          new D of the saturation clear
+==================  =====  =============================================  =====================================
+
+The port taps and old terms are the nets of release 1.5's final database,
+and the new nets carry the names that the patch step gives them.
+
+12.3 Rules
+----------
+
+A listed pin is exempt from the tie, output, do-not-touch and function-net
+rules of an untouched spare, and is judged by the rules below instead. Every
+other spare pin, those of a listed spare included, keeps the rules of release
+1.5, so an unlisted input must stay on a tie of its own group and an unlisted
+output must stay open. A spare in use must still be fixed.
+
+=========================================================  ==================================================
+Rule                                                       Finding when broken
+=========================================================  ==================================================
+Every row parses and names a signal pin of a spare once    Unparsed line, unknown cell, pin or net, or a
+                                                           pin listed twice
+A listed pin lies on its listed net                        Pin open, on a tie net or on another net
+A listed net is no tie net                                 Row names a tie net
+A listed net has exactly one driver                        Net undriven or driven twice
+A listed spare is no longer fully tied                     Every input on a tie and every output open
+Every group without a listed spare is complete and tied    Findings of items 1 to 3, as in release 1.5
+=========================================================  ==================================================
+
+A list that names no pin fails, and so does a list that cannot be read. A
+listed flip-flop is not checked against the clock and scan rules of the
+specification, section 13.4, which release 1.6 does not need.
+
+12.4 Report
+-----------
+
+With a list, the report gains item 9, which gives every listed pin with its
+net, one line for each group with the spares used and the spares left by
+kind, and the placement and do-not-touch state of each spare in use. Groups
+without a listed spare count as complete when all 19 cells are present and
+tied. The verdict line names the groups in use, as in the line below from a
+copy of the rebuilt final database of release 1.5, wired as listed::
+
+    spare-cells: PASS 50 groups, 49 complete, spare_g45 in use as listed, worst reach 187.6 um,
+    spares 2.11% of cell area, 2.3 s
+
+12.5 Negative test
+------------------
+
+``make spare-cells-in-use-negative`` makes its inputs from ``SPARE_DATABASE``
+with ``scripts/spare_break.py``. It wires a copy as the list says, then moves
+one more pin of that copy (``SPARE_UNLISTED``, by default spare_g45_xor2_0/A
+onto u_regs/_0090_). The target passes only if every run ends as listed
+below. On the rebuilt final database of release 1.5 it passed in 15 to 20 s.
+
+==============================  =============  ======  =========================================================
+Input                           List           Result  Findings seen
+==============================  =============  ======  =========================================================
+Copy wired as listed            release 1.6    PASS    49 complete, spare_g45 in use as listed
+Same copy, one pin unlisted     release 1.6    FAIL    2, both on spare_g45_xor2_0/A (off its tie, on a
+                                                       function net)
+Copy wired as listed            none           FAIL    every moved input off its tie, every used output driving
+Rebuilt base, unwired           release 1.6    FAIL    each listed spare still fully tied, each listed pin on
+                                                       a tie or a missing net
+==============================  =============  ======  =========================================================
+
+The older ``make spare-cells-negative`` (a copy without spares and a copy
+with a gate removed and a tie cut) still passes.
+
+13 Layer XOR against the base
+=============================
+
+13.1 Operation
+--------------
+
+``make mask-diff`` compares the GDS of the fix (``MASK_ECO``, by default the
+``eco`` variant's 6_final.gds) with the base (``MASK_BASE``, the ``base``
+variant's 6_final.gds) below the top cell tgen. Every layer and datatype
+present in either file is XORed exactly, in one flat pass over tiles of
+250 um on 4 threads, with KLayout's Python module (``PYTHON_EXE``). Texts
+are compared apart, by string and position. The report is written to
+``build/flow/checks/mask_diff.txt`` and ends with a PASS or FAIL line.
+
+13.2 Layer classes
+------------------
+
+Each layer is judged by its class, given below by GDS layer number. Via1
+counts as a layer of the fix, since the fix reaches Metal1 cell pins through
+it.
+
+=============  ======================================================  ======================================
+Class          GDS layers, every datatype                              A difference
+=============  ======================================================  ======================================
+fix            Via1 19, Metal2 10, Via2 29, Metal3 30, Via3 49,        Listed with its XOR area and shape
+               Metal4 50, Via4 66, Metal5 67                           count
+review         Metal1 8                                                Listed and marked for review
+frozen metal   TopVia1 125, TopMetal1 126                              Fails
+base           Every other layer (wells, implants, Activ, GatPoly,     Fails
+               Cont, boundaries, TopVia2, TopMetal2 and the rest)
+=============  ======================================================  ======================================
+
+The check also fails on a missing or unreadable file, a file without the
+cell tgen, a layer holding shapes that are neither polygons nor texts, a
+crash, and a run that exceeds ``MASK_TIMEOUT`` (1800 s).
+
+13.3 Results on the rebuilt base
+--------------------------------
+
+The rebuilt final GDS of release 1.5 holds 34 layers, 194 cells and 1,129,620 placements
+below tgen. Against itself the check passed in two runs, with the figures
+below.
+
+==========================  ==============================
+Figure                      Base against base
+==========================  ==============================
+Wall time of the target     50.5 and 55.5 s
+XOR pass, 34 layers         34.8 s in the first run
+Peak memory                 0.72 GB
+Result                      PASS, no layer differs
+==========================  ==============================
+
+13.4 Negative test
+------------------
+
+``make mask-diff-negative`` writes three copies of ``MASK_BASE`` with
+``scripts/mask_edit.py`` and runs the check on each and on the base itself.
+It passes only if every run ends as listed below. On the rebuilt base it took
+3 min 35 s and 4 min 13 s in two runs, each check between 47 and 65 s.
+
+=================================================  ======  ====================================================
+Copy                                               Result  Seen
+=================================================  ======  ====================================================
+The base itself                                    PASS    no layer differs
+A 10 x 1 um box on Metal3 at (100, 100) um         PASS    Metal3.drawing listed, 10.000 um2 in 1 shape
+First sg13g2_nand2_2 moved by one site (0.48 um)   FAIL    Activ 1.766, GatPoly 1.754, Cont 0.715 and pSD
+                                                           0.626 um2, Metal1 listed for review
+A 10 x 1 um box on TopMetal1 at (100, 100) um      FAIL    TopMetal1.drawing, 9.620 um2 in 1 shape
+=================================================  ======  ====================================================

@@ -213,7 +213,7 @@ check-ties: place
 	    --before $(PNR_RESULTS)/3_4_place_resized.odb --after $(PNR_RESULTS)/3_place.odb
 
 # The placement coloured by unit, of any database
-PNR_UNIT_DATABASE ?= $(PNR_RESULTS)/6_final.odb
+PNR_UNIT_DATABASE ?= $(TGEN_RELEASE_RESULTS)/6_final.odb
 PNR_UNIT_NAME      = $(basename $(notdir $(PNR_UNIT_DATABASE)))
 
 .PHONY: unit-picture
@@ -226,14 +226,15 @@ unit-picture:
 	    -rd "title=tgen at commit $$(git -C $(PNR_ROOT) describe --always --dirty 2>/dev/null || echo unknown), database $(PNR_UNIT_NAME)" \
 	    -r $(PNR_ROOT)/scripts/unit_picture.py
 
-# Insertion delay and skew of each clock, by default on the final database
-# at sign-off's extraction
-PNR_CLOCK_DATABASE ?= $(PNR_RESULTS)/6_final.odb
+# Insertion delay and skew of each clock, by default on the release's final
+# database at sign-off's extraction
+PNR_CLOCK_DATABASE ?= $(TGEN_RELEASE_RESULTS)/6_final.odb
+PNR_CLOCK_SPEF     ?= $(TGEN_RELEASE_PARASITICS)
 
 clock-report:
 	@mkdir -p $(PNR_BUILD)/checks
 	set -o pipefail; TGEN_ROOT=$(PNR_ROOT) TGEN_VIEWS=$(PNR_VIEWS) TGEN_DATABASE=$(PNR_CLOCK_DATABASE) \
-	    TGEN_SPEF_DIR=$(PNR_PARASITICS)/final \
+	    TGEN_SPEF_DIR=$(PNR_CLOCK_SPEF) \
 	    $(PNR_OPENROAD) $(PNR_ROOT)/scripts/clock_report.tcl 2>&1 | grep -v "^\[INFO" | \
 	    tee $(PNR_BUILD)/checks/clock_report_$(basename $(notdir $(PNR_CLOCK_DATABASE))).txt
 

@@ -19,7 +19,7 @@ VIEWS_OUT      ?= $(abspath $(PNR_BUILD)/../views/$(TGEN_CONFIG))
 VIEWS_THREADS  ?= $(or $(THREADS),4)
 VIEWS_PYTHON   ?= $(PYTHON_EXE)
 
-VIEWS_FINAL     = $(PNR_RESULTS)/6_final
+VIEWS_FINAL     = $(TGEN_RELEASE_RESULTS)/6_final
 VIEWS_STAMPS    = $(VIEWS_OUT)/stamps
 VIEWS_LOGS      = $(VIEWS_OUT)/logs
 VIEWS_CHECKS    = $(VIEWS_OUT)/checks

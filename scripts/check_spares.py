@@ -15,6 +15,8 @@ import numpy
 import odb
 from openroad import Design, Tech, Timing
 
+import spare_list
+
 KINDS = [
     ("sdfrbpq", "sg13g2_sdfrbpq_1", 2),
     ("nand2",   "sg13g2_nand2_2",   2),
@@ -56,6 +58,8 @@ CLOCK_STAGE = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
 failures = []
 report = None
+listed = {}
+used = set()
 
 
 def say(text=""):
@@ -98,6 +102,14 @@ def pin(iterm):
 
 def signal_pins(inst):
     return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in SUPPLY]
+
+
+def is_listed(iterm):
+    return (iterm.getInst().getName(), iterm.getMTerm().getName()) in listed
+
+
+def in_use(inst):
+    return inst.getName() in used
 
 
 def physical_only(master):
@@ -188,7 +200,7 @@ def check_ties(block, groups):
             if kind_of(name) == TIE:
                 continue
             for iterm in signal_pins(inst):
-                if not iterm.isInputSignal():
+                if not iterm.isInputSignal() or is_listed(iterm):
                     continue
                 inputs += 1
                 net = iterm.getNet()
@@ -209,7 +221,7 @@ def check_ties(block, groups):
     for group, cells in groups.items():
         for name, inst in cells.items():
             output = inst.findITerm(TIE_PIN) if kind_of(name) == TIE else None
-            if output is not None and output.getNet() is not None:
+            if output is not None and output.getNet() is not None and not is_listed(output):
                 nets[output.getNet().getName()] = group
     for net in block.getNets():
         match = SPARE_NET.match(net.getName())
@@ -247,7 +259,7 @@ def check_outputs(groups):
             if kind_of(name) == TIE:
                 continue
             for iterm in signal_pins(inst):
-                if not iterm.isOutputSignal():
+                if not iterm.isOutputSignal() or is_listed(iterm):
                     continue
                 outputs += 1
                 net = iterm.getNet()
@@ -273,9 +285,9 @@ def check_fixed(groups):
             if kind_of(name) == FLIP_FLOP:
                 if inst.isDoNotTouch():
                     found.append(f"{name} is do-not-touch, which stops the clock tree builder")
-            elif not inst.isDoNotTouch():
+            elif not inst.isDoNotTouch() and not in_use(inst):
                 found.append(f"{name} is not do-not-touch")
-            if kind_of(name) == TIE:
+            if kind_of(name) == TIE and not in_use(inst):
                 net = inst.findITerm(TIE_PIN).getNet() if inst.findITerm(TIE_PIN) else None
                 if net is not None and not net.isDoNotTouch():
                     found.append(f"tie net {net.getName()} is not do-not-touch")
@@ -298,7 +310,7 @@ def check_clocks(groups):
         for name, inst in sorted(members.items()):
             for iterm in signal_pins(inst):
                 net = iterm.getNet()
-                if net is None:
+                if net is None or is_listed(iterm):
                     continue
                 pins += 1
                 function = [pin(other) for other in net.getITerms() if spare_group(other.getInst()) is None]
@@ -320,6 +332,8 @@ def check_clocks(groups):
                 iterm = inst.findITerm(pin_name)
                 if iterm is None:
                     found.append(f"{name} has no pin {pin_name}")
+                elif is_listed(iterm):
+                    continue
                 elif iterm.getNet() is None or tie_driver(iterm.getNet(), group) is None:
                     found.append(f"{pin(iterm)} is not on a tie net of {group}")
     findings(5, found, f"{flops} spare flip-flops with {', '.join(FLOP_PINS)} on their groups' ties")
@@ -525,6 +539,132 @@ def list_leaves(block, dbu, centres, timing):
 
 
 # ------------------------------------------------------------------------------
+# Spares in use
+# ------------------------------------------------------------------------------
+
+
+def is_tie(net):
+    return bool(SPARE_NET.match(net.getName())) or any(
+        iterm.isOutputSignal() and spare_group(iterm.getInst()) and kind_of(iterm.getInst().getName()) == TIE
+        for iterm in net.getITerms())
+
+
+def listed_net(block, row):
+    if row.reference is None:
+        net = block.findNet(row.net)
+        return (net, None) if net else (None, f"line {row.line}: no net {row.net} in the database")
+    owner = block.findInst(row.reference[0])
+    iterm = owner.findITerm(row.reference[1]) if owner else None
+    listing = f"line {row.line}: {row.instance}/{row.pin} is listed with {spare_list.target(row)[1:]}"
+    if iterm is None:
+        return None, f"{listing}, a pin that the database lacks"
+    if iterm.getNet() is None:
+        return None, f"{listing}, which is on no net"
+    return iterm.getNet(), None
+
+
+# Output pins and input ports drive a net
+def drivers(net):
+    return ([pin(iterm) for iterm in net.getITerms() if iterm.isOutputSignal()]
+            + [f"port {bterm.getName()}" for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"])
+
+
+def fully_tied(inst):
+    for iterm in signal_pins(inst):
+        net = iterm.getNet()
+        if iterm.isInputSignal() and (net is None or not is_tie(net)):
+            return False
+        if iterm.isOutputSignal() and net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+            return False
+    return True
+
+
+def group_tied(group, cells):
+    for name, inst in cells.items():
+        if kind_of(name) == TIE:
+            continue
+        for iterm in signal_pins(inst):
+            net = iterm.getNet()
+            if iterm.isInputSignal() and (net is None or tie_driver(net, group) is None):
+                return False
+            if iterm.isOutputSignal() and net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+                return False
+    return True
+
+
+def check_in_use(block, groups, path, rows, errors):
+    title("9  Spares in use")
+    say(f"list {path}: {len(rows)} pins of {len({row.instance for row in rows})} spares")
+    found = list(errors)
+    if not rows and not errors:
+        found.append(f"{path} lists no spare pin")
+    members = {name: inst for cells in groups.values() for name, inst in cells.items()}
+
+    # Listed pins on their nets
+    for row in rows:
+        inst = members.get(row.instance)
+        iterm = inst.findITerm(row.pin) if inst else None
+        if inst is None:
+            found.append(f"line {row.line}: {row.instance} is not a spare cell of the database")
+            continue
+        if iterm is None or iterm.getSigType() in SUPPLY:
+            found.append(f"line {row.line}: {row.instance} ({inst.getMaster().getName()}) has no signal pin {row.pin}")
+            continue
+        expected, problem = listed_net(block, row)
+        if problem:
+            found.append(problem)
+            continue
+        net = iterm.getNet()
+        listing = expected.getName() + (f" (the net of {spare_list.target(row)[1:]})" if row.reference else "")
+        if is_tie(expected):
+            found.append(f"line {row.line}: {pin(iterm)} is listed on {listing}, which is a tie net")
+        elif net is None:
+            found.append(f"{pin(iterm)} is open, listed on {listing}")
+        elif net.getId() != expected.getId():
+            found.append(f"{pin(iterm)} is on {net.getName()}{', a tie net,' if is_tie(net) else ''} "
+                         f"listed on {listing}")
+        elif len(drivers(net)) != 1:
+            found.append(f"{pin(iterm)} is on {net.getName()} as listed, which is driven by "
+                         f"{', '.join(drivers(net)) or 'nothing'}")
+        else:
+            say(f"      {pin(iterm):<24} on {net.getName()}"
+                + (f" with {spare_list.target(row)}" if row.reference else ""))
+
+    for name in sorted(used):
+        if name in members and fully_tied(members[name]):
+            found.append(f"{name} is listed in use but still fully tied")
+
+    # Use by group
+    say()
+    say(f"{'group':<11} {'used':>4} {'left':>4}  spares used, then spares left by kind")
+    complete = 0
+    busy = []
+    for group, cells in groups.items():
+        taken = sorted(name for name in cells if name in used)
+        left = defaultdict(int)
+        for name in cells:
+            if name not in used and kind_of(name) != TIE:
+                left[kind_of(name)] += 1
+        spare = ", ".join(f"{kind} {left[kind]}" for kind, _, _ in KINDS if left[kind])
+        say(f"{group:<11} {len(taken):>4} {sum(left.values()):>4}  "
+            + (f"{' '.join(name[len(group) + 1:] for name in taken)}; left " if taken else "") + spare)
+        expected = {f"{group}_{kind}_{index}" for kind, _, count in KINDS for index in range(count)}
+        if taken:
+            busy.append(group)
+        elif set(cells) == expected and group_tied(group, cells):
+            complete += 1
+    say()
+    for name in sorted(used):
+        if name in members:
+            inst = members[name]
+            say(f"      {name} {inst.getPlacementStatus()}, "
+                f"{'do-not-touch' if inst.isDoNotTouch() else 'not do-not-touch'}")
+    findings(9, found, f"every listed pin on its net, {complete} groups complete and tied, "
+                       f"{', '.join(busy) if busy else 'no group'} in use as listed")
+    return complete, busy
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -536,6 +676,7 @@ def main():
     parser.add_argument("--report", help="copy of the printed report")
     parser.add_argument("--groups", type=int, help="number of groups planned")
     parser.add_argument("--liberty", required=True, help="slow standard-cell Liberty, for the clock pin loads")
+    parser.add_argument("--in-use", help="list of spare pins in use, INSTANCE PIN NET a row")
     args = parser.parse_args()
     if args.report:
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
@@ -544,10 +685,16 @@ def main():
     start = time.time()
     say(f"spare-cells {args.odb}")
     groups = {}
-    worst = area = None
+    worst = area = usage = None
     try:
         if not os.path.isfile(args.odb):
             raise FileNotFoundError(f"no database {args.odb}")
+        if args.in_use:
+            if not os.path.isfile(args.in_use):
+                raise FileNotFoundError(f"no list of spares in use {args.in_use}")
+            rows, errors = spare_list.read(args.in_use)
+            listed.update(((row.instance, row.pin), row) for row in rows)
+            used.update(row.instance for row in rows)
         if not os.path.isfile(args.liberty):
             raise FileNotFoundError(f"no Liberty {args.liberty}")
         tech = Tech()
@@ -571,12 +718,16 @@ def main():
         worst = check_reach(block, dbu, centres)
         area = check_area(block, dbu, groups)
         list_leaves(block, dbu, centres, timing)
+        if args.in_use:
+            usage = check_in_use(block, groups, args.in_use, rows, errors)
     except Exception as error:
         say(traceback.format_exc().rstrip())
         check(False, f"check stopped: {type(error).__name__}: {error}")
 
     say()
     figures = [f"{len(groups)} group{'' if len(groups) == 1 else 's'}"]
+    if usage is not None:
+        figures.append(f"{usage[0]} complete, {' and '.join(usage[1]) or 'none'} in use as listed")
     if worst is not None:
         figures.append(f"worst reach {worst:.1f} um")
     if area is not None:

@@ -10,7 +10,13 @@ CHECKS_THREADS ?= 3
 # in CHECKS_RESULTS (6_final, 5_route, 4_cts, 3_place), and scan-shift reads
 # scan_chains.txt from the matching reports folder unless SCAN_REPORT is given.
 CHECKS_FLOW    ?= $(CHECKS_ROOT)/$(TGEN_BUILD_ROOT)/flow
-CHECKS_RESULTS ?= $(CHECKS_FLOW)/results/ihp-sg13g2/tgen/base
+CHECKS_RESULTS ?= $(TGEN_RELEASE_RESULTS)
+
+# The fix leaves the chains as they are, so its database is traced against
+# the base's chain report.
+ifeq ($(TGEN_RELEASE),eco)
+SCAN_REPORT    ?= $(CHECKS_FLOW)/reports/ihp-sg13g2/tgen/base/scan_chains.txt
+endif
 CHECKS_WORK    ?= $(CHECKS_ROOT)/$(TGEN_BUILD_ROOT)/dft
 CHECKS_ARGS     = --results $(CHECKS_RESULTS) --threads $(CHECKS_THREADS) $(if $(DATABASE),--database $(DATABASE))
 

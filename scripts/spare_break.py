@@ -1,6 +1,6 @@
 # ==============================================================================
 # spare_break.py
-# Broken or bare copy of a database with spares
+# Broken, bare or rewired copy of a spares database
 # ==============================================================================
 
 import argparse
@@ -8,6 +8,8 @@ import os
 import sys
 
 import odb
+
+import spare_list
 
 
 # Do-not-touch cells and nets refuse to be cut or removed, so clear the
@@ -62,6 +64,59 @@ def cut(block, name):
     print(f"spare_break: cut {name} from {net.getName()}")
 
 
+def find_pin(block, name):
+    inst_name, _, pin_name = name.rpartition("/")
+    inst = block.findInst(inst_name)
+    iterm = inst.findITerm(pin_name) if inst is not None else None
+    if iterm is None:
+        sys.exit(f"spare_break: no pin {name}")
+    return iterm
+
+
+def move(iterm, net):
+    old = iterm.getNet()
+    if old is not None and old.getId() == net.getId():
+        return
+    marks = [(item, item.isDoNotTouch()) for item in (iterm.getInst(), old, net) if item is not None]
+    for item, _ in marks:
+        item.setDoNotTouch(False)
+    if old is not None:
+        iterm.disconnect()
+    iterm.connect(net)
+    for item, touch in marks:
+        item.setDoNotTouch(touch)
+    print(f"spare_break: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
+          f"from {old.getName() if old else 'no net'} to {net.getName()}")
+
+
+def wire(block, name, net_name):
+    net = block.findNet(net_name) or odb.dbNet_create(block, net_name)
+    move(find_pin(block, name), net)
+
+
+# A pin listed with @INSTANCE/PIN joins the net of that pin, unless that
+# net is a tie or the listed pin would drive a function input there. Then
+# both go onto a new net, as a fix would wire them.
+def wire_list(block, path):
+    rows, errors = spare_list.read(path)
+    if errors or not rows:
+        sys.exit("spare_break: " + ("; ".join(errors) if errors else f"{path} lists no spare pin"))
+    created = 0
+    for row in rows:
+        name = f"{row.instance}/{row.pin}"
+        if row.reference is None:
+            wire(block, name, row.net)
+            continue
+        iterm = find_pin(block, name)
+        other = find_pin(block, spare_list.target(row)[1:])
+        net = other.getNet()
+        if net is None or net.getName().startswith("spare_") or (iterm.isOutputSignal() and other.isInputSignal()):
+            created += 1
+            net = odb.dbNet_create(block, f"eco_net_{created}")
+            move(other, net)
+        move(iterm, net)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="database with spares")
@@ -69,9 +124,12 @@ def main():
     parser.add_argument("--strip", action="store_true", help="remove every spare cell and net")
     parser.add_argument("--remove", help="spare cell to remove")
     parser.add_argument("--cut", help="spare input INST/PIN to take off its tie")
+    parser.add_argument("--wire-list", help="list of spares in use to wire as listed")
+    parser.add_argument("--wire", action="append", default=[], metavar="INST/PIN=NET",
+                        help="pin to move onto a net, made if missing")
     args = parser.parse_args()
-    if not (args.strip or args.remove or args.cut):
-        sys.exit("spare_break: give --strip, --remove or --cut")
+    if not (args.strip or args.remove or args.cut or args.wire_list or args.wire):
+        sys.exit("spare_break: give --strip, --remove, --cut, --wire-list or --wire")
     if os.path.realpath(args.out) == os.path.realpath(args.odb):
         sys.exit("spare_break: will not write over the database it reads")
     if not os.path.isfile(args.odb):
@@ -88,6 +146,13 @@ def main():
         remove(block, args.remove)
     if args.cut:
         cut(block, args.cut)
+    if args.wire_list:
+        wire_list(block, args.wire_list)
+    for item in args.wire:
+        name, _, net_name = item.partition("=")
+        if not net_name:
+            sys.exit(f"spare_break: --wire {item} is not INST/PIN=NET")
+        wire(block, name, net_name)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     odb.write_db(db, args.out)

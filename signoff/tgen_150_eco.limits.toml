@@ -1,0 +1,9 @@
+# ==============================================================================
+# tgen_150_eco.limits.toml
+# Sign-off limits of the counter-clear fix at 150 MHz
+# ==============================================================================
+
+# The metal-only fix of release 1.6 is held to the limits and goals of its
+# grade, unchanged. Its frozen table and its own goals follow the fix, so they
+# stand in the configuration.
+include = "signoff/tgen_150.limits.toml"
