@@ -15,15 +15,15 @@ tgen synthesizes up to 64 readout tones for one resonator feedline and streams
 complex samples to a DAC interface. The chip holds two instances, one per
 feedline. Each instance is a hard macro on IHP SG13G2, implemented and
 checked flat as one level, so its views describe the whole macro. These
-notes describe release 1.4, built from a clean checkout and judged in run
-r25. One layout is signed off at two speed grades, clk_core at 133.3 MHz
-(configuration tgen) and at 150 MHz (configuration tgen_150), so one GDS,
-netlist and LEF serve both, and each grade has its own timing views,
-clock files and hand-off SDC (section 8). The chip picks the grade by the
-clocks it supplies and the views it loads. Release 1.4 keeps the function,
-ports, outline, pins and grid of the earlier releases; it changes the
-butterfly's adders and the layout (specification, section 12). Its main
-figures are listed below.
+notes describe release 1.6 (run r30), which is release 1.5's layout with
+the counter clear fixed in the metal layers (section 10). One layout is
+signed off at two speed grades, clk_core at 133.3 MHz (configuration
+tgen_eco) and at 150 MHz (configuration tgen_150_eco), so one GDS, netlist
+and LEF serve both, and each grade has its own timing views, clock files
+and hand-off SDC (section 8). The chip picks the grade by the clocks it
+supplies and the views it loads. Release 1.6 keeps the ports, outline,
+pins, grid, placement and clock tree of release 1.5. Its main figures are
+listed below.
 
 ==========================  ====================================================
 Figure                      Value
@@ -400,15 +400,24 @@ the new ones, since the insertion delays, the clock-to-output and the
 clk_core pin capacitance have changed. Release 1.4 (run r25) rebuilds the
 layout with the butterfly's late-carry adders and closes it at 150 MHz,
 and its views are written for each grade by the same scripts. A chip that
-used the views of 1.3 must take those of 1.4 for the same reason.
+used the views of 1.3 must take those of 1.4 for the same reason. Release
+1.5 (run r28) adds the spare groups and rebuilds the layout again. Release
+1.6 (run r30) keeps release 1.5's layout and changes only its metal wiring,
+and its views are written from the fix's database (configurations tgen_eco
+and tgen_150_eco, in build/views/CONFIG). Its netlist holds the five spares
+of spare_g45 wired into the register block, and the timing of
+s_axi_wstrb[0] and s_axi_wdata[0] changes with their new loads, so a chip
+that used the views of 1.5 must take those of 1.6.
 
 8.2 Files
 ---------
 
 ``make views TGEN_CONFIG=CONFIG`` builds the hand-off views of one grade
-into build/views/CONFIG/ from the final database, and ``make check-views
-TGEN_CONFIG=CONFIG`` checks them; CONFIG is tgen (133.3 MHz, the default)
-or tgen_150 (150 MHz). ``make signoff`` runs both for both grades. The
+into build/views/CONFIG/ from the release's final database, and ``make
+check-views TGEN_CONFIG=CONFIG`` checks them. For release 1.6 CONFIG is
+tgen_eco (133.3 MHz) or tgen_150_eco (150 MHz), and tgen or tgen_150 with
+``TGEN_RELEASE=base`` give release 1.5's. ``make signoff`` runs both for
+both grades of the release. The
 GDS, LEF, netlist and SPEF of the two folders are the same files of the
 one layout; the timing files differ by the periods of the functional mode
 and its reset bound. MODE is func or shift and CORNER slow or fast, so each

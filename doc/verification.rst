@@ -900,12 +900,12 @@ ECO bench                 release 1.5's RTL and the two faults that   each fails
 11.8 Not run or not covered
 ---------------------------
 
-* The gate-level runs on the ECO's final netlist, and every check after
-  synthesis (equivalence, structure, timing, the frozen table), wait for the
-  ECO's routed database, which was not built here.
+* The gate-level runs on the ECO's final netlist and the checks after
+  synthesis (equivalence, structure, timing, the frozen table) ran in the
+  sign-off runs of both ECO configurations (runs r29 and r30), not in CI.
 * Icarus runs of counters_w1c and reset_cfg_w1c.
-* ``make ci`` as a whole. Only the added steps were timed, and release 1.5's
-  function steps beside them.
+* ``make ci`` as a whole passed on a clean clone of commit 65980ad (17
+  steps, 849 s beside a sign-off run).
 * No bench case writes a counter while the core is not up; the unit bench
   and a model test cover the SLVERR answer and the missing clear.
 * At the junction of a joined case the testbench keeps its pseudo-random
@@ -1076,6 +1076,11 @@ XOR pass, 34 layers         34.8 s in the first run
 Peak memory                 0.72 GB
 Result                      PASS, no layer differs
 ==========================  ==============================
+
+On the fix's GDS against the rebuilt base (run r29) the check passed in
+57 s. It found no difference on any base layer, TopVia1 or TopMetal1, and
+listed Metal1 (via landing pads, for review), Via1 to Via4 and Metal2 to
+Metal5 (integration notes, section 10.2).
 
 13.4 Negative test
 ------------------

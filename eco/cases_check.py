@@ -3,21 +3,6 @@
 # cases_check.py
 # Case folders of the counter-clear fix against the generator's output
 # ==============================================================================
-"""Compare the case folders that the patched generator wrote in the copy
-with the project's, and check that the ECO's runs cover every case.
-
-* Each release 1.6 folder (a joined case of the patched generator) equals
-  the committed one under tests/cases/ byte for byte.
-* Each release 1.5 folder that the ECO's bench plays unchanged equals what
-  the patched generator writes for it byte for byte, so its expected values
-  hold under the new rule too.
-* Each case that writes a counter comes out of the patched generator
-  changed, so its release 1.5 folder cannot serve the ECO.
-* The runs of each ECO design file are at most twelve, none of them plays a
-  changed folder (the bench chains its second case by name), and together
-  they play every case of the project once, the changed ones in their
-  release 1.6 versions.
-"""
 
 import argparse
 import filecmp

@@ -62,6 +62,10 @@ r24    (j)        clock tree  -0.007    -0.018     +0.030    .         .      16
 r24    (j)        global rt.  -0.503    -26.613    +0.011    0         .      1667.04 x 1190.70    721,405
 r24    (j)        sign-off    +0.033    .          +0.023    0         0      1667.04 x 1190.70    724,176
 r25    87736a1    sign-off    +0.033    .          +0.023    0         0      1667.04 x 1190.70    724,176
+r27    (k)        sign-off    +0.121    .          +0.023    0         0      1667.04 x 1190.70    744,495
+r28    6f3bfd0    sign-off    +0.121    .          +0.023    0         0      1667.04 x 1190.70    744,495
+r29a   (l)        sign-off    +0.121    .          +0.023    0         1      1667.04 x 1190.70    744,495
+r29    65980ad    sign-off    +0.121    .          +0.023    0         0      1667.04 x 1190.70    744,495
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -82,7 +86,12 @@ be10036 on the same flow; its outline was still derived from the netlist.
 19ea527 before the outline was frozen; its record run failed the die area
 goal and was stopped. (j) The release candidate: the working tree of the
 release commit of 1.4, at the frozen outline and with the launch guard of
-commit d6238a7, whose record runs passed both configurations.
+commit d6238a7, whose record runs passed both configurations. (k) The
+release candidate of 1.5, the working tree of its release commit. (l) The
+counter clear fix's first held route on release 1.5's rebuilt database,
+before the work was committed; its one DRC item is the Metal2 spacing of
+runs/r29_eco_build.rst, section 3. From r29 on the sign-off rows give the
+tgen_150_eco configuration.
 
 The records are:
 
@@ -145,13 +154,26 @@ The records are:
 * r25_release.rst: make signoff from a clean checkout and the release runs
   of tgen 1.4 at both grades, with the breakdown of 1.4 beside that of 1.3
   and the grade's worst paths.
+* r26_spare_trial.rst: one spare group in release 1.4's placed database,
+  judged by sign-off's early run.
+* r27_spare_build.rst: the spare grid, the late-carry prefix kept, the cap
+  on the balance target and the record runs of release 1.5.
+* r28_release.rst: make signoff from a clean checkout and the release runs
+  of tgen 1.5.
+* r29_eco_build.rst: release 1.5's database rebuilt and hashed, the counter
+  clear fix patched, timed, routed with every other net held, and the
+  record runs of both ECO configurations.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.
 tgen_final.png and tgen_units.png are the routed layout of the release run
-(r25), drawn by scripts/flow_picture.py from its GDS and by
+(r28), drawn by scripts/flow_picture.py from its GDS and by
 scripts/unit_boxes.py and scripts/unit_picture.py from its database,
 coloured by unit.
+tgen_eco.png draws the counter clear fix of the release run (r30): the
+shapes of Metal1 to Metal5 and their vias that the fix's GDS has and the
+base's lacks, in red over the fix's wiring near spare_g45, by
+scripts/eco_picture.py.
 tgen_clock.png and tgen_clock_r18.png draw clk_core's register arrivals of
 releases 1.3 and 1.2 over the floorplan, by scripts/clock_picture.py from
 the sinks that make clock-spread writes.
