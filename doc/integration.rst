@@ -33,8 +33,8 @@ signal routing              Metal1 to Metal5
 supply pins                 VDD and VSS on TopMetal1, nothing on TopMetal2
 memories                    seven RM_IHPSG13_1P_64x64_c2_bm_bist of the kit
 logic cells                 50,098 (run r25; 50,006 in release 1.3)
-workload power, 133.3 MHz   48.0 mW (run r25; 47.5 mW in release 1.3)
-workload power, 150 MHz     54.0 mW (run r25)
+workload power, 133.3 MHz   48.0 mW (run r30, as in releases 1.4 and 1.5)
+workload power, 150 MHz     54.0 mW (run r30, as in releases 1.4 and 1.5)
 ==========================  ====================================================
 
 2 Clocks and resets
@@ -629,20 +629,20 @@ set, which clears on both.
 ----------
 
 The fix changes the metal and via layers listed below and nothing else. The
-list comes from the layer XOR of the two GDS files (``make mask-diff``),
-which found no difference on any base layer, TopVia1 or TopMetal1. A chip
-team orders these masks again for release 1.6.
+list comes from the layer XOR of the two GDS files (``make mask-diff``, run
+r30), which found no difference on any base layer, TopVia1 or TopMetal1. A
+chip team orders these masks again for release 1.6.
 
 ==========  =========  ==========  ======  ===============================================
 Layer       GDS        XOR (um2)   Shapes  Cause
 ==========  =========  ==========  ======  ===============================================
 Metal1      8/0        0.028       5       via landing pads at spare and function pins
 Via1        19/0       0.358       10      pin access of the rewired pins
-Metal2      10/0       30.981      48      new and removed wires
-Via2        29/0       2.274       63      new and removed vias
-Metal3      30/0       107.281     29      new and removed wires
+Metal2      10/0       30.126      47      new and removed wires
+Via2        29/0       2.202       61      new and removed vias
+Metal3      30/0       107.165     30      new and removed wires
 Via3        49/0       0.361       10      new and removed vias
-Metal4      50/0       22.726      6       new and removed wires
+Metal4      50/0       22.978      6       new and removed wires
 Via4        66/0       0.072       2       removed vias of the old port-net routes
 Metal5      67/0       25.210      1       removed wire of an old port-net route
 ==========  =========  ==========  ======  ===============================================

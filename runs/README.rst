@@ -66,6 +66,7 @@ r27    (k)        sign-off    +0.121    .          +0.023    0         0      16
 r28    6f3bfd0    sign-off    +0.121    .          +0.023    0         0      1667.04 x 1190.70    744,495
 r29a   (l)        sign-off    +0.121    .          +0.023    0         1      1667.04 x 1190.70    744,495
 r29    65980ad    sign-off    +0.121    .          +0.023    0         0      1667.04 x 1190.70    744,495
+r30    abf989b    sign-off    +0.121    .          +0.023    0         0      1667.04 x 1190.70    744,495
 =====  =========  ==========  ========  =========  ========  ========  =====  ===================  ===========
 
 (a) Working tree between commits 101a783 and 73e5814, while the lane's
@@ -163,6 +164,8 @@ The records are:
 * r29_eco_build.rst: release 1.5's database rebuilt and hashed, the counter
   clear fix patched, timed, routed with every other net held, and the
   record runs of both ECO configurations.
+* r30_release.rst: make signoff from a clean checkout and the release runs
+  of tgen 1.6, with the masks that the fix changes.
 
 tgen_place.png is the placed layout of run r09, drawn by
 scripts/flow_picture.py from the placed database written as DEF.

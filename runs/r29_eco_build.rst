@@ -25,6 +25,13 @@ run r28 committed (runs/tgen_units.png of release 1.5)::
     tool      yosys: Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
     tool      klayout: KLayout 0.30.8
 
+The ECO stage runs the same check before it reads the base. ``make
+eco-base-negative`` moved one cell of a copy of the base by one site and
+ran the check on it, which stopped as it must::
+
+    base-hash: FAIL .../eco-negative/moved.odb
+    eco-base-negative: PASS the hash check stopped on a changed database
+
 2 Patch and timing before routing
 =================================
 

@@ -13,11 +13,94 @@ instances, one per resonator feedline (doc/integration.rst).
 ![tgen placed and routed, coloured by unit, spare groups framed, run r28](runs/tgen_units.png)
 
 The picture shows the routed database of release 1.5 (run r28) coloured by
-unit, with the 50 spare groups framed in magenta and the six SRAM strips standing upright along the north edge, the
-tail memory along the south edge and the monitor keep-out hatched at the
-north-east corner. runs/tgen_final.png is the same layout drawn from its
-GDS. runs/tgen_clock.png draws the clk_core register arrivals of release
-1.3 (run r20).
+unit, with the 50 spare groups framed in magenta and the six SRAM strips
+standing upright along the north edge, the tail memory along the south edge
+and the monitor keep-out hatched at the north-east corner. Release 1.6
+changes only metal wiring near the register block, drawn below in red over
+its neighbours' wiring: the counter clear fix on spare_g45 (run r30).
+runs/tgen_final.png is the layout drawn from its GDS. runs/tgen_clock.png
+draws the clk_core register arrivals of release 1.3 (run r20).
+
+![the counter clear fix: new Metal1 to Metal5 shapes in red, run r30](runs/tgen_eco.png)
+
+## Release 1.6
+
+Release 1.6 of tgen is commit abf989b. It fixes one register rule in the
+metal layers of release 1.5 alone: a write to UNDERRUN_COUNT (0x0C) or
+SATURATION_COUNT (0x10) now clears the counter only when s_axi_wstrb[0]
+and s_axi_wdata[0] are both 1 (write one to clear), where releases 1.0 to
+1.5 clear it on any accepted write, a write with every strobe low included
+(specification, section 14; doc/interface.rst, section 5). The frozen
+design's RTL, model, bench, cases, flow and configurations stay those of
+release 1.5, so make rebuilds release 1.5's database, whose recorded
+SHA-256 the ECO stage checks before it edits anything. The RTL and test
+changes are a patch in eco/ that make applies to a copy, and the fix is
+judged by configurations of its own, tgen_eco (133.3 MHz) and tgen_150_eco
+(150 MHz), which include the limits of the two grades unchanged and a
+frozen table against release 1.5's database.
+
+The record runs on the candidate, built as the default build of commit
+65980ad (run r29), renewed runs/signoff.csv in the release commit. `make signoff THREADS=14` from a clean checkout of
+abf989b then took 68 minutes: it rebuilt release 1.5's database with the
+recorded hash, made the fix and ended as below, with every own check
+passing (the spare check with the list of spares in use, the layer XOR and
+the base hash included) and the view check of each grade. The fix's final
+database is byte for byte the candidate's, and the release runs `signoff
+run signoff/CONFIG.toml -j 7 --release`, side by side in the same checkout,
+ended the same way with exit status 0 and record 16 of 16 items within 2%
+in each (runs/r30_release.rst).
+
+    SIGNOFF PASS tgen_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS tgen_150_eco: 32 passed; not applicable: rebuilt, levels
+
+The figures of release 1.6 against release 1.5 are listed below.
+
+| Figure | Release 1.5 (r28) | Release 1.6, tgen_eco (133.3 MHz) | Release 1.6, tgen_150_eco (150 MHz) |
+|---|---|---|---|
+| Counter clear | any accepted write | only with WSTRB[0] = 1 and WDATA[0] = 1 | the same |
+| Base database | released | SHA-256 d80d49b9...8011b1 of the rebuilt 6_final.odb, as recorded | the same |
+| Sign-off frozen check against the base | none | 9 of 9: ports, pins, pin order, outline, placement, base layers, clock tree, TopMetal1 and TopVia1 kept | the same |
+| Cells added, removed, moved, resized | none | 0, 0, 0, 0 | the same |
+| Nets routed again | none | 12, the ECO stage's own list | the same |
+| Layer XOR against the base GDS | none | no base layer, TopVia1 or TopMetal1 differs; Metal1 (via pads) to Metal5 and Via1 to Via4 listed | the same |
+| Equivalence | pass | equiv with the copy's synthesis, rtl with the copy's RTL | the same |
+| Bench | 12 runs | 12 runs on the copy's RTL and both netlists; 9 of 9 faults caught, release 1.5's rule among them | the same |
+| Setup slack, every mode and corner, 5% OCV | +0.929, +0.121 ns | +0.929 ns | +0.121 ns |
+| Hold slack, every mode and corner | +0.023 ns | +0.023 ns | +0.023 ns |
+| Workload power, sign-off's power check | 48.02, 54.01 mW | 48.02 mW (bar 49.6) | 54.01 mW (bar 55.8) |
+| clk_core spread late to late, mean late insertion | 0.201 ns, 1.937 ns | 0.201 ns, 1.937 ns (bars 0.30, 1.958) | the same |
+| SRAM clock leads, slow corner | in their windows | 0.098 to 0.272 ns, each in its window | the same |
+| Spare groups | 50 complete | 49 complete, spare_g45 in use as listed | the same |
+| Scan chains | 8, 426 and 427 | 8, 426 and 427, shifted intact | the same |
+
+What 1.6 changed:
+
+* eco/: the patch (RTL, model, case generator, model and unit tests), the
+  ECO's design files, nine fault patches planted in the copy (release 1.5's
+  rule among them), the list of spares in use and the base's hash.
+  `make eco-copy` applies the patch to build/eco/src, and `make eco-synth`
+  synthesizes the copy by the flow's own synthesis stage (files.synth of the
+  ECO configurations).
+* Cases: the locked bench chains its second case by name and allows twelve
+  runs, so counters_w1c and reset_cfg_w1c join counters with axi_collision
+  and reset_cfg with reset_cfg_axi, each in its release 1.6 version
+  (doc/verification.rst, section 11).
+* ECO stage (`make eco-fix`, flow/eco_stage.mk): the base hash, the netlist
+  patch on five cells of spare_g45 (flow/eco_patch.tcl), both new endpoints
+  timed at both corners, in both modes and at both grades before routing
+  (flow/eco_timing.tcl), the held route of the 12 patch nets in a session
+  read from DEF with every other net special (flow/eco_route.py), and the
+  flow's final report and GDS in the flow variant eco.
+* Own checks and views read the release's database through one make
+  variable (TGEN_RELEASE, default eco; flow/release.mk). The spare check
+  reads eco/spares_in_use.txt for the fix's database, `make mask-diff` XORs
+  the two GDS files layer by layer, and `make eco-base` checks the base's
+  hash. `make eco-base-negative`, `make mask-diff-negative` and
+  `make spare-cells-in-use-negative` show each failing on a bad input.
+* CI adds the model, case and unit tests of the copy and the function
+  checks of both ECO configurations, mutants, coverage and faults included.
+* Review: section 14 and release 1.5's two unreviewed changes were reviewed
+  before the build (doc/design_review.rst, section 5).
 
 ## Release 1.5
 
@@ -331,9 +414,10 @@ corner), which release 1.1 corrects.
 
 ## Targets
 
-The targets below come from run r25 (release 1.4). Where the grades
-differ, the figure at 133.3 MHz (tgen) comes first and that at 150 MHz
-(tgen_150) second.
+The targets below come from run r25 (release 1.4). Releases 1.5 and 1.6
+keep every target, and their own figures are given in their sections
+above. Where the grades differ, the figure at 133.3 MHz (tgen) comes first
+and that at 150 MHz (tgen_150) second.
 
 | Target | Specification | Measured in r25 | Source |
 |---|---|---|---|
@@ -432,13 +516,32 @@ Open, and listed where they are measured:
   without asking for hold, leaving that to the hold repair of the same
   round (R15-3 and R15-4, doc/design_review.rst, section 4). Sign-off
   judges both results.
-* The synthesis change that keeps the late-carry prefix and the cap on the
-  balance target came during the release 1.5 build, after its review, and
-  were not reviewed (runs/r27_spare_build.rst).
-* A fix that uses a spare must give the floorplan and scan check, the chain
-  count and the spare check the list of spares in use. This release's checks
-  have no such list, so with one spare in use they fail by construction
-  (review finding R15-10).
+* Release 1.5's two changes after its review were reviewed with release
+  1.6 (doc/design_review.rst, section 5). Three minor findings stay, since
+  release 1.6 keeps the base: 12 of the 34 kept late-carry nets in each
+  adder drive nothing and 180 cells (1,437 um2) feed only them (L1); the
+  1.92 ns cap leaves 1 to 7 ps under the 1.958 ns insertion bar if the
+  post-route balance reaches its target (C1); and a branch above the cap is
+  neither bounded nor reported (C2). A rebuild of the base must take them up.
+* The spare check reads the list of spares in use for the fix's database.
+  The floorplan and scan check and the chain count read the placed base,
+  which the fix does not change, and need no list while no spare flip-flop
+  is used (review finding R15-10).
+* Release 1.5's database of run r28 was not kept and its hash not recorded
+  then. The hash in eco/base.sha256 is that of a rebuild of 6f3bfd0 with
+  the recorded tools (run r29), whose unit picture equals r28's byte for
+  byte.
+* The fix's wires reach cell pins through Via1, so the Metal1 mask changes
+  by via landing pads (0.028 um2 in 5 shapes); the XOR lists Metal1 for
+  review rather than failing it (doc/integration.rst, section 10.2).
+* The new paths from s_axi_wstrb[0] are the shortest AXI input paths for
+  hold (+0.100 ns at the fast corner before routing, placement estimates);
+  the group has no delay cell, so a hold miss there could be mended only by
+  a longer route (review finding F3). Sign-off's hold after routing is the
+  worst of the design, +0.023 ns, elsewhere.
+* No bench case writes a counter while the core is down under the new rule;
+  the unit bench and a model test cover it (doc/verification.rst, section
+  11).
 * spare_g44, beside the keep-out, has no clock leaf with room for a spare
   flip-flop within 200 um in the candidate (the spare check's list); a fix
   there must take a register spare from a neighbouring group.
@@ -500,11 +603,14 @@ signed off. `make deps` installs pytest from PyPI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the bench at 150 MHz (`make function-150`), the flow through placement with its checks, the floorplan and scan target check and `signoff run --early` on the placed database; 613 s on a clean clone of 87736a1 |
+| `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the bench at 150 MHz (`make function-150`), the same for the patched copy and both ECO configurations (`eco-model-test`, `eco-cases-check`, `eco-unit`, `function-eco-mutants`, `function-150-eco`), the flow through placement with its checks, the floorplan and scan target check, the spare check on the placed base and `signoff run --early` on the placed database; 17 steps in 849 s on a clean clone of 65980ad, beside a sign-off run |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
-| `make signoff` | full rebuild to GDS, then sign-off of both grades' configurations (signoff/tgen.toml, signoff/tgen_150.toml) on the one final database, each in build/signoff/CONFIG, the project's own checks and each grade's hand-off views and view check, in 79.5 minutes on 8 threads from a clean checkout (run r25; 54.8 minutes for one configuration in r20); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, one configuration after the other (the command refuses both flags in one run); `TGEN_GRADE=133` builds release 1.3's closure in build/grade_133 and judges it with signoff/tgen.toml alone |
-| `make views`, `make check-views` | the hand-off views and their check, from the final database |
+| `make signoff` | full rebuild to GDS of release 1.5's base, the counter clear fix on it (`make eco-fix`) and the copy's synthesis, then sign-off of the release's configurations (TGEN_RELEASE=eco, the default: signoff/tgen_eco.toml and signoff/tgen_150_eco.toml; TGEN_RELEASE=base: signoff/tgen.toml and signoff/tgen_150.toml) on the one final database, each in build/signoff/CONFIG, the project's own checks (the base hash and the layer XOR included) and each grade's hand-off views and view check; `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, one configuration after the other (the command refuses both flags in one run); `TGEN_GRADE=133` builds release 1.3's closure in build/grade_133 |
+| `make eco-fix`, `make eco-picture` | the counter clear fix on release 1.5's routed database into the flow variant eco, and the picture of its new wires |
+| `make eco-copy`, `make eco-synth` | the patched copy under build/eco/src, and its synthesis by the flow's synthesis stage |
+| `make eco-base`, `make mask-diff`, `make spare-cells` | the base's hash, the layer XOR of the two GDS files, and the spare check with the list of spares in use; `make eco-base-negative`, `make mask-diff-negative` and `make spare-cells-in-use-negative` show each failing on a bad input |
+| `make views`, `make check-views` | the hand-off views and their check, from the release's final database |
 | `make scan-shift`, `make xcheck`, `make check-floorplan`, `make check-ties`, `make clock-report` | the project's own checks of the layout |
 | `make clock-spread`, `make sram-reads` | clk_core's register spread, insertion and SRAM clock leads, and the SRAM reads per frame, of one configuration's sign-off run (`TGEN_CONFIG`, default tgen); `CLOCK_SINKS=FILE` also writes the sinks for scripts/clock_picture.py |
 | `make unit-picture` | the placement coloured by unit, of any database |
