@@ -56,7 +56,7 @@ def bench_chain(bench):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--generated", required=True, help="cases folder written in the copy")
     parser.add_argument("--committed", required=True, help="the project's tests/cases")
     parser.add_argument("--bench", required=True, help="the locked testbench")

@@ -88,6 +88,11 @@ check notes that the kit's extra rules are not run for a release of over
 4 Not checked
 =============
 
+In commit abf989b eco/cases_check.py stops on a description that had been
+taken out of the file, so CI's eco-cases-check step fails there. make
+signoff does not run that step. The script was mended in the next commit,
+where make ci passed.
+
 The hash of release 1.5's own database of run r28 was not on record, so
 the base is judged against the hash of its rebuild (run r29). No bench case
 writes a counter while the core is down under the new rule, and Icarus was

@@ -53,6 +53,12 @@ in each (runs/r30_release.rst).
     SIGNOFF PASS tgen_eco: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS tgen_150_eco: 32 passed; not applicable: rebuilt, levels
 
+In the release commit eco/cases_check.py, the script behind CI's
+eco-cases-check step, stops before it compares anything, because a
+description it read had been taken out of the file. make signoff does not
+run it, and it reads no built file. The next commit restores it, and CI
+passes there.
+
 The figures of release 1.6 against release 1.5 are listed below.
 
 | Figure | Release 1.5 (r28) | Release 1.6, tgen_eco (133.3 MHz) | Release 1.6, tgen_150_eco (150 MHz) |
