@@ -904,8 +904,8 @@ ECO bench                 release 1.5's RTL and the two faults that   each fails
   synthesis (equivalence, structure, timing, the frozen table) ran in the
   sign-off runs of both ECO configurations (runs r29 and r30), not in CI.
 * Icarus runs of counters_w1c and reset_cfg_w1c.
-* ``make ci`` as a whole passed on a clean clone of commit 65980ad (17
-  steps, 849 s beside a sign-off run).
+* ``make ci`` as a whole passed on clean clones of commit 65980ad (17
+  steps, 849 s beside a sign-off run) and of commit fa837d8 (899 s).
 * No bench case writes a counter while the core is not up; the unit bench
   and a model test cover the SLVERR answer and the missing clear.
 * At the junction of a joined case the testbench keeps its pseudo-random
