@@ -612,7 +612,7 @@ signed off. `make deps` installs pytest from PyPI.
 | `make ci` | the test command: model tests, case check, unit tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the bench at 150 MHz (`make function-150`), the same for the patched copy and both ECO configurations (`eco-model-test`, `eco-cases-check`, `eco-unit`, `function-eco-mutants`, `function-150-eco`), the flow through placement with its checks, the floorplan and scan target check, the spare check on the placed base and `signoff run --early` on the placed database; 17 steps in 899 s on a clean clone of fa837d8 |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make cts`, `make route`, `make eco`, `make final` | the later flow stages, each redone when the content of its inputs changed; `eco` is the post-route repair at sign-off's extraction |
-| `make signoff` | full rebuild to GDS of release 1.5's base, the counter clear fix on it (`make eco-fix`) and the copy's synthesis, then sign-off of the release's configurations (TGEN_RELEASE=eco, the default: signoff/tgen_eco.toml and signoff/tgen_150_eco.toml; TGEN_RELEASE=base: signoff/tgen.toml and signoff/tgen_150.toml) on the one final database, each in build/signoff/CONFIG, the project's own checks (the base hash and the layer XOR included) and each grade's hand-off views and view check; `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, one configuration after the other (the command refuses both flags in one run); `TGEN_GRADE=133` builds release 1.3's closure in build/grade_133 |
+| `make signoff` | full rebuild to GDS of release 1.5's base, the counter clear fix on it (`make eco-fix`) and the copy's synthesis, then sign-off of the release's configurations (TGEN_RELEASE=eco, the default: signoff/tgen_eco.toml and signoff/tgen_150_eco.toml; TGEN_RELEASE=base: signoff/tgen.toml and signoff/tgen_150.toml) on the one final database, each in build/signoff/CONFIG, the project's own checks (the base hash and the layer XOR included) and each grade's hand-off views and view check; `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, one configuration after the other (the command refuses both flags in one run); `TGEN_GRADE=133 TGEN_RELEASE=base` builds release 1.3's closure in build/grade_133 and judges it with signoff/tgen.toml alone, since the fix's base is the 150 MHz build |
 | `make eco-fix`, `make eco-picture` | the counter clear fix on release 1.5's routed database into the flow variant eco, and the picture of its new wires |
 | `make eco-copy`, `make eco-synth` | the patched copy under build/eco/src, and its synthesis by the flow's synthesis stage |
 | `make eco-base`, `make mask-diff`, `make spare-cells` | the base's hash, the layer XOR of the two GDS files, and the spare check with the list of spares in use; `make eco-base-negative`, `make mask-diff-negative` and `make spare-cells-in-use-negative` show each failing on a bad input |
