@@ -112,8 +112,8 @@ covers it. Runs are those of the verification plan (section 2).
      - rst_cfg_n falling near the clk_core edge that samples OUTPUT_SCALE can
        capture a mix of old and reset bits for a whole output phase.
      - minor
-     - Every reset is synchronized at assertion and release and applied
-       synchronously (specification, 7).
+     - rst_cfg_n is synchronized at assertion and release and applied
+       synchronously to every register of its domain (specification, 7).
      - runs reset_core and reset_cfg
    * - DR12
      - "Tones fall silent from the next boundary" is wrong at the DAC port, a
@@ -142,7 +142,9 @@ covers it. Runs are those of the verification plan (section 2).
      - serious
      - Each reset is synchronized at assertion as well as release, and every
        register with a reset takes it synchronously, including the whole AXI
-       write path (specification, 7).
+       write path, except the butterfly lanes' valid bits, which the
+       synchronizer's output clears asynchronously because their clock is
+       gated off in reset (specification, 7).
      - run reset_cfg, recovery and setup timing of the reset nets
    * - R3
      - A steady tone on a bin ripples by 2.97 dB at the 128-sample hop rate,

@@ -131,10 +131,12 @@ to release 1.2).
 rst_core_n and rst_cfg_n are active low and belong to the clk_core and clk_cfg
 domains. Each pin is sampled by a two-flip-flop synchronizer of its domain, so
 both assertion and release are synchronous and the pins need no timing
-relation to the clocks or to each other. The domain's clock must run while
-the pin is low, because the logic enters reset two cycles after the pin falls
-and leaves it two cycles after the pin rises (specification, section 7). What
-each reset does when asserted alone is listed below.
+relation to the clocks or to each other. The synchronized rst_core_n clears
+the six valid bits of the two butterfly lanes asynchronously, since their
+clock is gated off in reset. The domain's clock must run while the pin is low,
+because the logic enters reset two cycles after the pin falls and leaves it
+two cycles after the pin rises (specification, section 7). What each reset
+does when asserted alone is listed below.
 
 ==========  ====================================================================
 Reset       Effect
@@ -361,8 +363,9 @@ shift  high       high     both 40 ns (25 MHz)    constraints/tgen_shift.sdc
 In shift every port has a budget of 8 ns in and out, the chains start and end
 on clk_core, and the pin allowance of section 2.1 holds between the clocks
 as in func. The reset pins are timed as inputs, since test mode passes them
-to the registers directly. A capture cycle (test_mode high, scan_en low) is not a
-timed mode of the macro.
+to the registers directly. rst_core_n must be high during scan shift, since it
+clears the lane valid bits directly in test mode. A capture cycle (test_mode
+high, scan_en low) is not a timed mode of the macro.
 
 7 Physical verification
 =======================

@@ -16,7 +16,9 @@ fully enough to verify the block from them. Function, number formats and the
 frame schedule are given in the specification (Rolleston-TGEN specification,
 sections 3 and 4), and cycle numbers follow its cycle convention (section
 1.2). Every outcome stated here is checked by the top-level testbench or by
-the reference model, as listed in the verification plan.
+the reference model, as listed in the verification plan, except the
+withdrawal of an update before acceptance (section 2.1), which only the
+update queue's unit bench drives.
 
 2 Tone updates
 ==============
@@ -39,7 +41,8 @@ tone_field  Field      Bits of tone_value used          Memory, bit mask
 
 tone_ready is high when the core is up, the update queue holds fewer than four
 updates and no hold is in force (specification, section 4.3). tone_ready does
-not depend on tone_valid in the same cycle.
+not depend on tone_valid in the same cycle. tone_valid may fall before the
+update is accepted. An update that is not accepted has no effect.
 
 2.2 Which frame an update applies to
 ------------------------------------
@@ -159,10 +162,11 @@ the address                                         write proceeds as any other
 counter clear and counter increment in one          the counter reads zero afterwards, the increment is lost
 clk_core cycle
 counter at 0xFFFFFFFF and another event             the counter stays at 0xFFFFFFFF
-write of TONE_ENABLE_LO or _HI in the cycle of      the boundary samples the value held before the write took
-a boundary                                          effect
-write of OUTPUT_SCALE at the start of an output     the output phase samples the value held before the write
-phase                                               took effect, and uses it for all 128 samples
+write of TONE_ENABLE_LO or _HI in the cycle of      the boundary samples the mask held in its own cycle (f = 0).
+a boundary                                          A write that takes effect at the edge ending that cycle
+                                                    applies from the next frame
+write of OUTPUT_SCALE at the start of an output     the output phase samples the scale held in the advancing
+phase                                               cycle g = 552 and uses it for all 128 samples
 write with s_axi_wstrb zero                         RW register unchanged, response OKAY
 ==================================================  ============================================================
 
@@ -224,3 +228,5 @@ In functional operation test_mode and scan_en must be low and scan_in is not
 read. scan_out is low. In scan shift both clocks run at 25 MHz with test_mode
 and scan_en high, every flip-flop is in one of eight chains from scan_in[i]
 to scan_out[i], and the reset pins drive the flip-flops' resets directly.
+rst_core_n must be high during scan shift, since it clears the lane valid bits
+directly in test mode.

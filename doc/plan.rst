@@ -435,9 +435,11 @@ over an increment.
 Each domain has its own active-low reset pin. A two-flip-flop synchronizer
 (tgen_reset_sync) samples the pin with the domain's clock, so both the
 assertion and the release are synchronous. Every register that has a reset
-takes it synchronously from the synchronizer's output, so a reset can never
-change a register near the other clock's edge. In test mode the pin drives the
-reset directly.
+takes it synchronously from the synchronizer's output, except the valid bits
+of the two butterfly lanes, whose clock is gated off in reset. The
+synchronizer's output clears these asynchronously. Any write they cause in the
+cycle of assertion is overwritten by the memory clearing. In test mode the pin
+drives the reset directly.
 
 If the pin is low in cycle a, the domain's logic is in reset in cycle a + 2.
 If the pin rises in cycle d, the logic is in reset for the last time in cycle
@@ -446,11 +448,11 @@ transfer while its logic is in reset, because every ready and valid output is
 low in those cycles.
 
 A core reset alone clears the datapath, the FIFO, the trigger flag, the queue
-and the counters. Its first 64 cycles after release write zeros into all
-seven memories, address 0 in the first cycle, whether stall_q is high or not.
-The core is up from the next cycle. Until then tone_ready and dac_valid are
-low, triggers are ignored, and an AXI access to a counter responds SLVERR.
-The configuration registers keep their values.
+and the counters. With rst_core_n rising in cycle d, the 64 cycles d + 2 to
+d + 65 write zeros into all seven memories, address 0 in cycle d + 2, whether
+stall_q is high or not. The core is up from cycle d + 66. Until then
+tone_ready and dac_valid are low, triggers are ignored, and an AXI access to a
+counter responds SLVERR. The configuration registers keep their values.
 
 A configuration reset alone returns the mask and the scale to their reset
 values and holds every AXI ready and valid low while it lasts. A transfer in
